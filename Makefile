@@ -111,6 +111,7 @@ clean-slice:
 include flow/remora_acc/targets.mk
 include scripts/own_checks.mk
 include scripts/flat_timing.mk
+include scripts/signoff.mk
 
 # global placement alone, for CI
 .PHONY: place-gp
