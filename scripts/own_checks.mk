@@ -19,7 +19,8 @@ RESET_SIM_NETLISTS ?= $(call newest,$(CHECK_SLICE_RESULTS),6_final 1_2_yosys,.v)
 
 SCAN_SLICE_ODB ?= $(call newest,$(CHECK_SLICE_RESULTS),$(STITCHED_STAGES),.odb)
 SCAN_ACC_ODB ?= $(call newest,$(CHECK_ACC_RESULTS),$(STITCHED_STAGES),.odb)
-SCAN_ACC_BITS ?= 32-35
+# the slices' chains run through the top's scan ports, so the top is shifted with the routed slice inside it
+SCAN_SLICE_NETLIST ?= $(call newest,$(CHECK_SLICE_RESULTS),6_final,.v)
 
 SLVT_INPUTS ?= $(call newest,$(CHECK_SLICE_RESULTS),$(ALL_STAGES),.odb) \
   $(call newest,$(CHECK_ACC_RESULTS),$(ALL_STAGES),.odb)
@@ -61,8 +62,10 @@ scan-shift:
 	else \
 	  echo "FAIL scan_shift: no stitched slice database in $(CHECK_SLICE_RESULTS)"; status=1; \
 	fi; \
-	if [ -n "$(SCAN_ACC_ODB)" ]; then \
-	  $(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_ACC_ODB) --bits $(SCAN_ACC_BITS) \
+	if [ -n "$(SCAN_ACC_ODB)" ] && [ -z "$(SCAN_SLICE_NETLIST)" ]; then \
+	  echo "FAIL scan_shift: no routed slice netlist in $(CHECK_SLICE_RESULTS) to shift the top's chains through"; status=1; \
+	elif [ -n "$(SCAN_ACC_ODB)" ]; then \
+	  $(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_ACC_ODB) --extra $(SCAN_SLICE_NETLIST) \
 	    --work $(OWN_WORK)/scan_shift/acc || status=1; \
 	else \
 	  echo "note: no placed top database in $(CHECK_ACC_RESULTS), so the top's chains were left out"; \

@@ -216,6 +216,9 @@ class ChainTracer:
                 flops.append(f"{module_name}/{name}")
                 inversions += 1
                 net = nets.get("SI")
+            elif re.match(r"DLL|DHL", stem) and pin == "Q":
+                # a lockup latch holds the bit for half a cycle and adds no shift stage
+                net = nets.get("D")
             elif master in self.modules:
                 inner_flops, inner_inversions, inner_port = self.trace(master, pin)
                 flops.extend(f"{name}/{flop}" for flop in inner_flops)

@@ -46,9 +46,11 @@ signoff-floorplans:
 	$(MAKE) acc-check-floorplan || status=1; \
 	exit $$status
 
-# own checks on the signed layouts: the slice's ECO where there is one
+# own checks on the signed layouts (the slice's ECO where there is one), clock slew with sign-off's parasitics
 signoff-own-checks:
-	$(MAKE) own-checks CHECK_SLICE_RESULTS=$(if $(wildcard $(SLICE_ECO)/results/6_final.odb),$(SLICE_ECO),$(SLICE))/results
+	$(MAKE) own-checks CHECK_SLICE_RESULTS=$(if $(wildcard $(SLICE_ECO)/results/6_final.odb),$(SLICE_ECO),$(SLICE))/results \
+	  CLOCK_SLEW_SLICE_SPEF="$(addprefix $(SIGNOFF_OUT)/remora_slice/parasitics/,SS.spef FF.spef)" \
+	  CLOCK_SLEW_ACC_SPEF="$(addprefix $(SIGNOFF_OUT)/remora_acc/parasitics/,SS.spef FF.spef)"
 
 # flat timing on both levels' sign-off netlists and parasitics
 signoff-flat-timing:
