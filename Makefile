@@ -121,6 +121,22 @@ place-gp: | $(SLICE)/results/2_floorplan.odb
 $(SLICE)/results/3_3_place_gp.odb:
 	$(MAKE) place-gp
 
+# The counter wrap run takes 530,000 cycles, too long for the sign-off bench, whose netlist and mutant runs repeat
+# every listed run.
+BENCH_WORK ?= build/bench-wrap
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: bench-wrap
+bench-wrap:
+	mkdir -p $(BENCH_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module remora_acc_tb \
+	  --Mdir $(BENCH_WORK)/obj -o bench tb/icg_model.sv models/*.sv $(BENCH_RTL) tb/remora_acc_tb.sv \
+	  > $(BENCH_WORK)/build.log 2>&1 || { tail -20 $(BENCH_WORK)/build.log; exit 1; }
+	$(BENCH_WORK)/obj/bench +test=wrap +period_ns=1.12 > $(BENCH_WORK)/wrap.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -5; \
+	  [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_WORK)/wrap.log && \
+	  [ "$$(grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -1)" = "BENCH PASS" ]
+
 # continuous integration: sources, bench and mutants, then the slice through global placement
 SIGNOFF_CORES ?= 8
 CI_OUT := build/signoff
@@ -135,7 +151,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat tests/cases
 
-ci-function: ci-model
+ci-function: ci-model bench-wrap
 	signoff run signoff/remora_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	signoff run signoff/remora_acc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_acc
 

@@ -68,7 +68,8 @@
    "+test=reset_mid",
    "+test=reset_min",
    "+test=reset_desc",
-   "+test=reset_cmd"
+   "+test=reset_cmd",
+   "+test=refresh_ops"
   ]
  },
  "spec": "doc/specification.rst",

@@ -185,9 +185,10 @@ architecture is to be reviewed the same way before it is built.
      - The counter is 19 bits. A request is raised whenever bits 7:0 are
        zero, from the end of the initialisation on and across the wrap, and a
        flag set at the end of the initialisation enables ``desc_ready``.
-     - Not run past the wrap: ``+test=refresh`` ends near cycle 75,000. The
-       rule is in the interface manual, Refresh, and the model follows it.
-       Open.
+     - ``+test=wrap`` (``make bench-wrap``), policed lookups every cycle
+       across the wrap at cycle 524,224: every request carries its bubble,
+       the one at the wrap included, ``desc_ready`` falls nowhere else, and
+       the refreshed states read back exactly as the model gives them.
    * - R16
      - A configuration write on policer p waits for the input slot in the
        cycle in which a forced refresh bubble is due for p. The order of the
@@ -195,7 +196,9 @@ architecture is to be reviewed the same way before it is built.
        its new rate, up to 147 us of fill, until the host writes the state.
      - low
      - The bubble takes the slot and the table operation takes the next one.
-     - No run times a table operation to a request cycle yet. Open.
+     - ``+test=refresh_ops``, configuration, state and bucket writes timed
+       from 3 cycles before to 3 cycles after 21 request cycles, with the
+       refreshed policer read back and looked up, exact against the model.
    * - R17
      - A refresh performed in its request cycle, followed by one that waits
        256 cycles and then 5 more for the forced bubble to reach stage 5,
@@ -206,3 +209,51 @@ architecture is to be reviewed the same way before it is built.
        interface manual now states 131,333 cycles.
      - ``+test=refresh`` checks the bubble in every request cycle of a
        saturated stretch.
+
+Results
+-------
+
+The runs named above were made on the RTL of commit ``f3dac67``, the bench
+runs by ``signoff run --only bench`` and ``make bench-wrap``.
+
+======  ==============================================================================
+id      what the run showed
+======  ==============================================================================
+R1      ``policer``: 3,475 lookups on pairs and trains at distances 1 to 7, every
+        result and accept cycle as the model gives it. The generator counts 734,
+        600, 521, 412 and 215 results that a bypass of depth 0 to 4 would change,
+        so each depth is exercised. No mutant of the sign-off draws fell in the
+        bypass compare, so that part of the row is not shown.
+R2      ``ready``: 2,800 lookups and 441 punt records under random ready with
+        single-cycle drops, none lost or repeated. The ready paths are timed
+        by the flat timing check (see the run table).
+R3      ``workload``: 1,000 lookups per 1,000 cycles and at most 12 cycles of
+        latency with 349 punt records. ``storm``: 5,200 cycles of back-to-back
+        lookups while the host stalls, drop counters equal to the model's.
+R4      ``refresh``: 28 request cycles checked over 8,434 cycles of saturated
+        lookups, and 104 refill and 12 counter probes exact. ``tests/test_model.py``
+        passes its idle periods past the stamp wrap.
+R5      ``state``: the written state turns green frames red from the right
+        lookup on, and the counted state reads land as the model gives them.
+R6      ``reset_min``: 40 resets swept across a read and 40 across a write, no
+        acknowledge during a reset, the data right after it.
+R7      ``reset_desc``: 8 resets across the phases of a transfer, no transfer
+        completes after the ports close.
+R8      The slice's floorplan check: both tables side by side (R0 and MY), the
+        banks in facing pairs, 50.4% utilization at placement (run 05).
+R11     ``reset_mid``: policed results after each reset as the model gives them
+        with full buckets.
+R12     ``reset_cmd``: 48 resets across a table write command and resets between
+        row writes, no slice left with a mixed or zero row.
+R13     ``reset_desc`` and the four-state reset simulation: ports closed from the
+        third edge and reopened from the fourth, no control output unknown on the
+        RTL and on the netlists of both levels.
+R14     ``reset_min``: no read data cleared under an acknowledge in flight.
+R15     ``wrap``: bubbles at every request from 523,200 to 525,504, the wrap
+        included, and the ten refreshed states exact.
+R16     ``refresh_ops``: at offset 0 the bubble takes the request cycle and the
+        operation the next one. Moved one slot ahead, the configuration writes
+        would change one of the two state reads and 7 lookup results, so the
+        order is observed.
+R17     ``refresh``: a bubble in every request cycle of the saturated stretch.
+======  ==============================================================================

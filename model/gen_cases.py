@@ -1136,10 +1136,342 @@ def tables_run():
     return case, early
 
 
+# cycle of the descriptor phase in which refresh request number index is raised
+def request_cycle(index):
+    return rm.REFRESH_INTERVAL * (index + 1) - rm.READY_COUNTER
+
+
+def calibrate(program, port):
+    program.text("CALIBRATE")
+    program.window = (0, 0)
+    program.command(rm.OP_WRITE, rm.TABLE_PORT_MODE, port, 0xF, 0)
+
+
+# a command whose operation reaches the slices' input stage in the cycle given
+def timed_command(program, cycle, operation, table, index, slices, row=0):
+    program.write(rm.REG_MASK, slices)
+    program.write(rm.REG_ADDR, (table << 16) | index)
+    if operation == rm.OP_WRITE:
+        for n in range(program.registers.row_words(table)):
+            program.write(rm.REG_ROW[n], (row >> (32 * n)) & rm.MASK_32)
+    program.text(f"SLOT {cycle}")
+    program.window = (cycle, cycle)
+    program.write(rm.REG_CMD, operation, always=True)
+    return len(program.commands) - 1
+
+
+# the expected read data is filled in by fill_reads once the model has run
+def timed_state_read(program, cycle, policer, slice_index):
+    command = timed_command(program, cycle, rm.OP_READ, rm.TABLE_STATE, policer, 1 << slice_index)
+    lines = []
+    for n in range(2):
+        lines.append(len(program.lines))
+        program.read(rm.REG_RDATA[n])
+    return command, slice_index, lines
+
+
+def command_operations(case, operations):
+    taken = [0] * 4
+    found = []
+    for _, selected, _ in case.phase.commands:
+        found.append({n: operations[n][taken[n]][1] for n in selected})
+        for n in selected:
+            taken[n] += 1
+    return found
+
+
+def read_values(case, reads, operations):
+    ops = command_operations(case, operations)
+    return [ops[command][slice_index].read_data for command, slice_index, _ in reads]
+
+
+def fill_reads(case, reads, operations):
+    for (_, _, lines), data in zip(reads, read_values(case, reads, operations)):
+        for n, line in enumerate(lines):
+            case.phase.lines[line] = f"R {rm.REG_RDATA[n]:04x} {(data >> (32 * n)) & rm.MASK_32:08x} {rm.MASK_32:08x}"
+
+
+# policer that the refresh pointer names in a cycle, before any refresh of that cycle
+def pointer_at(slice_model, cycle):
+    return sum(1 for refreshed, _ in slice_model.refreshes if refreshed < cycle) % rm.POLICERS
+
+
+def busy_circuits(rng, network, ports, policers, per_unit):
+    circuits = []
+    for port, policer in zip(ports, policers):
+        network.port_modes[port] = 0
+        cir = rm.encode_rate(per_unit * rng.uniform(0.3, 0.6))
+        eir = rm.encode_rate(per_unit * rng.uniform(0.1, 0.3))
+        network.configs[policer] = rm.pack_config(cir, eir, rng.randrange(3000, 9000), rng.randrange(2000, 6000))
+        circuits.append(network.add_circuit(port, rm.KEY_PORT, port << 24, service=0x500 + port, policer=policer, police=1, trust=port % 2))
+    return circuits
+
+
+# each address bit above the register map, on an alias of ROW0 that must read 0 and change nothing
+def unlisted_addresses(program):
+    program.write(rm.REG_ROW[0], 0x0000A5A5, always=True)
+    for bit in range(5, 16):
+        alias = rm.REG_ROW[0] | (1 << bit)
+        program.write(alias, 0x5A5A0000 | bit, always=True)
+        program.read(alias)
+        program.read(rm.REG_ROW[0])
+
+
+def with_service(value, half, service):
+    entry = (value >> (64 * half)) & rm.MASK_64
+    entry = (entry & ~(0x1FFF << 35) & ~(3 << 33)) | (service << 35) | (rm.ACTION_L3 << 33)
+    return (value & ~(rm.MASK_64 << (64 * half))) | (entry << (64 * half))
+
+
+# table operations timed to the cycles of forced refresh bubbles. Every slice offers a policed
+# lookup in every cycle, so every request cycle carries a bubble for the refresh that has been
+# pending since the request before it. Each event puts a configuration write, a state write or a
+# bucket row write on the slot 3 cycles before to 3 cycles after such a request cycle, where the
+# bubble refreshes policer p, and the configuration and state writes go to p itself.
+def refresh_ops_run():
+    case = Case("refresh_ops", 1111)
+    rng = case.rng
+    network = Network(rng)
+    busy = busy_circuits(rng, network, range(6), range(500, 506), 850)
+
+    # policers that the pointer can name during the events, each with a circuit of its own
+    network.port_modes[8] = 1
+    network.port_modes[9] = 1
+    candidates = range(64)
+    targets = {}
+    for policer in candidates:
+        cir = rm.encode_rate(rng.uniform(2, 40))
+        eir = rm.encode_rate(rng.uniform(2, 40))
+        network.configs[policer] = rm.pack_config(cir, eir, rng.randrange(2000, 5000), rng.randrange(1000, 4000))
+        targets[policer] = network.add_circuit(8, rm.KEY_SINGLE, (8 << 24) | ((0x100 + policer) << 12), service=0x600 + policer, policer=policer, police=1, trust=policer % 2)
+
+    events = [(kind, offset) for kind in ("config", "state", "bucket") for offset in range(-3, 4)]
+    rng.shuffle(events)
+    draws = [dict(cir=rm.encode_rate(rng.uniform(2, 40)), eir=rm.encode_rate(rng.uniform(2, 40)),
+                  cbs=rng.randrange(4000, 8000), ebs=rng.randrange(3000, 6000),
+                  tc=rng.randrange(1 << 20), te=rng.randrange(1 << 20), slice=rng.randrange(4)) for _ in events]
+    rewritten = {}
+    for k, (kind, _) in enumerate(events):
+        if kind == "bucket":
+            rewritten[k] = network.add_circuit(9, rm.KEY_SINGLE, (9 << 24) | ((0x200 + k) << 12), service=0x700 + k, policer=500 + k % 6, police=1)
+
+    # a bucket write leaves stage 5 free for the pending refresh, so the request after it has no bubble
+    index = 4
+    cycles = []
+    for kind, _ in events:
+        cycles.append(request_cycle(index))
+        index += 2 if kind == "bucket" else 1
+    start = cycles[0] - 400
+    end = cycles[-1] + 300
+
+    def new_config(k, policer):
+        cir, eir, cbs, ebs = rm.unpack_config(network.configs.get(policer, 0))
+        draw = draws[k]
+        return rm.pack_config(draw["cir"], draw["eir"], cbs + draw["cbs"], ebs + draw["ebs"])
+
+    def build_phase(policers, moved=()):
+        case.start_phase()
+        phase = case.phase
+        calibrate(phase, 63)
+        rows = network.table.rows()
+        reads = []
+        for k, ((kind, offset), cycle, policer) in enumerate(zip(events, cycles, policers)):
+            slot = cycle - 1 if k in moved else cycle + offset
+            if kind == "config":
+                timed_command(phase, slot, rm.OP_WRITE, rm.TABLE_CONFIG, policer, 0xF, new_config(k, policer))
+            elif kind == "state":
+                timed_command(phase, slot, rm.OP_WRITE, rm.TABLE_STATE, policer, 0xF, draws[k]["tc"] | (draws[k]["te"] << 24))
+            else:
+                circuit = rewritten[k]
+                way, row, half = network.table.where[(circuit["key_type"], circuit["key"])]
+                rows[(way, row)] = with_service(rows[(way, row)], half, circuit["service"] ^ 0x0AAA)
+                timed_command(phase, slot, rm.OP_WRITE, way, row, 0xF, rows[(way, row)])
+            reads.append(timed_state_read(phase, cycle + 70, policer, draws[k]["slice"]))
+        return reads
+
+    unlisted_addresses(case.setup)
+    network.load(case.setup)
+    for n in range(4):
+        case.streams[n] = [(start, network.descriptor(rng.choice(busy)))]
+        case.streams[n] += [(1, network.descriptor(rng.choice(busy))) for _ in range(end - start)]
+
+    # the pointer does not depend on the policers that the events name
+    build_phase([511] * len(events))
+    first_model, first, _ = case.run(exact_pick)
+    policers = []
+    for cycle in cycles:
+        named = {pointer_at(first_model.slices[n], cycle) for n in range(4)}
+        assert len(named) == 1 and min(named) in candidates, named
+        policers.append(named.pop())
+
+    # lookups on the rewritten circuits around their writes, and on p after its read
+    for n in range(4):
+        stream = case.streams[n]
+        accepted = [o.accepted for o in first[n]]
+        for k, ((kind, offset), cycle, policer) in enumerate(zip(events, cycles, policers)):
+            if kind == "bucket":
+                for i, when in enumerate(accepted):
+                    if abs(when - cycle - offset) <= 8:
+                        stream[i] = (stream[i][0], network.descriptor(rewritten[k]))
+                continue
+            later = [i for i, when in enumerate(accepted) if when >= cycle + 200][:2]
+            _, _, cbs, _ = rm.unpack_config(network.configs[policer])
+            if kind == "config":
+                length = (cbs + ((new_config(k, policer) >> 32) & 0xFFFF)) // 2
+            else:
+                length = draws[k]["tc"] // 256 + rng.randrange(-40, 40)
+            stream[later[0]] = (1, network.descriptor(targets[policer], max(length, 1), 0))
+            stream[later[1]] = (1, network.descriptor(targets[policer], rng.randrange(64, 9000)))
+
+    # o = 0 writes ahead of the bubble
+    zero = [k for k, (kind, offset) in enumerate(events) if offset == 0 and kind != "bucket"]
+    reads = build_phase(policers, moved=zero)
+    _, moved, operations = case.run(exact_pick)
+    moved_reads = read_values(case, reads, operations)
+
+    reads = build_phase(policers)
+    model, outcomes, operations = case.run(exact_pick)
+    fill_reads(case, reads, operations)
+    values = read_values(case, reads, operations)
+    ops = command_operations(case, operations)
+    for n in range(4):
+        slice_model = model.slices[n]
+        assert [o.accepted for o in outcomes[n]] == [o.accepted for o in first[n]]
+        assert slice_model.refreshes == first_model.slices[n].refreshes
+        for k, ((kind, offset), cycle, policer) in enumerate(zip(events, cycles, policers)):
+            op = ops[1 + 2 * k][n]
+            assert cycle in slice_model.bubbles, (k, cycle)
+            assert op.counter - rm.READY_COUNTER - 5 == (cycle + 1 if offset == 0 else cycle + offset), (k, op.counter)
+            if kind != "bucket" or offset < 0:
+                assert (cycle + (5 if kind != "bucket" else offset + 5), policer) in slice_model.refreshes, (k, policer)
+    changed = [k for k in zero if moved_reads[k] != values[k]]
+    assert all(events[k][0] != "config" or k in changed for k in zero), changed
+    results = sum(o.result != m.result for n in range(4) for o, m in zip(outcomes[n], moved[n]))
+
+    case.settings.update(reg_clk_ps=1120)
+    case.finish_exact(outcomes)
+    case.start_final()
+    status_and_counters(case.final)
+    case.notes.append(f"events at request cycles {cycles[0]}..{cycles[-1]} on policers {min(policers)}..{max(policers)}")
+    case.notes.append(f"with the o = 0 writes ahead of the bubble, {len(changed)} of {len(zero)} reads and {results} results change")
+    return case, outcomes
+
+
+class WrapSkipSlice(rm.Slice):
+    # drops the request at the counter's first wrap and the bubble that it would carry
+    def tick(self, entry_for):
+        if self.counter != 1 << 19:
+            return super().tick(entry_for)
+        self.refresh_enabled = False
+        entry = super().tick(entry_for)
+        self.refresh_enabled = True
+        self.skipped = True
+        return entry
+
+
+# light traffic up to a saturated stretch across the counter's wrap at 524,288, so that every
+# request cycle of the stretch, the one at the wrap included, carries a forced bubble
+def wrap_run():
+    case = Case("wrap", 1212)
+    rng = case.rng
+    network = Network(rng)
+    busy = busy_circuits(rng, network, range(6), range(200, 206), 850)
+    wrap = (1 << 19) - rm.READY_COUNTER
+    stretch = (wrap - 1300, wrap + 1300)
+
+    # policers near the pointer at the wrap, with fills that leave a remainder below 1/256 byte
+    network.port_modes[8] = 1
+    candidates = list(range(496, 512)) + list(range(16))
+    targets = {}
+    for policer in candidates:
+        rates = []
+        while len(rates) < 2:
+            rate = (rng.randrange(4) << 12) | rng.randrange(64, 4096)
+            if ((rate & 0xFFF) << (rate >> 12)) % 64:
+                rates.append(rate)
+        network.configs[policer] = rm.pack_config(rates[0], rates[1], 0xFFFF, 0xFFFF)
+        targets[policer] = network.add_circuit(8, rm.KEY_SINGLE, (8 << 24) | ((0x100 + policer) << 12), service=0x600 + policer, policer=policer, police=1, trust=policer % 2)
+
+    # request cycles whose bubble serves the request 256 cycles before, both inside the stretch
+    requests = [c for c in range(stretch[0] + 261, stretch[1] - 6) if (c + rm.READY_COUNTER) % rm.REFRESH_INTERVAL == 0]
+    draws = [dict(tc=rng.randrange(1 << 16), te=rng.randrange(1 << 16), slice=rng.randrange(4)) for _ in requests]
+
+    for n in range(4):
+        planned = {}
+        cycle = 300
+        while cycle < 3000:
+            planned[cycle] = network.descriptor(rng.choice(busy))
+            cycle += rng.randint(1, 40)
+        for cycle in range(*stretch):
+            planned[cycle] = network.descriptor(rng.choice(busy))
+        case.streams[n] = stream_from_cycles(sorted(planned.items()))
+    network.load(case.setup)
+
+    def build_phase(policers):
+        case.start_phase()
+        phase = case.phase
+        calibrate(phase, 63)
+        for i, policer in enumerate(policers):
+            timed_command(phase, wrap - 3000 + 120 * i, rm.OP_WRITE, rm.TABLE_STATE, policer, 0xF, draws[i]["tc"] | (draws[i]["te"] << 24))
+        reads = []
+        for i, policer in enumerate(policers):
+            reads.append(timed_state_read(phase, stretch[1] + 200 + 120 * i, policer, draws[i]["slice"]))
+        for n in range(4):
+            reads.append(timed_state_read(phase, stretch[1] + 200 + 120 * (len(policers) + n), policers[requests.index(wrap)], n))
+        return reads
+
+    # the pointer's policers at the bubbles of the stretch
+    build_phase([511] * len(requests))
+    first_model, _, _ = case.run(exact_pick)
+    policers = []
+    for cycle in requests:
+        named = {pointer_at(first_model.slices[n], cycle) for n in range(4)}
+        assert len(named) == 1 and min(named) in candidates, named
+        policers.append(named.pop())
+
+    # lookups after the reads
+    after = stretch[1] + 200 + 120 * (len(policers) + 4) + 100
+    for n in range(4):
+        planned = [(after + 30 * i + rng.randrange(20), network.descriptor(targets[policer], rng.randrange(64, 3000))) for i, policer in enumerate(policers)]
+        previous = sum(gap for gap, _ in case.streams[n])
+        case.streams[n].append((planned[0][0] - previous, planned[0][1]))
+        case.streams[n] += stream_from_cycles(planned)[1:]
+
+    reads = build_phase(policers)
+    for slice_model in case.base.slices:
+        slice_model.__class__ = WrapSkipSlice
+    skipped_model, skipped, operations = case.run(exact_pick)
+    skipped_reads = read_values(case, reads, operations)
+    for slice_model in case.base.slices:
+        slice_model.__class__ = rm.Slice
+    assert all(getattr(s, "skipped", False) for s in skipped_model.slices)
+
+    model, outcomes, operations = case.run(exact_pick)
+    fill_reads(case, reads, operations)
+    values = read_values(case, reads, operations)
+    for n in range(4):
+        slice_model = model.slices[n]
+        for cycle, policer in zip(requests, policers):
+            assert cycle in slice_model.bubbles and (cycle + 5, policer) in slice_model.refreshes, (cycle, policer)
+    assert wrap in requests
+    changed = sum(a != b for a, b in zip(values, skipped_reads))
+    moved = sum(o.accepted != s.accepted for n in range(4) for o, s in zip(outcomes[n], skipped[n]))
+    assert changed and moved
+
+    case.settings.update(reg_clk_ps=1120)
+    case.finish_exact(outcomes)
+    case.start_final()
+    status_and_counters(case.final)
+    case.notes.append(f"bubbles at {requests[0]}..{requests[-1]} refresh policers {policers}")
+    case.notes.append(f"without the request at the wrap {changed} of {len(values)} reads and {moved} accept cycles change")
+    return case, outcomes
+
+
 def main():
     started = time.time()
     builders = (workload, ready, policer_run, state_run, storm, refresh_run, tables_run,
-                lambda: reset_run("reset_mid", 808), lambda: reset_run("reset_min", 909), lambda: reset_run("reset_desc", 1010))
+                lambda: reset_run("reset_mid", 808), lambda: reset_run("reset_min", 909), lambda: reset_run("reset_desc", 1010),
+                refresh_ops_run, wrap_run)
     for builder in builders:
         case, outcomes = builder()
         case.write()

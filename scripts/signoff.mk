@@ -1,7 +1,7 @@
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
-SIGNOFF_STEPS := signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
+SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
   signoff-own-checks signoff-flat-timing
 
 .PHONY: signoff $(SIGNOFF_STEPS)

@@ -46,6 +46,8 @@ module remora_acc_tb;
   localparam int OP_WAIT = 2;
   localparam int OP_MARK = 3;
   localparam int OP_READ_MARKED = 4;
+  localparam int OP_SLOT = 5;
+  localparam int OP_CALIBRATE = 6;
 
   localparam int PROGRAM_SETUP = 0;
   localparam int PROGRAM_PHASE = 1;
@@ -67,6 +69,8 @@ module remora_acc_tb;
   localparam int TRIGGER_ACCEPT = 2;
   localparam int TRIGGER_AFTER = 3;
   localparam int TRIGGER_RANDOM = 4;
+
+  localparam int SLOT_LATENCY_LIMIT = 200;
 
   typedef struct packed {
     logic [31:0] kind;
@@ -249,6 +253,16 @@ module remora_acc_tb;
   bit port_busy = 1'b0;
   logic [31:0] traffic_state = 32'h1;
   logic [31:0] scenario_state = 32'h2;
+
+  // table commands timed to an input slot
+  int slot_latency = -1;
+  int request_cycle = -1;
+  int calibrated_at = -1;
+  bit calibrating = 1'b0;
+  logic [SLICES-1:0] mask_written = '1;
+  int slot_due [$];
+  logic [SLICES-1:0] slot_slices [$];
+  int timed_commands = 0;
 
   // messages and verdict
   function automatic void finish_run();
@@ -468,6 +482,11 @@ module remora_acc_tb;
       end else if (words[0] == "MARK" && words.size() == 2 && which == PROGRAM_PHASE) begin
         op.kind = OP_MARK;
         op.number = decimal(words[1], where);
+      end else if (words[0] == "SLOT" && words.size() == 2 && which == PROGRAM_PHASE) begin
+        op.kind = OP_SLOT;
+        op.number = decimal(words[1], where);
+      end else if (words[0] == "CALIBRATE" && words.size() == 1 && which == PROGRAM_PHASE) begin
+        op.kind = OP_CALIBRATE;
       end else if (words[0] == "RK" && words.size() == 6 && which == PROGRAM_PHASE) begin
         op.kind = OP_READ_MARKED;
         op.addr = 16'(hex(words[1], where));
@@ -627,6 +646,7 @@ module remora_acc_tb;
         watch_descriptors(s);
         watch_results(s);
       end
+      watch_slots();
       watch_punts();
       check_closed_ports();
       update_completion();
@@ -807,6 +827,24 @@ module remora_acc_tb;
     punts_seen[s]++;
   endfunction
 
+  // a timed operation finds desc_ready low in its slot, or in the refresh bubble that it yields to
+  function automatic void watch_slots();
+    if (!running)
+      return;
+    if (calibrating && calibrated_at < 0 && request_cycle >= 0 && cycle > request_cycle && desc_ready != '1) begin
+      calibrated_at = cycle;
+      if ((desc_ready & mask_written) != '0)
+        report_error($sformatf("calibration: desc_ready is %b in the slot of an operation for slices %b", desc_ready, mask_written));
+    end
+    while (slot_due.size() > 0 && slot_due[0] <= cycle) begin
+      if (slot_due[0] == cycle && (desc_ready & slot_slices[0]) != '0)
+        report_error($sformatf("desc_ready is %b in cycle %0d, the slot of a timed table operation for slices %b",
+                               desc_ready, cycle, slot_slices[0]));
+      void'(slot_due.pop_front());
+      void'(slot_slices.pop_front());
+    end
+  endfunction
+
   function automatic void watch_punts();
     bit fresh = !punt_was_valid || punt_was_taken;
     if (punt_valid) begin
@@ -946,6 +984,7 @@ module remora_acc_tb;
     rp_wdata = wdata;
     reg_edge();
     rp_req = 1'b1;
+    request_cycle = cycle;
     forever begin
       reg_edge();
       if (!reg_rst_n) begin
@@ -1008,12 +1047,60 @@ module remora_acc_tb;
       report_error($sformatf("%s: register %h reads %h, expected %h under mask %h", where, addr, data, expected, mask));
   endtask
 
+  // the command is started so that its operation reaches the input stage in cycle slot. This needs reg_clk at the
+  // clk period, so that every reg_clk edge follows a clk edge at the same distance and the latency stays fixed
+  task automatic prepare_slot(int slot, string where);
+    int raise = slot - slot_latency;
+    if (slot_latency < 0) begin
+      report_error($sformatf("%s: SLOT %0d before CALIBRATE has measured the latency", where, slot));
+      return;
+    end
+    if (reg_half != clk_half) begin
+      report_error($sformatf("%s: SLOT needs reg_clk_ps equal to the clk period", where));
+      return;
+    end
+    while (!finished && running && cycle < raise - 1)
+      @(posedge reg_clk);
+    if (cycle != raise - 1)
+      report_error($sformatf("%s: the command for slot %0d had to raise rp_req in cycle %0d, the program got there in cycle %0d",
+                             where, slot, raise, cycle + 1));
+    slot_due.push_back(slot);
+    slot_slices.push_back(mask_written);
+    timed_commands++;
+  endtask
+
+  function automatic void check_slot_request(int slot, string where);
+    if (request_cycle != slot - slot_latency)
+      report_error($sformatf("%s: rp_req rose in cycle %0d for slot %0d, expected cycle %0d", where, request_cycle, slot,
+                             slot - slot_latency));
+  endfunction
+
+  function automatic void start_calibration();
+    calibrating = 1'b1;
+    calibrated_at = -1;
+    request_cycle = -1;
+  endfunction
+
+  function automatic void finish_calibration(string where);
+    calibrating = 1'b0;
+    if (calibrated_at < 0 || calibrated_at - request_cycle > SLOT_LATENCY_LIMIT) begin
+      report_error($sformatf("%s: CALIBRATE saw no table operation slot after rp_req rose in cycle %0d", where, request_cycle));
+      return;
+    end
+    slot_latency = calibrated_at - request_cycle;
+    $display("calibration: a table operation takes the input slot %0d cycles after rp_req rises (cycle %0d)",
+             slot_latency, calibrated_at);
+  endfunction
+
   task automatic run_program(int which, int generation);
     string name = which == PROGRAM_SETUP ? "setup.txt" : which == PROGRAM_PHASE ? "phase.txt" : "final.txt";
     string where;
     reg_op_t op;
     int from;
     longint expected;
+    int slot_target = -1;
+    bit calibrate_next = 1'b0;
+    bit command;
     for (int i = 0; i < program_ops[which].size(); i++) begin
       op = program_ops[which][i];
       where = $sformatf("%s line %0d", name, op.line);
@@ -1027,12 +1114,23 @@ module remora_acc_tb;
         OP_MARK: begin
           mark_request[op.number] = 1'b1;
         end
+        OP_SLOT: begin
+          slot_target = int'(op.number);
+        end
+        OP_CALIBRATE: begin
+          calibrate_next = 1'b1;
+        end
         default: begin
           acquire_port();
           if (which == PROGRAM_PHASE && generation != episode) begin
             release_port();
             return;
           end
+          command = op.kind == OP_WRITE && op.addr == ADDR_CMD;
+          if (command && slot_target >= 0)
+            prepare_slot(slot_target, where);
+          if (command && calibrate_next)
+            start_calibration();
           from = cycle;
           if (op.kind == OP_WRITE)
             reg_write(op.addr, op.data, where);
@@ -1045,6 +1143,16 @@ module remora_acc_tb;
           if (op.kind == OP_WRITE && op.addr == ADDR_CMD && running) begin
             table_from.push_back(from);
             table_to.push_back(cycle);
+          end
+          if (op.kind == OP_WRITE && op.addr == ADDR_MASK)
+            mask_written = op.data[SLICES-1:0];
+          if (command && slot_target >= 0)
+            check_slot_request(slot_target, where);
+          if (command && calibrate_next)
+            finish_calibration(where);
+          if (command) begin
+            slot_target = -1;
+            calibrate_next = 1'b0;
           end
           release_port();
         end
@@ -1240,8 +1348,10 @@ module remora_acc_tb;
     end
     if (test_name == "workload")
       report_figures();
-    if (test_name == "refresh")
+    if (test_name == "refresh" || test_name == "wrap")
       check_refresh();
+    if (timed_commands > 0)
+      $display("slots: %0d table commands timed to their input slots", timed_commands);
     if (test_name == "storm")
       check_storm_rate();
   endtask
