@@ -630,6 +630,14 @@ threshold voltage, and SLVT is kept to at most 25% of the cells.
 Status
 ------
 
-The RTL is not frozen yet. The areas, the die size and the macro timing above
-are estimates from the cell counts and the typical-only SRAM views, and they
-will be replaced by the figures of synthesis and placement.
+The RTL is frozen at commit ``f3dac67``. Later changes to a level are made as
+ECOs on its routed database, and the RTL changes only for a fault that a test
+shows.
+
+The sizes above were estimates. Synthesis gave 26,904 cells for a slice, and the
+outline that follows from it at 52% is 159.84 × 131.22 um (50.4% at placement).
+That sets H = 286.74 um and W = 573.48 um. The L covers 131,552 um² of the
+164,440 um² bounding box, and the notch 32,888 um². The top's fenced region runs
+from x = 344.088 to 378.810 um and from y = 6.210 to 137.160 um, 4,547 um² at
+49.8% after placement. The macro timing still rests on the typical-only SRAM
+views, so every figure that contains a macro path is an estimate.

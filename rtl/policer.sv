@@ -496,9 +496,19 @@ module policer (
     history3_buckets <= history2_buckets;
   end
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary in a random-start simulation.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // no operation while the states are written
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!initializing || op_kind == OP_NONE);
       assert (op_kind <= OP_CONFIG_WRITE);
     end

@@ -57,9 +57,19 @@ module policer_control (
   // input slot ownership
   assign slot_block_next = rst || (!init_done && counter[5:0] != 6'd63) || (counter[7:0] == 8'hff && pending_next != 2'd0);
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary in a random-start simulation.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // a forced bubble serves a pending refresh before the next request
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (pending != 2'd3);
     end
   end

@@ -137,9 +137,19 @@ module slice_output_store #(
   assign committed = (INDEX_BITS + 2)'(count) + (INDEX_BITS + 2)'(stage1_lookup) + (INDEX_BITS + 2)'(desc_ready);
   assign store_room = committed < (INDEX_BITS + 2)'(DEPTH);
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary in a random-start simulation.
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // invariants
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (count <= (INDEX_BITS + 1)'(DEPTH));
       assert (!(stage1_lookup && entry_ready[write_pointer]));
     end
