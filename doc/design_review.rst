@@ -213,8 +213,9 @@ architecture is to be reviewed the same way before it is built.
 Results
 -------
 
-The runs named above were made on the RTL of commit ``f3dac67``, the bench
-runs by ``signoff run --only bench`` and ``make bench-wrap``.
+The runs named above were made on the RTL of commit ``f3dac67``, the bench runs
+by ``signoff run --only bench`` and ``make bench-wrap``. The frozen RTL of commit
+``e4a7fc2`` differs from it only in when the slice's assertions start.
 
 ======  ==============================================================================
 id      what the run showed
