@@ -52,26 +52,34 @@ final: | $(SLICE)/results/5_route.odb
 	cp $(SLICE)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
 
 # timing ECO on the routed slice, into a layout of its own
+# ECO_SOURCE=$(SLICE_ECO) takes a further round on the ECO's own layout and replaces it.
 SLICE_ECO := build/remora_slice/$(SLICE_VARIANT)_eco
-ECO_HOLD_MARGIN ?= 5
+ECO_SOURCE ?= $(SLICE)
+ECO_HOLD_MARGIN ?= 12
+ECO_CLOCK_SLEW ?= 55
 ECO_FLOW = $(ORFS) WORK_HOME=$(SLICE_ECO) RESULTS_DIR=$(SLICE_ECO)/results LOG_DIR=$(SLICE_ECO)/logs \
   REPORTS_DIR=$(SLICE_ECO)/reports OBJECTS_DIR=$(SLICE_ECO)/objects
 .PHONY: eco
-eco: | $(SLICE)/results/6_final.odb
+eco: | $(ECO_SOURCE)/results/6_final.odb
 	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs
-	ECO_FROM=$(CURDIR)/$(SLICE)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
+	cp $(SLICE_ECO)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
 
 # hand-off views for the top, one session a corner, from the ECO's layout where there is one
+# write_timing_model adds the clock port's driving cell to every arc, so the views read a copy of the SDC
+# without set_driving_cell.
 SLICE_SIGNED = $(if $(wildcard $(SLICE_ECO)/results/6_final.gds),$(SLICE_ECO),$(SLICE))
 SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEWS_SDC := $(SLICE)/objects/views.sdc
 views: | $(SLICE)/results/6_final.odb
-	mkdir -p $(SLICE_VIEWS)
+	mkdir -p $(SLICE_VIEWS) $(SLICE)/objects
+	sed '/set_driving_cell/d' flow/sdc/remora_slice.sdc > $(SLICE_VIEWS_SDC)
 	for corner in fast typical slow; do \
 	  SLICE_CORNER=$$corner SLICE_RESULTS=$(SLICE_SIGNED)/results SLICE_VIEWS=$(SLICE_VIEWS) \
-	  SLICE_SDC=flow/sdc/remora_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIBSET_DIR=$(LIBSET) \
+	  SLICE_SDC=$(SLICE_VIEWS_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBSET_DIR=$(LIBSET) \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl \
 	    > $(SLICE)/logs/views_$$corner.log 2>&1 || { tail -20 $(SLICE)/logs/views_$$corner.log; exit 1; }; \
 	done

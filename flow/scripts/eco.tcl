@@ -7,6 +7,7 @@ set from $::env(ECO_FROM)
 read_db $from/6_final.odb
 read_sdc $from/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final.spef
@@ -17,22 +18,116 @@ report_worst_slack -min
 
 # cells before the change
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair
-remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# clock slew
+# Every clock pin over ECO_CLOCK_SLEW is mended at its driver. A buffer, inverter or clock gate first takes the
+# strongest drive of its kind (ICG is barred from repair only, so the swap is made by hand). Where the driver has
+# that drive already, the wire sets the slew: a single far pin gets a BUFx24 halfway along, and a group of pins
+# gets one among them.
+proc clock_pins_over {limit} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts "eco: [llength [concat {*}[dict values $over]]] clock pins over $limit ps on [dict size $over] nets"
+  return $over
+}
+
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set strongest {BUF BUFx24 INV INVx13 CKINVDC CKINVDCx20 ICG ICGx5}
+set clock_sized 0
+dict for {net_name pins} [clock_pins_over $clock_slew_limit] {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {[regexp {^(BUF|INV|CKINVDC|ICG)x[0-9p]+_(ASAP7_75t_\w+)$} $master -> kind vt]} {
+    set stronger "[dict get $strongest $kind]_$vt"
+    if {$stronger ne $master && [llength [get_lib_cells -quiet */$stronger]] > 0} {
+      puts "eco: [get_full_name $inst] from $master to $stronger"
+      replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+      incr clock_sized
+    }
+  }
+}
+
+# Placement estimates are made and the SPEF is read again on top of them. That leaves the estimator active, so
+# that every net the repair creates or changes gets an estimate instead of no wire at all. The drivers are sized
+# before this, because once the estimator is active, replace_cell and odb edits such as remove_fillers make the
+# next repair stop with EST-0104.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $from/6_final.spef
+}
+
+set clock_buffer [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+set clock_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set over [clock_pins_over $clock_slew_limit]
+  if {[dict size $over] == 0 || $round == 3} {
+    break
+  }
+
+  dict for {net_name pins} $over {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $net_name has no single driving cell, left as it is"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    if {[llength $pins] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set name clkslew_$clock_buffers
+    puts "eco: $name for [llength $pins] of [llength [get_pins -of_objects $net -filter "direction==input"]] loads\
+      on $net_name"
+    insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr clock_buffers
+  }
+}
+puts "eco: clock slew, $clock_sized drivers sized up, $clock_buffers buffers added"
+
+# data repair
+# Nets that are routed again can come out longer than before, so design rules are repaired with a tenth of the
+# limit in hand.
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -43,16 +138,53 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins were added, resized or moved
-set touched [dict create]
+# changed cells and their neighbours
+# Nets of every cell within a micron and a row of a changed cell are routed again too, so that the router is free
+# to change pin access around the new cells instead of working around old wires. The neighbours' clock nets are
+# kept, because routing them again moves clock arrivals after hold was repaired.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+    dict lappend rows $row $inst
+  }
+}
+set freed [dict create]
+foreach inst $changed {
+  dict set freed [$inst getName] [list $inst {POWER GROUND}]
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $dbu}]
+  set right [expr {[$box xMax] + $dbu}]
+  for {set row [expr {[$box yMin] / $row_height - 1}]} {$row * $row_height <= [$box yMax]} {incr row} {
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $left && [$other_box xMin] <= $right && ![dict exists $freed [$other getName]]} {
+        dict set freed [$other getName] [list $other {POWER GROUND CLOCK}]
+      }
+    }
+  }
+}
+set touched [dict create]
+dict for {name entry} $freed {
+  lassign $entry inst kept_types
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni $kept_types} {
       dict set touched [$net getName] $net
     }
   }
@@ -63,12 +195,34 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells changed, [expr {[dict size $freed] - [llength $changed]}] beside them,\
+  [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# routing and fill
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# detailed routing
+# The router can still stop on DRT-1231 at a pin of a net that the ECO left alone. Its wires are then destroyed
+# as well and the router runs again in the same session, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set net [[[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm \
+    [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: routing again with the wires of [$net getName] destroyed"
+}
+
+# fill
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
