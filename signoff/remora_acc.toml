@@ -2,9 +2,11 @@ include = "signoff/remora_acc.limits.toml"
 design = "design.json"
 patience = 4
 
-# CI points slice_views at views written from the slice's global placement
+# CI points slice_views at views written from the slice's global placement. slice_layout is the slice GDS that the
+# top's own GDS merged, the ECO's result.
 [vars]
 slice_views = "build/remora_slice/base/views"
+slice_layout = "build/remora_slice/base_eco/results/6_final.gds"
 
 [files]
 synth = "build/remora_acc/results/1_2_yosys.v"
@@ -58,7 +60,7 @@ sources.VSS = [
 [[macro]]
 name = "remora_slice"
 lef = "$slice_views/remora_slice.lef"
-gds = "build/remora_slice/base/results/6_final.gds"
+gds = "$slice_layout"
 lib = { slow = "$slice_views/remora_slice_slow.lib", typical = "$slice_views/remora_slice_typical.lib", fast = "$slice_views/remora_slice_fast.lib" }
 
 [[macro]]

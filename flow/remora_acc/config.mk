@@ -6,8 +6,12 @@ REMORA_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 REMORA_FLOW := $(REMORA_ROOT)/flow
 export ACC_DIR := $(REMORA_FLOW)/remora_acc
 
-# slice views, written from the placed slice
-SLICE_VIEWS ?= $(REMORA_ROOT)/build/remora_acc/slice_views
+# slice views: those of the routed slice once they exist, else those that acc-slice-views writes from its placement
+# The slice's ECO rewrites the routed views from its own final layout, whose GDS then replaces the routed one.
+ROUTED_SLICE := $(REMORA_ROOT)/build/remora_slice/base
+SLICE_VIEWS ?= $(if $(wildcard $(ROUTED_SLICE)/views/remora_slice.lef),$(ROUTED_SLICE)/views,$(REMORA_ROOT)/build/remora_acc/slice_views)
+SLICE_FINAL_GDS := $(firstword $(wildcard $(ROUTED_SLICE)_eco/results/6_final.gds) $(ROUTED_SLICE)/results/6_final.gds)
+SLICE_GDS ?= $(if $(filter $(ROUTED_SLICE)/views,$(SLICE_VIEWS)),$(SLICE_FINAL_GDS))
 export SLICE_LEF ?= $(SLICE_VIEWS)/remora_slice.lef
 export SLICE_LIBS ?= $(wildcard $(SLICE_VIEWS)/remora_slice_slow.lib)
 SLICE_FAST_LIBS ?= $(wildcard $(SLICE_VIEWS)/remora_slice_fast.lib)
@@ -26,7 +30,9 @@ export SYNTH_BLACKBOXES = remora_slice
 LIBSET_DIR ?= $(REMORA_ROOT)/build/libset/asap7
 export ADDITIONAL_LEFS = $(LIBSET_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(LIBSET_DIR)/lib/fakeram_256x64.lib $(SLICE_LIBS)
-export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(SLICE_GDS)
+# The placed-slice views have no layout, so the slice stays an empty cell in the GDS until the routed views are used.
+export GDS_ALLOW_EMPTY = fake.*$(if $(SLICE_GDS),,|remora_slice)
 
 # corners: slow for synthesis, both for repair
 export CORNER = WC
@@ -65,7 +71,9 @@ export PDN_TCL = $(ACC_DIR)/pdn.tcl
 
 # placement
 export LAYER_PARASITICS_FILE = $(ACC_DIR)/set_rc.tcl
-export PLACE_DENSITY = 0.60
+# The fence's cells fill about 35% of its free area. At 0.60 the placer packed them to 55 to 60% in the bins
+# nearest their pins and left the north end of the fence empty, and at 0.45 they spread evenly at about 40%.
+export PLACE_DENSITY = 0.45
 # The timing mode buffers long runs in the channels, where no row is, before the port cells are placed.
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(ACC_DIR)/fence_members.tcl
@@ -78,6 +86,8 @@ export POST_CTS_TCL = $(ACC_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# Pin swaps in timing repair reconnect pins of the dont_touch channel nets, and the database refuses (ODB-0372).
+export SKIP_PIN_SWAP = 1
 
 # routing
 # Critical nets get the upper layers, whose resistance the placement estimate assumed for the long runs.
@@ -86,3 +96,4 @@ export ENABLE_RESISTANCE_AWARE = 1
 # finishing
 export PRE_FILLCELL_TCL = $(ACC_DIR)/quadrant_rows.tcl
 export PRE_FINAL_REPORT_TCL = $(ACC_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(ACC_DIR)/final_timing.tcl

@@ -1,7 +1,3 @@
-# clock wires on M5
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M6, and M5 has 19.
-set_wire_rc -clock -layer M5
-
 # punt queue macros off the clock net
 # Left on it, the tree builder puts them on the slices' macro tree, whose arrival at the queue stands apart from
 # the registers that write it. cts_post.tcl hangs them on the register tree. The slices stay, so that the tree

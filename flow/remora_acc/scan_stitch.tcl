@@ -292,7 +292,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $port_net
   }
   set previous [odb::dbNet_create $block "scan_chain_in_$bit"]
-  pin_buffer $port_buffer "scan_buf_in\[$bit\]" $scan_in $port_net $previous
+  pin_buffer $port_buffer scan_buf_in_$bit $scan_in $port_net $previous
   set driver ""
   foreach inst $order {
     if {$driver ne ""} {
@@ -318,7 +318,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out connect $port_net
   lassign [$scan_out getFirstPinLocation] found x y
   set previous [hop_net $driver $previous [list $x $y]]
-  pin_buffer $port_buffer "scan_buf_out\[$bit\]" $scan_out $previous $port_net
+  pin_buffer $port_buffer scan_buf_out_$bit $scan_out $previous $port_net
 
   puts $report "chain [expr {$bit}] scan_in\[$bit\] scan_out\[$bit\] [llength $order]"
   foreach inst $order {

@@ -1,11 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ACC_STAGE).odb $::env(ACC_STAGE).sdc
-if {[info exists ::env(ACC_GUIDES)]} {
-  read_guides $::env(ACC_GUIDES)
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 if {$::env(ACC_STAGE) ne "3_place"} {
   set_propagated_clock [all_clocks]
 }

@@ -1,5 +1,5 @@
 ACC := build/remora_acc
-ACC_CORES ?= 5
+ACC_CORES ?= 6
 ACC_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/remora_acc/config.mk NUM_CORES=$(ACC_CORES) WORK_HOME=$(ACC) \
   RESULTS_DIR=$(ACC)/results LOG_DIR=$(ACC)/logs REPORTS_DIR=$(ACC)/reports OBJECTS_DIR=$(ACC)/objects
@@ -44,7 +44,7 @@ acc-grt: | $(ACC)/results/4_cts.odb
 	$(ACC_FLOW) do-grt
 
 acc-route: | $(ACC)/results/5_1_grt.odb
-	$(ACC_FLOW) do-route
+	$(ACC_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 acc-final: | $(ACC)/results/5_route.odb
 	$(ACC_FLOW) do-finish do-gds
@@ -70,12 +70,11 @@ $(ACC)/results/5_route.odb:
 $(ACC)/results/6_final.odb:
 	$(MAKE) acc-final
 
-# timing, clock skew, cells and port gates of a stage, with the top's parasitics estimate (after global routing,
-# from its guides)
+# timing, clock skew, slew, cells and port gates of a placed stage (3_place or 4_cts), with the top's estimate
 ACC_STAGE ?= 3_place
 acc-report:
 	$(ACC_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/remora_acc/stage_report.tcl RUN_LOG_NAME_STEM=$(ACC_STAGE)_report \
-	  ACC_STAGE=$(ACC_STAGE) $(if $(filter 5_1_grt,$(ACC_STAGE)),ACC_GUIDES=$(CURDIR)/$(ACC)/results/route.guide)
+	  ACC_STAGE=$(ACC_STAGE)
 
 acc-check-floorplan: | $(ACC)/results/3_place.odb
 	openroad -exit -no_splash -threads $(ACC_CORES) -python scripts/check_top_floorplan.py -- \

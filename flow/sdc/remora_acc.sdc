@@ -165,8 +165,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$register -max 500 $register_chain_output
   set_output_delay {*}$register -min 0 $register_chain_output
 
-  # scan_en and test_mode change only between test phases, so the flow gives them a whole core cycle
+  # scan_en and test_mode change only between test phases, so the flow gives them two core cycles. Their nets
+  # reach every flip-flop of the top and the slices, and with one cycle the buffer chain of scan_en missed by 156 ps
+  # at slice 1 after the tree.
   set test_inputs [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -max 0 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
+  set_multicycle_path 2 -setup -from $test_inputs
+  set_multicycle_path 1 -hold -from $test_inputs
 }
