@@ -504,7 +504,6 @@ module policer (
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // no operation while the states are written
   always_ff @(posedge clk) begin
@@ -513,5 +512,6 @@ module policer (
       assert (op_kind <= OP_CONFIG_WRITE);
     end
   end
+`endif
 
 endmodule

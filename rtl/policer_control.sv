@@ -65,7 +65,6 @@ module policer_control (
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // a forced bubble serves a pending refresh before the next request
   always_ff @(posedge clk) begin
@@ -73,5 +72,6 @@ module policer_control (
       assert (pending != 2'd3);
     end
   end
+`endif
 
 endmodule

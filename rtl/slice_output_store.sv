@@ -145,7 +145,6 @@ module slice_output_store #(
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // invariants
   always @(posedge clk) begin
@@ -154,5 +153,6 @@ module slice_output_store #(
       assert (!(stage1_lookup && entry_ready[write_pointer]));
     end
   end
+`endif
 
 endmodule
