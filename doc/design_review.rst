@@ -215,7 +215,7 @@ Results
 
 The runs named above were made on the RTL of commit ``f3dac67``, the bench runs
 by ``signoff run --only bench`` and ``make bench-wrap``. The frozen RTL of commit
-``e4a7fc2`` differs from it only in when the slice's assertions start.
+``8fb2bed`` differs from it only in when the slice's assertions start.
 
 ======  ==============================================================================
 id      what the run showed

@@ -630,7 +630,7 @@ threshold voltage, and SLVT is kept to at most 25% of the cells.
 Status
 ------
 
-The RTL is frozen at commit ``e4a7fc2``. Later changes to a level are made as
+The RTL is frozen at commit ``8fb2bed``. Later changes to a level are made as
 ECOs on its routed database, and the RTL changes only for a fault that a test
 shows.
 

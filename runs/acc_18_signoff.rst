@@ -53,3 +53,21 @@ Not checked
 
 DRC, levels, goals and record had not reported when this record was
 written, and the verdict of the second run is not recorded here.
+
+Third run, without DRC
+----------------------
+
+After the two runs above, ``signoff run signoff/remora_acc.toml -j 8 --only``
+with every layout and timing check but DRC (and without the bench, coverage
+and mutants, which CI runs) took 10 minutes::
+
+    SIGNOFF FAIL remora_acc (not signed off): 15 passed; failed: rtl, levels; open: crossings, routing, power, ir, slack, electrical
+
+``rtl`` failed to elaborate the RTL: the slice's ``reset_seen`` flag, added
+for the gate-level runs, was declared only outside synthesis while the
+checks that read it were not. That was mended in the RTL before this record
+was committed, and the check was not run again. ``levels`` fails because the
+slice's own run is not a pass and its RTL changed since. ``gatesim`` was run
+alone on the changed RTL and passed 24 of 24 runs; its pending row was
+removed. Setup, slew, capacitance, routing, crossings and power stand as in
+the second run. Hold passed at every corner (+4.6 ps worst).

@@ -192,18 +192,50 @@ of the slice's stopped at ``FAIL remora_acc does not link``. A copy of the
 top's SPEF with a name map and ``*DIVIDER |``, as sign-off writes it for a
 layout with slashes in its names, gave the same figures as the plain file.
 
+Routed layouts
+--------------
+
+The check was then run on the routed levels: the top's netlist from its
+sign-off run of the acc_17 layout with the top's extracted SPEF from the
+flow's final report (the sign-off run had not left its own), and the slice's
+netlist and SPEF from its sign-off run of the first ECO layout (run 13). One
+RC set serves both corners in this kit, so the one slice SPEF was read at
+both. Func mode, two threads, 8 minutes for both corners::
+
+    flat_timing: setup: worst slack -134.7 ps at u_slice2/u_punt_queue.punt_data[37]$_DFFE_PP_/D, TNS -8928.8 ps, 230 violating endpoints
+    flat_timing: hold: worst slack 25.8 ps at u_slice0/u_policer.stage9_payload[25]$_DFF_P_/SI, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: FAIL setup slack -134.7 ps at u_slice2/u_punt_queue.punt_data[37]$_DFFE_PP_/D
+    flat_timing: setup: worst slack 49.5 ps at res1_desc[110], TNS 0.0 ps, 0 violating endpoints
+    flat_timing: hold: worst slack 4.2 ps at u_slice3/u_output_store.g_entry[14].descriptor[67]$_DFF_P_/SI, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: PASS func fast
+
+Worst setup slack at the slow corner by boundary group and slice, in ps:
+
+=============  ========  ========  ========  ========
+group          u_slice0  u_slice1  u_slice2  u_slice3
+=============  ========  ========  ========  ========
+descriptors    -124.8    73.5      -48.3     85.5
+res_ready      -31.6     14.5      45.8      2.4
+results        490.7     -121.6    368.3     -25.4
+punt_beats     83.9      343.6     -49.8     411.6
+punt_ready     -8.4      247.3     -134.7    273.1
+table_bus      43.8      408.8     75.8      689.2
+=============  ========  ========  ========  ========
+
+Hold is met at both corners, and inside every slice it is the slice's own
+4.2 ps at the fast corner. Setup fails on every kind of path across the
+boundary at the slow corner. The top's tree clocks the slices' registers 30
+to 155 ps after its own (run acc_17), which costs the slices' inputs and, for
+slice 1, whose clock took seven padding buffers, its results. The top's own
+sign-off times the same ``punt_ready`` path of slice 2 at -25.5 ps with the
+views, about 110 ps better than the flat run. The difference was not traced.
+
 Open
 ----
 
-The sign-off outputs of both levels (``layout/final.v``, and
-``parasitics/SS.spef`` and ``FF.spef``) do not exist yet, so no figure here
-comes from routed layouts, and ``make flat-timing`` fails on the missing files
-until they do. The inputs changed during the work (the top was placed, built
-its tree and rebuilt it), so the tables above come from one set of databases
-and the bad-input run from the next. Whether the port delays should count from
-the mean of all registers, as the flat run does, or from the top's own, as the
-top's sign-off does, is not settled, and the two differ by about 490 ps. The
-slice's clock latency is not yet balanced by the top's tree, and the slice
-views do not yet carry it. The hold inside each slice has not been compared
-with the slice's own sign-off figure. The check does not judge slew,
+Setup at the slow corner fails by up to 134.7 ps across the boundary (above).
+The top's SPEF came from the flow's extraction, not from sign-off's, and shift
+mode was not run on the routed layouts. Whether the port delays should count
+from the mean of all registers, as the flat run does, or from the top's own,
+as the top's sign-off does, is not settled. The check does not judge slew,
 capacitance or fanout limits.

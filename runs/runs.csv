@@ -15,3 +15,16 @@ acc_08_final,2026-12-24,236663f,remora_acc,place,-264.8,-1920,-17.2,,,947,7670,t
 10_cts,2026-12-24,48d2762,remora_slice,cts,24.3,0,6.7,,,4957,34208,gates moved to their registers and sized up; tree without obstruction awareness; macros hung on the register tree; 5163 hold buffers
 11_route,2026-12-24,48d2762,remora_slice,final,2.5,0,-13.9,0,0,4978,36071,stock repair at global route did not converge; own repair with 750 hold passes; 23 hold misses and 29 clock pins over 60 ps left
 12_signoff,2026-12-24,48d2762,remora_slice,signoff,5.7,0,-13.9,0,0,4978,36071,signoff OPEN: hold and slew pending; views written; ECO stopped on DRT-1231
+acc_09_new_rtl,2026-12-24,f3dac67,remora_acc,place,-108.2,,-12.3,,,,,five port gates kept in synthesis; scan chains 32 to 35; platform RC estimate; placed-slice views
+acc_10_top_rc,2026-12-24,f3dac67,remora_acc,place,-0.5,,-12.4,,,,,port buffers and gate AND cells beside their pins; M4 to M7 estimate; test on the acc_09 database
+acc_11_gate_hub,2026-12-24,f3dac67,remora_acc,grt,2.5,0,-12.8,130,,1027.7,7472,slice gates at the notch corner; WNS and hold at placement; overflow at the north end of the vertical channel
+acc_12_channel,2026-12-24,f3dac67,remora_acc,grt,12.1,0,,0,,1010.0,7248,channel nets kept without buffers; WNS at global route; 489 pins over the slew limit
+acc_13_keepout,2026-12-24,82a82ac,remora_acc,cts,23.4,0,13.1,,,1210.3,9532,hard blockage over the queue macros and keep-outs; placer counts 2099 um2 fixed in the fence; density 0.60; 1801 hold cells; peak fence column 94%
+acc_14_density,2026-12-24,82a82ac,remora_acc,cts,13.1,0,6.3,,,1183.6,9133,PLACE_DENSITY 0.45; fence cells spread at about 40%; 1593 hold cells; slices 1 to 3 padded by the tree step
+acc_15_delay_cells,2026-12-24,82a82ac,remora_acc,cts,13.1,0,9.7,,,1145.4,8273,HB delay cells freed for hold repair; 817 hold cells (384 in the fence)
+acc_16_scan_en,2026-12-24,82a82ac,remora_acc,grt,1.2,0,4.6,0,,1152.9,8338,scan_en and test_mode two cycles in the flow mode; global route without hot spot; 590 pins over the slew limit
+acc_17_route,2026-12-24,82a82ac,remora_acc,final,-145.6,-1671.5,-5.8,0,2,1152.9,8338,routed to GDS with the ECO's slice GDS; detailed route 61 min; 2 M2 markers at the notch face; slice 1 results miss setup on unbuffered channel nets (1309 ps slew); tree balanced on the pre-ECO views
+acc_18_signoff,2026-12-24,82a82ac,remora_acc,signoff,-146.0,,,,2,1152.9,8338,two sign-off runs; taps in the quadrant rows and bracket-free scan buffer names mended; slack electrical routing crossings gatesim power pending; drc not finished at writing
+13_eco,2026-12-24,fe82467,remora_slice,eco,8.1,0,4.2,0,0,5070.7,37278,first ECO round: 15 clock drivers or buffers for clock slew; 180 hold buffers; neighbours' nets rerouted; 15568 nets; figures from the sign-off of run 14
+14_signoff,2026-12-24,fe82467,remora_slice,signoff,8.1,0,4.2,0,0,5070.7,37278,signoff FAIL: pending hold row passes now; 1 slew pin at 343.8 ps; everything else passes; clock slew 56.6 ps SS
+acc_18b_signoff,2026-12-24,811fe33,remora_acc,signoff,-146.0,-1667,4.6,,2,1152.9,8338,sign-off without DRC: 15 pass; rtl failed on reset_seen outside the guard (mended after); levels waits for the slice; slack electrical routing crossings power ir open
