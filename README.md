@@ -45,7 +45,7 @@ with the project's own checks passing, would be.
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL without DRC: 15 checks pass (hold, clocks, LVS, equivalence, grid, placement, SDC checks among them); slack, electrical, routing, crossings, power and IR drop open; rtl failed on an RTL fault mended after the run; levels waits for the slice; gate-level runs pass in a run of their own; DRC not finished | acc_18 |
 | flat timing across the levels | no negative slack | fast: setup +49.5 ps, hold +4.2 ps; slow: setup -134.7 ps on 230 boundary endpoints | `runs/flat_timing.rst` |
 | scan shift, every chain | shifts | 8 slice chains (run 13 layout) and all 36 chains through the top (global route) | `make own-checks` |
-| four-state reset simulation | no unknown control output | none, on the RTL and the netlists | `make own-checks` |
+| four-state reset simulation | no unknown control output | none, on the RTL and on the top's synthesized netlist with the routed slice of run 11 | `make own-checks` |
 | `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end; its steps were run one by one as the records say | |
 
 ## What is closed and what is open
@@ -56,14 +56,17 @@ generated cases; the RTL, frozen; the top-level testbench (twelve sign-off runs
 and the counter wrap run, all passing against the model); coverage and
 mutants; the project's own checks (four-state reset simulation, scan shift,
 SLVT share, clock slew, withdrawn macro, floorplan and top floorplan, flat
-timing), each shown to fail on a bad input; both levels routed to GDS from
-the committed flow, with the slice's ECO stage, its views written one corner
-a session, and a full sign-off run on each level.
+timing), each shown to fail on a bad input; both levels routed to GDS, the
+slice with its ECO stage and its views written one corner a session, and
+sign-off run on each level (the top's without a finished DRC). The top's
+routed database had its eight scan port buffers renamed by a one-off script,
+a change that its stitch script now makes itself (run acc_18).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice: one data pin over the slew limit at the slow corner, and the pending
-  hold row, which the ECO mended, still to be removed with a clean run.
+- Slice: one data pin over the slew limit at the slow corner. The hold row
+  that the ECO mended was removed from the pending list after run 14, and no
+  run has been made since.
 - Top: slice 1's results miss setup at the slow corner by up to 146.0 ps and
   one `punt_ready` path by 25.5 ps, 570 pins are over the slew limit and one
   over its capacitance limit on the unbuffered channel nets, two M2 markers
