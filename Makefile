@@ -52,18 +52,20 @@ final: | $(SLICE)/results/5_route.odb
 	cp $(SLICE)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
 
 # timing ECO on the routed slice, into a layout of its own
-# ECO_SOURCE=$(SLICE_ECO) takes a further round on the ECO's own layout and replaces it.
+# ECO_SOURCE=$(SLICE_ECO) takes a further round on the ECO's own layout and replaces it. ECO_REROUTE_NETS lists
+# nets that are routed again as well, such as the net that a DRT-1231 stop names.
 SLICE_ECO := build/remora_slice/$(SLICE_VARIANT)_eco
 ECO_SOURCE ?= $(SLICE)
 ECO_HOLD_MARGIN ?= 12
 ECO_CLOCK_SLEW ?= 55
+ECO_REROUTE_NETS ?=
 ECO_FLOW = $(ORFS) WORK_HOME=$(SLICE_ECO) RESULTS_DIR=$(SLICE_ECO)/results LOG_DIR=$(SLICE_ECO)/logs \
   REPORTS_DIR=$(SLICE_ECO)/reports OBJECTS_DIR=$(SLICE_ECO)/objects
 .PHONY: eco
 eco: | $(ECO_SOURCE)/results/6_final.odb
 	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs
 	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(SLICE_ECO)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png

@@ -25,10 +25,12 @@ Fix
 ``flow/scripts/eco.tcl`` now mends clock slew first: every clock pin over
 ``ECO_CLOCK_SLEW`` (55 ps) has its driver sized to the strongest cell of its
 kind, or gets a BUFx24 among its far loads. It then runs ``repair_design``
-with a 10% slew margin and hold repair with ``ECO_HOLD_MARGIN`` (12 ps). The
-wires of every net on a changed cell and on the cells within a micron and a
-row of it are destroyed, except the neighbours' clock nets, so that the
-router is free to reach the pins around new cells::
+and hold repair with ``ECO_HOLD_MARGIN`` (12 ps). The wires of every net on a
+changed cell and on the cells within a micron and a row of it are destroyed,
+so that the router is free to reach the pins around new cells. In this round
+the neighbours' clock nets were freed too, ``repair_design`` had no slew
+margin, and drivers were sized inside the same loop as the buffers were
+added; run 15 describes the later changes::
 
     eco: clock slew, 5 drivers sized up, 10 buffers added
     [INFO RSZ-0046] Found 1003 endpoints with hold violations.
@@ -41,12 +43,12 @@ router is free to reach the pins around new cells::
     [INFO DRT-0199]   Number of violations = 0.
 
 Two earlier starts stopped at once on ``EST-0104`` (inconsistent parasitics
-state), because cells were resized after the placement estimate was made;
-the drivers are now sized before it. Freeing the neighbours' nets rerouted
-about 40% of the slice, which is why routing took most of two hours. The
-committed script also retries the router up to three times when it still
-stops on DRT-1231, destroying the failing pin's net; that loop was added after
-this round and first ran in a second round (below).
+state), because a driver was moved by odb and fillers were removed after the
+placement estimate was made; neither is done there any more. Freeing the
+neighbours' nets rerouted about 40% of the slice, which is why routing took
+most of two hours. The router did not stop on DRT-1231 in this round.
+``RSZ-0032`` counts only the last pass of hold repair: the layout holds 1,196
+new hold buffers.
 
 Results
 -------
@@ -63,14 +65,12 @@ router markers                           0               0
 placed cells                             36,071          37,278
 =======================================  ==============  ===============
 
-The clock slew figures come from ``scripts/clock_slew.sh`` with sign-off's
-parasitics of each layout, in func and shift mode alike.
+The clock slew figures come from ``scripts/clock_slew.sh`` with the final
+report's SPEF of each layout (``6_final.spef``), in func and shift mode alike.
 
 Open
 ----
 
-One pin is still over the slew limit. A second round on the ECO's own layout
-(``make eco ECO_SOURCE=build/remora_slice/base_eco``) was started at 18:02:
-it changed 223 cells and rerouted 4,520 nets, met DRT-1231 once and retried,
-and had not finished when this record was written, so its layout is not
-part of any figure here. ``make signoff`` runs only the first round.
+One pin is still over the slew limit. A second round on this layout (run 15)
+met DRT-1231, ended with 647 router markers and was discarded, so this
+layout is the slice's ECO result.

@@ -37,4 +37,4 @@ by the next operation's row beats before ``rbk_valid`` can show it. Both are
 listed in ``tb/README.rst``.
 
 The pending file was then edited, so this run's verdict is not the one that
-a new run on the same layout would give. No clean run was made after the edit.
+a new run on the same layout would give. Run 16 is the run after the edit.

@@ -28,3 +28,5 @@ acc_18_signoff,2026-12-24,82a82ac,remora_acc,signoff,-146.0,,,,2,1152.9,8338,two
 13_eco,2026-12-24,fe82467,remora_slice,eco,8.1,0,4.2,0,0,5070.7,37278,first ECO round: 15 clock drivers or buffers for clock slew; 180 hold buffers; neighbours' nets rerouted; 15568 nets; figures from the sign-off of run 14
 14_signoff,2026-12-24,fe82467,remora_slice,signoff,8.1,0,4.2,0,0,5070.7,37278,signoff FAIL: pending hold row passes now; 1 slew pin at 343.8 ps; everything else passes; clock slew 56.6 ps SS
 acc_18b_signoff,2026-12-24,811fe33,remora_acc,signoff,-146.0,-1667,4.6,,2,1152.9,8338,sign-off without DRC: 15 pass; rtl failed on reset_seen outside the guard (mended after); levels waits for the slice; slack electrical routing crossings power ir open
+15_eco,2026-12-24,80e86eb,remora_slice,eco,11.3,0,9.2,,647,5087,37500,second round on run 13's layout with 10 ps hold margin; DRT-1231 in pass 3; routing again in the session stuck at 647 markers; discarded and run 13 restored
+16_signoff,2026-12-24,811fe33,remora_slice,signoff,8.1,0,4.2,,0,5070.7,37278,signoff OPEN on run 13's layout: 27 passed; slew pin _32916_/B 343.8 ps pending; mutant survivors 12 and 105 again

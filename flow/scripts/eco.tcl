@@ -189,6 +189,13 @@ dict for {name entry} $freed {
     }
   }
 }
+foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: ECO_REROUTE_NETS names $name, which the slice does not have"
+  }
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -200,26 +207,24 @@ puts "eco: [llength $changed] cells changed, [expr {[dict size $freed] - [llengt
 global_route -end_incremental
 
 # detailed routing
-# The router can still stop on DRT-1231 at a pin of a net that the ECO left alone. Its wires are then destroyed
-# as well and the router runs again in the same session, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# DRT-1231 (a pin without access point) can still stop the router on a net that the ECO left alone. Routing again
+# in the same session then stayed at 647 markers from the fifth pass to the last, so the run stops and names the
+# net for ECO_REROUTE_NETS instead. A route with markers left never replaces the layout.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    set slash [string last / $pin_name]
+    set net [[[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm \
+      [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, so add [$net getName] to ECO_REROUTE_NETS and run again"
   }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set net [[[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm \
-    [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: routing again with the wires of [$net getName] destroyed"
+  error $message
+}
+set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} {
+  error "eco: $markers router violations left, so the layout is not written"
 }
 
 # fill

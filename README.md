@@ -40,7 +40,7 @@ with the project's own checks passing, would be.
 | slice slew, capacitance | Liberty | 1 pin at 343.8 ps against 320 ps at SS (pending) | run 14 |
 | slice clock slew at every tree pin | 60 ps (SDC) | 56.6 ps at SS, 51.2 ps at FF | `scripts/clock_slew.sh` on run 13 |
 | slice DRC, LVS, IR drop, power | sign-off | 0 DRC, LVS clean, 0.95% against 1%, 74.1 mW | run 14 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: a pending row that now passes (hold) and one slew pin | run 14 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; one slew pin pending | run 16 |
 | top routed to GDS | 0 router markers | 2 M2 spacing markers at the notch face (pending) | acc_17 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL without DRC: 15 checks pass (hold, clocks, LVS, equivalence, grid, placement, SDC checks among them); slack, electrical, routing, crossings, power and IR drop open; rtl failed on an RTL fault mended after the run; levels waits for the slice; gate-level runs pass in a run of their own; DRC not finished | acc_18 |
 | flat timing across the levels | no negative slack | fast: setup +49.5 ps, hold +4.2 ps; slow: setup -134.7 ps on 230 boundary endpoints | `runs/flat_timing.rst` |
@@ -64,9 +64,10 @@ a change that its stitch script now makes itself (run acc_18).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice: one data pin over the slew limit at the slow corner. The hold row
-  that the ECO mended was removed from the pending list after run 14, and no
-  run has been made since.
+- Slice: one data pin over the slew limit at the slow corner (343.8 ps
+  against 320 ps at `_32916_/B`), which neither ECO round mended. A second
+  ECO round (run 15) ended at 647 router markers and was discarded, and the
+  committed ECO script has not been run from scratch in its present form.
 - Top: slice 1's results miss setup at the slow corner by up to 146.0 ps and
   one `punt_ready` path by 25.5 ps, 570 pins are over the slew limit and one
   over its capacitance limit on the unbuffered channel nets, two M2 markers
