@@ -430,7 +430,8 @@ def workload():
         eir = rm.encode_rate(per_unit * rng.uniform(0.1, 0.5))
         network.configs[policer] = rm.pack_config(cir, eir, rng.randrange(2000, 20000), rng.randrange(1500, 16000))
 
-    case.settings.update(reg_clk_ps=2000, measure=(200, 2700))
+    # reg_clk at the func mode's 10 ns, since this run gives the activity for sign-off's power figure
+    case.settings.update(reg_clk_ps=10000, measure=(200, 2700))
     network.load(case.setup)
     case.start_phase()
     model, outcomes, _ = case.run(exact_pick)
