@@ -260,6 +260,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # the reg_clk flops follow a lockup latch on clk, which holds the last clk bit for half a cycle
   set lockup ""
   if {$chain == $chain_count - 1 && [llength $register] > 0} {
+    # The latch's D is no scan pin, so in the func mode it is a second load of the flop before it, which therefore
+    # may not be a synchronizer's first stage (run acc_18 ended chain 35's clk part on one).
+    set before [expr {[llength $order] - 1}]
+    while {$before >= 0 && [is_first_stage [lindex $order $before]]} {
+      incr before -1
+    }
+    if {$before < 0} {
+      error "scan: chain $bit has no clk flop that may feed its lockup latch"
+    }
+    if {$before != [llength $order] - 1} {
+      set moved [lindex $order $before]
+      set order [linsert [lreplace $order $before $before] end $moved]
+    }
     set tail [lmap record [column_order $register] {lindex $record 2}]
     set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$bit]
     lassign [centre [lindex $order end]] x_from y_from
