@@ -64,6 +64,77 @@ dict for {net_name pins} [clock_pins_over $clock_slew_limit] {
   }
 }
 
+# output port drivers
+# The top's channel wires load a slice output with up to 70 fF and 10 kOhm over about 300 um (top run acc_17), where
+# the SDC's 5 fF had left a BUFx2 on every output; its own resistance then added some 150 ps to the far end's delay
+# and its slew reached the top's port buffers at over 1 ns. Every buffer that drives an output port becomes
+# ECO_PORT_BUFFER.
+proc stronger_master {master} {
+  # the next drive of the same cell family and threshold voltage, or "" at the strongest
+  if {![regexp {^([A-Z0-9]+x)([0-9]+)([a-z]*)(_ASAP7_75t_\w+)$} $master -> family drive suffix vt]} {
+    return ""
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 24} {incr next} {
+    foreach candidate [list $family$next$suffix$vt $family$next$vt ${family}${next}f$vt] {
+      if {[llength [get_lib_cells -quiet */$candidate]] > 0} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+set port_buffer $::env(ECO_PORT_BUFFER)
+set port_sized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set inst [get_cells [[$driver getInst] getName]]
+  set master [get_property $inst ref_name]
+  if {[string match BUF* $master] && $master ne $port_buffer} {
+    replace_cell $inst [lindex [get_lib_cells */$port_buffer] 0]
+    incr port_sized
+  }
+}
+puts "eco: $port_sized output port buffers made $port_buffer"
+
+# data slew
+# Sign-off's extraction read a few data pins up to 8% slower than the flow's SPEF, and repair_design does not count
+# a pin that the SPEF puts just under the limit. The driver of every data pin over ECO_DATA_SLEW ps at the slow
+# corner takes the next drive of its kind.
+set data_sized 0
+set data_seen [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_DATA_SLEW)} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: [get_full_name $pin] at $slew ps has no single driving cell, left as it is"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  if {[dict exists $data_seen $name]} {
+    continue
+  }
+  dict set data_seen $name 1
+  set master [get_property $inst ref_name]
+  set stronger [stronger_master $master]
+  puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, driver $name ($master) to [expr {$stronger eq "" ? "none" : $stronger}]"
+  if {$stronger ne ""} {
+    replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+    incr data_sized
+  }
+}
+puts "eco: data slew, $data_sized drivers sized up"
+
 # Placement estimates are made and the SPEF is read again on top of them. That leaves the estimator active, so
 # that every net the repair creates or changes gets an estimate instead of no wire at all. The drivers are sized
 # before this, because once the estimator is active, replace_cell and odb edits such as remove_fillers make the
