@@ -152,6 +152,7 @@ set channel_east [expr {round(($channel_east + 0.1) * $dbu)}]
 set strongest {BUF BUFx12f AND2 AND2x6 INV INVx11}
 set kept 0
 set sized 0
+set buffered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "remora_slice"} {
     continue
@@ -171,14 +172,38 @@ foreach inst [$block getInsts] {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
       set cell [$driver getInst]
-      if {![regexp {^(BUF|AND2|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [[$cell getMaster] getName] -> kind flavor]} {
-        continue
+      if {[regexp {^(BUF|AND2|INV)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [[$cell getMaster] getName] -> kind flavor]} {
+        $cell swapMaster [[ord::get_db] findMaster [dict get $strongest $kind]_ASAP7_75t_$flavor]
+        incr sized
+      } else {
+        # Any other driver gets a BUFx12f beside it, which takes the run. Left to itself, a NOR2x1 in the punt
+        # merge drove slice 2's punt_ready with 67.3 fF against its 46.1 fF limit and missed setup (acc_17).
+        # The buffer is made in the database, since the resizer's insert_buffer stops here on the placement
+        # estimate that the odb moves above have outdated (EST-0104).
+        if {[llength [$net getBTerms]] == 0} {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] chanbuf_$buffered]
+          $buffer setLocation {*}[$cell getLocation]
+          $buffer setPlacementStatus PLACED
+          set run [odb::dbNet_create $block chanbuf_${buffered}_net]
+          foreach load [$net getITerms] {
+            if {$load ne $driver} {
+              $load disconnect
+              $load connect $run
+            }
+          }
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $run
+          set net $run
+          incr buffered
+        }
       }
-      $cell swapMaster [[ord::get_db] findMaster [dict get $strongest $kind]_ASAP7_75t_$flavor]
-      incr sized
     }
     $net setDoNotTouch 1
     incr kept
   }
 }
-puts "port cells: $kept channel nets kept without buffers, $sized drivers made the strongest of their kind"
+if {$buffered > 0} {
+  global_connect
+}
+puts "port cells: $kept channel nets kept without buffers, $sized drivers made the strongest of their kind,\
+  $buffered other drivers given a BUFx12f"
