@@ -188,7 +188,9 @@ puts "eco: clock slew, $clock_sized drivers sized up, $clock_buffers buffers add
 # Nets that are routed again can come out longer than before, so design rules are repaired with a tenth of the
 # limit in hand.
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# The setup margin allows for the routes that the round lays again: in the third round a path at +8 ps came out of
+# routing at -1.1 ps in the flow's SPEF and at -7.6 ps in sign-off (run 19).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
