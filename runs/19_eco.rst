@@ -47,7 +47,7 @@ pin that had stopped run 15::
 The second start, with ``ECO_REROUTE_NETS='stage1_descriptor\[9\]'``, freed
 5,642 nets.
 Its router went from 8,324 markers in the first pass to none in the
-seventh, and the stage took 1 hour 55 minutes with the report and GDS.
+seventh, and this start took 2 hours 16 minutes with the report and GDS.
 
 Results
 -------
