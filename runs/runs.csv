@@ -30,3 +30,7 @@ acc_18_signoff,2026-12-24,82a82ac,remora_acc,signoff,-146.0,,,,2,1152.9,8338,two
 acc_18b_signoff,2026-12-24,811fe33,remora_acc,signoff,-146.0,-1667,4.6,,2,1152.9,8338,sign-off without DRC: 15 pass; rtl failed on reset_seen outside the guard (mended after); levels waits for the slice; slack electrical routing crossings power ir open
 15_eco,2026-12-24,80e86eb,remora_slice,eco,11.3,0,9.2,,647,5087,37500,second round on run 13's layout with 10 ps hold margin; DRT-1231 in pass 3; routing again in the session stuck at 647 markers; discarded and run 13 restored
 16_signoff,2026-12-24,811fe33,remora_slice,signoff,8.1,0,4.2,,0,5070.7,37278,signoff OPEN on run 13's layout: 27 passed; slew pin _32916_/B 343.8 ps pending; mutant survivors 12 and 105 again
+19_eco,2026-12-25,4ce54d6,remora_slice,eco,-1.1,-1.1,2.5,0,0,5247.7,41477,third ECO round on run 13: 258 output port buffers to BUFx12f; slew pin's driver sized up; 118 hold buffers; DRT-1231 on the first start; figures from the flow's final report
+20_signoff,2026-12-25,4ce54d6,remora_slice,signoff,-7.6,-7.6,,,,5247.7,41477,stopped after its timing checks: slew row mended; punt_ready to u_punt_queue.punt_data[37] misses setup; lvs crossings equiv pass
+acc_19_route,2026-12-25,93e4d06,remora_acc,final,-36.4,-58.5,10.0,0,0,1133.9,8143,M2 and M3 kept out of the channels; chain 35 lockup after a second stage; punt_ready driver buffered; 0 router markers; final timing with the run-19 slice views
+acc_20_signoff,2026-12-25,93e4d06,remora_acc,signoff,-118.7,,10.4,,0,1133.9,8143,full sign-off on the run-13 slice views: FAIL; drc lvs routing crossings power pass; IR 5.67%; 525 slew pins

@@ -11,15 +11,15 @@ slices and reads them back, and the punt merge with its 256-record queue
 toward the host. The block is an L-shaped partition in ASAP7, closed with
 OpenROAD-flow-scripts.
 
-![Routed top with its four slices](doc/images/remora_acc_routed.png)
+![Routed top with its four slices (run acc_19)](doc/images/remora_acc_routed.png)
 
 ## Targets and results
 
 The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
-on the flow files of this commit unless the record says otherwise; the
-records are in `runs/` and the table of runs in `runs/runs.csv`. Nothing is
-signed off: only a `SIGNOFF PASS` of the `signoff` command at every level,
-with the project's own checks passing, would be.
+on the flow files of the commit that each record names; the records are in
+`runs/` and the table of runs in `runs/runs.csv`. Nothing is signed off: only
+a `SIGNOFF PASS` of the `signoff` command at every level, with the project's
+own checks passing, would be.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,26 +27,30 @@ with the project's own checks passing, would be.
 | latency, accepted to presented | at most 16 cycles | 12 | bench `+test=workload` |
 | sustained run against the model | bit for bit | matches, 12,000 lookups | bench `+test=workload` |
 | testbench | every run passes | 12 of 12 sign-off runs, and `+test=wrap` past the counter wrap | `make ci`, `make bench-wrap` |
-| coverage | lines and branches at 90% | 100% and 100% (slice), pass at the top | runs 14, acc sign-off |
-| mutants | sign-off bars | 30 of 30 and 19 of 20 at the top; 29 of 30 and 19 of 20 at the slice | `make ci`, run 14 |
+| coverage | lines and branches at 90% | 100% and 100% (slice), 100% and 99.7% (top) | run 14, acc_20 |
+| mutants | sign-off bars | 100% and 95% of the control draws at the top; 29 of 30 and 19 of 20 at the slice | acc_20, run 14 |
 | withdrawn fakeregfile_128x64 | absent from every library set | absent at both levels | `make own-checks` |
 | slice cells at first synthesis | about 24,000 (WAYS 2 planned) | 26,904 at WAYS 2, 27,224 at WAYS 3; WAYS = 2 | runs 01, 02 |
-| slice outline and utilization | 52% | 159.84 x 131.22 um; 50.4% placed, 54.6% routed | runs 05, 14 |
-| top's fenced region | 52% | 34.72 x 130.95 um, 49.8% placed; 36.1% of the rows outside the macro blockages after the tree | acc_12, acc_17 |
+| slice outline and utilization | 52% | 159.84 x 131.22 um; 50.4% placed, 54.9% after the third ECO round | runs 05, 19 |
+| top's fenced region | 52% | 34.72 x 130.95 um, 49.8% placed; 36.0% of the rows outside the macro blockages after routing | acc_12, acc_19 |
 | L die | W = 2H | 573.48 x 286.74 um, 131,552 um2 with the notch obstructed | `make acc-check-floorplan` |
-| channels between slices | at most 12 um | 11.88 and 11.92 um | `make acc-check-floorplan` |
+| channels between slices | at most 12 um | 11.88 and 11.92 um | `make acc-check-floorplan` (43 of 43 on acc_19) |
 | SLVT share | at most 25% of cells | 5.3% (slice), 15.6% (top) | `make own-checks` |
-| slice setup and hold, SS / FF, extracted | no negative slack | setup +8.1 ps at SS, hold +4.2 ps at FF | run 14 (sign-off) |
-| slice slew, capacitance | Liberty | 1 pin at 343.8 ps against 320 ps at SS (pending) | run 14 |
-| slice clock slew at every tree pin | 60 ps (SDC) | 56.6 ps at SS, 51.2 ps at FF | `scripts/clock_slew.sh` on run 13 |
-| slice DRC, LVS, IR drop, power | sign-off | 0 DRC, LVS clean, 0.95% against 1%, 74.1 mW | run 14 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; one slew pin pending | run 16 |
-| top routed to GDS | 0 router markers | 2 M2 spacing markers at the notch face (pending) | acc_17 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL without DRC: 15 checks pass (hold, clocks, LVS, equivalence, grid, placement, SDC checks among them); slack, electrical, routing, crossings, power and IR drop open; rtl failed on an RTL fault mended after the run; levels waits for the slice; gate-level runs pass in a run of their own; DRC not finished | acc_18 |
-| flat timing across the levels | no negative slack | fast: setup +49.5 ps, hold +4.2 ps; slow: setup -134.7 ps on 230 boundary endpoints | `runs/flat_timing.rst` |
-| scan shift, every chain | shifts | 8 slice chains (run 13 layout) and all 36 chains through the top (global route) | `make own-checks` |
+| slice setup and hold, SS / FF, extracted | no negative slack | setup -7.6 ps at SS on one `punt_ready` path after the third ECO round (run 20); +8.1 ps and hold +4.2 ps at FF before it (run 16) | runs 16, 20 |
+| slice slew, capacitance | Liberty | no pin over its limit after the third ECO round (run 20); one pin at 343.8 ps against 320 ps before it (run 16) | runs 16, 20 |
+| slice clock slew at every tree pin | 60 ps (SDC) | 56.6 ps at SS, 51.2 ps at FF on run 13 | `scripts/clock_slew.sh`, run 13 |
+| slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 74.1 mW (run 16); LVS clean again after the third round (run 20) | 0 DRC markers, LVS clean, 0.95% against 1%, 74.1 mW (run 16); LVS clean again after the third round (run 20)_RUN |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 13's layout (27 pass, the slew pin open); the third round's run was stopped after its setup miss | SIGNOFF OPEN on run 13's layout (27 pass, the slew pin open); the third round's run was stopped after its setup miss_RUN |
+| top routed to GDS | 0 router markers | 0 markers, DRC 0 in the judged rules, LVS clean | acc_19, acc_20 |
+| top setup and hold, extracted | no negative slack | setup at SS -36.4 ps (`u_gate_punt` to slice 2's `punt_ready`), output setup at SS -22.1 ps (slice 3's `res_desc[25]`); hold +10.0 ps | acc_21 |
+| top slew, capacitance | Liberty | 444 pins over 320 ps at SS, worst 1.057 ns, on channel runs; 1 pin at 23.78 fF against 23.04 fF | acc_21 |
+| top IR drop | at most 2% | 5.53% VDD, 5.67% VSS at the slices; top cells up to 2.7% | acc_20 |
+| top power | sign-off | 308.3 mW at TT on the workload | acc_20 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on acc_19 with the run-13 slice: 22 checks pass, DRC and LVS among them; slack, electrical, IR drop and levels open | acc_20 |
+| flat timing across the levels | no negative slack | fast: setup +49.5 ps, hold +4.2 ps; slow: setup -134.7 ps on 230 boundary endpoints (acc_17 with run 13) | `runs/flat_timing.rst` |
+| scan shift, every chain | shifts | 8 slice chains and all 36 chains through the routed top of acc_19 | `make own-checks` |
 | four-state reset simulation | no unknown control output | none, on the RTL and on the top's synthesized netlist with the routed slice of run 11 | `make own-checks` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end; its steps were run one by one as the records say | |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end: the slice alone took 3 h 48 min to GDS in its first run, and the steps were run one by one as the records say | |
 
 ## What is closed and what is open
 
@@ -56,29 +60,30 @@ generated cases; the RTL, frozen; the top-level testbench (twelve sign-off runs
 and the counter wrap run, all passing against the model); coverage and
 mutants; the project's own checks (four-state reset simulation, scan shift,
 SLVT share, clock slew, withdrawn macro, floorplan and top floorplan, flat
-timing), each shown to fail on a bad input; both levels routed to GDS, the
-slice with its ECO stage and its views written one corner a session, and
-sign-off run on each level (the top's without a finished DRC). The top's
-routed database had its eight scan port buffers renamed by a one-off script,
-a change that its stitch script now makes itself (run acc_18).
+timing), each shown to fail on a bad input; both levels routed to GDS from the
+committed flow, the slice with its ECO stage and its views written one corner
+a session, and a full sign-off run on each level. At the top, routing, DRC,
+LVS, crossings and the workload's power now pass (acc_20, acc_21).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice: one data pin over the slew limit at the slow corner (343.8 ps
-  against 320 ps at `_32916_/B`), which neither ECO round mended. A second
-  ECO round (run 15) ended at 647 router markers and was discarded, and the
-  committed ECO script has not been run from scratch in its present form.
-- Top: slice 1's results miss setup at the slow corner by up to 146.0 ps and
-  one `punt_ready` path by 25.5 ps, 570 pins are over the slew limit and one
-  over its capacitance limit on the unbuffered channel nets, two M2 markers
-  stand at the notch face, the lockup latch of chain 35 follows a
-  synchronizer's first stage, and the workload case runs `reg_clk` at 2 ns
-  against the SDC's 10 ns, which leaves power and IR drop unjudged. DRC has
-  not finished in any run at the top, and the tree was balanced on the slice
-  views from before the ECO.
-- Flat timing misses setup at the slow corner by up to 134.7 ps across the
-  slice boundary, because the top's tree clocks the slices 30 to 155 ps after
-  its own registers.
+- Slice: the third ECO round (run 19) mended the last slew pin and gave every
+  output a BUFx12f for the top's channel wires, but one `punt_ready` path then
+  missed setup by 7.6 ps at SS (run 20). A fourth round with a 12 ps setup
+  margin (run 21) had not finished routing when this was written.
+- Top, slew: 444 pins over 320 ps at SS (acc_21), at the far end of channel
+  runs of 200 to 600 um. On M4 and M5 such a run's own RC gives a far-end
+  slew over the limit whatever drives it; it needs M6 and M7 for most of its
+  length or a repeater, and the plan's channels have no rows. This, and not
+  the drivers, is what keeps the channel nets over the limit.
+- Top, IR drop: 5.53% on VDD and 5.67% on VSS against 2% at the slices, the
+  top's own cells up to 2.7% (acc_20). The grid over the slices was not sized
+  for four slices of 74 mW.
+- Top, timing: setup at SS misses by 36.4 ps from `u_gate_punt` to slice 2's
+  `punt_ready` and by 22.1 ps at slice 3's `res_desc[25]` output, and one pin
+  is 0.74 fF over its capacitance limit (acc_21).
+- Flat timing has not been run on the acc_19 top; on acc_17 it missed setup at
+  the slow corner by up to 134.7 ps across the slice boundary.
 - `make signoff` has not been run from a clean checkout end to end.
 
 Mutant survivors, each read and explained in `tb/README.rst`: at the top, a
