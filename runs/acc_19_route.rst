@@ -82,7 +82,10 @@ the global route's, and in the final report the SPEF of each corner with the
 slice views of run 13. The router went from 2,769 markers in its first pass to
 none in its sixth; acc_17 had kept two at the notch face after 64.
 
-The tree step balanced the slices with one padding buffer (acc_17: seven):
+The tree step put 7, 5 and 6 padding BUFx4 ahead of the clock pins of slices 1, 2
+and 3, one in its first balancing and the rest for inputs that the placement
+estimate judged worse off than the outputs (acc_17: seven on slice 1). The
+arrivals at the slices' registers:
 
 ==============  ========  ========  ========  ========  =============
 corner          u_slice0  u_slice1  u_slice2  u_slice3  top registers

@@ -230,6 +230,49 @@ slice 1, whose clock took seven padding buffers, its results. The top's own
 sign-off times the same ``punt_ready`` path of slice 2 at -25.5 ps with the
 views, about 110 ps better than the flat run. The difference was not traced.
 
+The acc_19 top with the third slice round
+-----------------------------------------
+
+The check was run again on the acc_19 top: its netlist and SPEF of each
+corner from its sign-off run (acc_21), and the slice's netlist and SPEF from
+the flow's final report of the third ECO round (run 19), since the slice's
+own sign-off run of that layout (run 20) had been stopped before it left its
+outputs. Func and shift mode, two threads, 16 minutes in all::
+
+    make flat-timing FLAT_MODES='func shift' FLAT_SLICE_NETLIST=.../6_final.v FLAT_SLICE_SPEF=.../6_final.spef
+
+    flat_timing: linked, 157785 leaf cells
+    flat_timing: setup: worst slack -143.0 ps at u_slice2/u_punt_queue.punt_data[37]$_DFFE_PP_/D, TNS -10985.1 ps, 243 violating endpoints
+    flat_timing: hold: worst slack 26.2 ps at u_slice0/u_policer.stage9_payload[25]$_DFF_P_/SI, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: FAIL setup slack -143.0 ps at u_slice2/u_punt_queue.punt_data[37]$_DFFE_PP_/D
+    flat_timing: setup: worst slack 48.3 ps at res3_desc[25], TNS 0.0 ps, 0 violating endpoints
+    flat_timing: hold: worst slack 2.5 ps at u_slice0/u_output_store.g_entry[14].descriptor[63]$_DFF_P_/D, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: PASS func fast
+    flat_timing: PASS shift slow
+    flat_timing: PASS shift fast
+
+Worst setup slack at the slow corner by boundary group and slice, in ps:
+
+=============  ========  ========  ========  ========
+group          u_slice0  u_slice1  u_slice2  u_slice3
+=============  ========  ========  ========  ========
+descriptors    -134.8    162.9     -76.6     169.4
+res_ready      -26.2     -50.3     28.4      -80.0
+results        488.6     44.4      410.0     -68.6
+punt_beats     247.5     434.2     -98.9     440.1
+punt_ready     24.5      211.7     -143.0    221.0
+table_bus      110.5     440.7     136.1     682.8
+=============  ========  ========  ========  ========
+
+Slice 1's results, -121.6 ps on acc_17, now pass by 44.4 ps with the BUFx12f
+on the slice's outputs, though its clock still takes seven padding buffers;
+slice 3's, whose clock took six in acc_19, miss by 68.6 ps. Slice 0's and 2's
+descriptors, slice 2's ``punt_ready`` and punt beats, and ``res_ready`` into
+three slices still miss, all on channel runs of 200 um or more whose slew is
+over the limit. The fast corner passes with 2.5 ps of hold at a slice's own
+register, the figure of the flow's final report for that layout alone;
+shift mode passes at both corners. The slice SPEF here is the flow's, not sign-off's.
+
 Open
 ----
 
