@@ -46,8 +46,8 @@ own checks passing, would be.
 | top slew, capacitance | Liberty | 444 pins over 320 ps at SS, worst 1.057 ns, on channel runs; 1 pin at 23.78 fF against 23.04 fF | acc_21 |
 | top IR drop | at most 2% | 5.53% VDD, 5.67% VSS at the slices; top cells up to 2.7% | acc_20 |
 | top power | sign-off | 308.3 mW at TT on the workload | acc_20 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on acc_19 with the run-13 slice: 22 checks pass, DRC and LVS among them; slack, electrical, IR drop and levels open | acc_20 |
-| flat timing across the levels | no negative slack | fast: setup +49.5 ps, hold +4.2 ps; slow: setup -134.7 ps on 230 boundary endpoints (acc_17 with run 13) | `runs/flat_timing.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, DRC and LVS among them; slack and electrical open; IR drop and levels failed for want of a slice run of record (acc_21). With the run-13 slice: FAIL, 22 pass, IR drop 5.67% (acc_20) | acc_20, acc_21 |
+| flat timing across the levels | no negative slack | func slow: setup -143.0 ps, 243 boundary endpoints; func fast: setup +48.3 ps, hold +2.5 ps; shift passes at both corners (acc_19 with run 19) | `runs/flat_timing.rst` |
 | scan shift, every chain | shifts | 8 slice chains and all 36 chains through the routed top of acc_19 | `make own-checks` |
 | four-state reset simulation | no unknown control output | none, on the RTL and on the top's synthesized netlist with the routed slice of run 11 | `make own-checks` |
 | `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end: the slice alone took 3 h 48 min to GDS in its first run, and the steps were run one by one as the records say | |
@@ -82,8 +82,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Top, timing: setup at SS misses by 36.4 ps from `u_gate_punt` to slice 2's
   `punt_ready` and by 22.1 ps at slice 3's `res_desc[25]` output, and one pin
   is 0.74 fF over its capacitance limit (acc_21).
-- Flat timing has not been run on the acc_19 top; on acc_17 it missed setup at
-  the slow corner by up to 134.7 ps across the slice boundary.
+- Flat timing on acc_19 with the third slice round misses setup at the slow
+  corner by up to 143.0 ps on 243 boundary endpoints (descriptors of slices 0
+  and 2, `res_ready`, slice 2's punt paths, slice 3's results), all on channel
+  runs of 200 um or more; the fast corner and shift mode pass.
 - `make signoff` has not been run from a clean checkout end to end.
 
 Mutant survivors, each read and explained in `tb/README.rst`: at the top, a
