@@ -27,8 +27,23 @@ freed again, as a precaution. Although only 916 nets were freed, the
 router's passes sweep the whole slice: the first took about 25 minutes, with
 other runs on the machine, and ended with 2,650 markers, the second with 348.
 
-Status
-------
+The third pass ended with none, and the stage, started at 01:40, wrote its
+GDS at 02:53 with the report.
 
-At the time of writing the round was still in detailed routing, and its
-layout had neither a final report nor a sign-off run.
+Results
+-------
+
+The flow's final report on the new layout (``6_final.spef``, both corners):
+
+=============  ==============  ==============
+corner         run 19          run 21
+=============  ==============  ==============
+setup, slow    -1.1 ps         +20.9 ps
+hold, slow     +19.2 ps        +19.2 ps
+setup, fast    +131.8 ps       +131.7 ps
+hold, fast     +2.5 ps         +6.4 ps
+=============  ==============  ==============
+
+No slew or capacitance violation; 41,511 cells as the flow counts them,
+54.9% utilization. Its sign-off run (run 22) passes, and ``make views`` wrote
+the views again from this layout.

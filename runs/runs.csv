@@ -34,3 +34,5 @@ acc_18b_signoff,2026-12-24,811fe33,remora_acc,signoff,-146.0,-1667,4.6,,2,1152.9
 20_signoff,2026-12-25,4ce54d6,remora_slice,signoff,-7.6,-7.6,,,,5247.7,41477,stopped after its timing checks: slew row mended; punt_ready to u_punt_queue.punt_data[37] misses setup; lvs crossings equiv pass
 acc_19_route,2026-12-25,93e4d06,remora_acc,final,-36.4,-58.5,10.0,0,0,1133.9,8143,M2 and M3 kept out of the channels; chain 35 lockup after a second stage; punt_ready driver buffered; 0 router markers; final timing with the run-19 slice views
 acc_20_signoff,2026-12-25,93e4d06,remora_acc,signoff,-118.7,,10.4,,0,1133.9,8143,full sign-off on the run-13 slice views: FAIL; drc lvs routing crossings power pass; IR 5.67%; 525 slew pins
+21_eco,2026-12-25,24d4861,remora_slice,eco,20.9,0,6.4,0,0,5250.3,41511,fourth ECO round on run 19 with a 12 ps setup margin: 2 cells resized; 34 hold buffers; figures from the flow's final report
+22_signoff,2026-12-25,9cc96dc,remora_slice,signoff,16.4,0,6.4,,0,5131.3,37432,SIGNOFF PASS: 27 passed; power 73.4 mW; IR 0.95%; mutants 96.7% and 95%

@@ -17,9 +17,9 @@ OpenROAD-flow-scripts.
 
 The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
 on the flow files of the commit that each record names; the records are in
-`runs/` and the table of runs in `runs/runs.csv`. Nothing is signed off: only
-a `SIGNOFF PASS` of the `signoff` command at every level, with the project's
-own checks passing, would be.
+`runs/` and the table of runs in `runs/runs.csv`. The slice is signed off (`SIGNOFF PASS`, run 22); the top and so the block
+are not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
+the project's own checks passing, signs off the block.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,19 +28,19 @@ own checks passing, would be.
 | sustained run against the model | bit for bit | matches, 12,000 lookups | bench `+test=workload` |
 | testbench | every run passes | 12 of 12 sign-off runs, and `+test=wrap` past the counter wrap | `make ci`, `make bench-wrap` |
 | coverage | lines and branches at 90% | 100% and 100% (slice), 100% and 99.7% (top) | run 14, acc_20 |
-| mutants | sign-off bars | 100% and 95% of the control draws at the top; 29 of 30 and 19 of 20 at the slice | acc_20, run 14 |
+| mutants | sign-off bars | 100% and 95% of the control draws at the top; 96.7% and 95% at the slice | acc_21, run 22 |
 | withdrawn fakeregfile_128x64 | absent from every library set | absent at both levels | `make own-checks` |
 | slice cells at first synthesis | about 24,000 (WAYS 2 planned) | 26,904 at WAYS 2, 27,224 at WAYS 3; WAYS = 2 | runs 01, 02 |
-| slice outline and utilization | 52% | 159.84 x 131.22 um; 50.4% placed, 54.9% after the third ECO round | runs 05, 19 |
+| slice outline and utilization | 52% | 159.84 x 131.22 um; 50.4% placed, 54.9% after the fourth ECO round | runs 05, 22 |
 | top's fenced region | 52% | 34.72 x 130.95 um, 49.8% placed; 36.0% of the rows outside the macro blockages after routing | acc_12, acc_19 |
 | L die | W = 2H | 573.48 x 286.74 um, 131,552 um2 with the notch obstructed | `make acc-check-floorplan` |
 | channels between slices | at most 12 um | 11.88 and 11.92 um | `make acc-check-floorplan` (43 of 43 on acc_19) |
 | SLVT share | at most 25% of cells | 5.3% (slice), 15.6% (top) | `make own-checks` |
-| slice setup and hold, SS / FF, extracted | no negative slack | setup -7.6 ps at SS on one `punt_ready` path after the third ECO round (run 20); +8.1 ps and hold +4.2 ps at FF before it (run 16) | runs 16, 20 |
-| slice slew, capacitance | Liberty | no pin over its limit after the third ECO round (run 20); one pin at 343.8 ps against 320 ps before it (run 16) | runs 16, 20 |
-| slice clock slew at every tree pin | 60 ps (SDC) | 56.6 ps at SS, 51.2 ps at FF on run 13 | `scripts/clock_slew.sh`, run 13 |
-| slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 74.1 mW (run 16); LVS clean again after the third round (run 20) | 0 DRC markers, LVS clean, 0.95% against 1%, 74.1 mW (run 16); LVS clean again after the third round (run 20)_RUN |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN on run 13's layout (27 pass, the slew pin open); the third round's run was stopped after its setup miss | SIGNOFF OPEN on run 13's layout (27 pass, the slew pin open); the third round's run was stopped after its setup miss_RUN |
+| slice setup and hold, SS / FF, extracted | no negative slack | setup +16.4 ps at SS, hold +6.4 ps at FF | run 22 (sign-off) |
+| slice slew, capacitance | Liberty | no pin over its limit at any corner | run 22 |
+| slice clock slew at every tree pin | 60 ps (SDC) | 55.0 ps at SS, 47.4 ps at FF, func and shift | `scripts/clock_slew.sh` with run 22's SPEF |
+| slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 73.4 mW | run 22 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, after four ECO rounds on the routed slice | run 22 |
 | top routed to GDS | 0 router markers | 0 markers, DRC 0 in the judged rules, LVS clean | acc_19, acc_20 |
 | top setup and hold, extracted | no negative slack | setup at SS -36.4 ps (`u_gate_punt` to slice 2's `punt_ready`), output setup at SS -22.1 ps (slice 3's `res_desc[25]`); hold +10.0 ps | acc_21 |
 | top slew, capacitance | Liberty | 444 pins over 320 ps at SS, worst 1.057 ns, on channel runs; 1 pin at 23.78 fF against 23.04 fF | acc_21 |
@@ -67,10 +67,11 @@ LVS, crossings and the workload's power now pass (acc_20, acc_21).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice: the third ECO round (run 19) mended the last slew pin and gave every
-  output a BUFx12f for the top's channel wires, but one `punt_ready` path then
-  missed setup by 7.6 ps at SS (run 20). A fourth round with a 12 ps setup
-  margin (run 21) had not finished routing when this was written.
+- Slice: signed off (run 22). The third ECO round gave every output a BUFx12f
+  for the top's channel wires and mended the last slew pin, and the fourth
+  repaired setup with a 12 ps margin. The top has not yet been placed or
+  judged on the views of this layout, so the top's `levels` check has not
+  seen the slice's PASS.
 - Top, slew: 444 pins over 320 ps at SS (acc_21), at the far end of channel
   runs of 200 to 600 um. On M4 and M5 such a run's own RC gives a far-end
   slew over the limit whatever drives it; it needs M6 and M7 for most of its
