@@ -13,48 +13,297 @@ synth = "build/remora_acc/results/1_2_yosys.v"
 odb = "build/remora_acc/results/6_final.odb"
 gds = "build/remora_acc/results/6_final.gds"
 
-# feed points on the M9 straps under each rail's bumps, from make acc-power-sources
+# feed points every 4 um along the M9 straps under each rail's bumps, from make acc-power-sources
 [power]
 sources.VDD = [
-  ["M9", 7.940, 12.500], ["M9", 7.940, 62.500], ["M9", 7.940, 112.500], ["M9", 7.940, 162.500],
-  ["M9", 7.940, 212.500], ["M9", 7.940, 262.500], ["M9", 18.740, 12.500], ["M9", 18.740, 62.500],
-  ["M9", 18.740, 112.500], ["M9", 18.740, 162.500], ["M9", 18.740, 212.500], ["M9", 18.740, 262.500],
-  ["M9", 61.940, 12.500], ["M9", 61.940, 62.500], ["M9", 61.940, 112.500], ["M9", 61.940, 162.500],
-  ["M9", 61.940, 212.500], ["M9", 61.940, 262.500], ["M9", 105.140, 12.500], ["M9", 105.140, 62.500],
-  ["M9", 105.140, 112.500], ["M9", 105.140, 162.500], ["M9", 105.140, 212.500], ["M9", 105.140, 262.500],
-  ["M9", 115.940, 12.500], ["M9", 115.940, 62.500], ["M9", 115.940, 112.500], ["M9", 115.940, 162.500],
-  ["M9", 115.940, 212.500], ["M9", 115.940, 262.500], ["M9", 159.140, 12.500], ["M9", 159.140, 62.500],
-  ["M9", 159.140, 112.500], ["M9", 159.140, 162.500], ["M9", 159.140, 212.500], ["M9", 159.140, 262.500],
-  ["M9", 169.940, 12.500], ["M9", 169.940, 62.500], ["M9", 169.940, 112.500], ["M9", 169.940, 162.500],
-  ["M9", 169.940, 212.500], ["M9", 169.940, 262.500], ["M9", 213.140, 12.500], ["M9", 213.140, 62.500],
-  ["M9", 213.140, 112.500], ["M9", 213.140, 162.500], ["M9", 213.140, 212.500], ["M9", 213.140, 262.500],
-  ["M9", 256.340, 12.500], ["M9", 256.340, 62.500], ["M9", 256.340, 112.500], ["M9", 256.340, 162.500],
-  ["M9", 256.340, 212.500], ["M9", 256.340, 262.500], ["M9", 267.140, 12.500], ["M9", 267.140, 62.500],
-  ["M9", 267.140, 112.500], ["M9", 267.140, 162.500], ["M9", 267.140, 212.500], ["M9", 267.140, 262.500],
-  ["M9", 310.340, 12.500], ["M9", 310.340, 62.500], ["M9", 310.340, 112.500], ["M9", 310.340, 162.500],
-  ["M9", 310.340, 212.500], ["M9", 310.340, 262.500], ["M9", 364.340, 12.500], ["M9", 364.340, 62.500],
-  ["M9", 364.340, 112.500], ["M9", 407.540, 12.500], ["M9", 407.540, 62.500], ["M9", 407.540, 112.500],
-  ["M9", 418.340, 12.500], ["M9", 418.340, 62.500], ["M9", 418.340, 112.500], ["M9", 461.540, 12.500],
-  ["M9", 461.540, 62.500], ["M9", 461.540, 112.500], ["M9", 504.740, 12.500], ["M9", 504.740, 62.500],
-  ["M9", 504.740, 112.500], ["M9", 515.540, 12.500], ["M9", 515.540, 62.500], ["M9", 515.540, 112.500],
-  ["M9", 558.740, 12.500], ["M9", 558.740, 62.500], ["M9", 558.740, 112.500], ["M9", 569.540, 12.500],
-  ["M9", 569.540, 62.500], ["M9", 569.540, 112.500],
+  ["M9", 5.240, 6.500], ["M9", 5.240, 10.500], ["M9", 5.240, 14.500], ["M9", 5.240, 18.500],
+  ["M9", 5.240, 56.500], ["M9", 5.240, 60.500], ["M9", 5.240, 64.500], ["M9", 5.240, 68.500],
+  ["M9", 5.240, 106.500], ["M9", 5.240, 110.500], ["M9", 5.240, 114.500], ["M9", 5.240, 118.500],
+  ["M9", 5.240, 156.500], ["M9", 5.240, 160.500], ["M9", 5.240, 164.500], ["M9", 5.240, 168.500],
+  ["M9", 5.240, 206.500], ["M9", 5.240, 210.500], ["M9", 5.240, 214.500], ["M9", 5.240, 218.500],
+  ["M9", 5.240, 256.500], ["M9", 5.240, 260.500], ["M9", 5.240, 264.500], ["M9", 5.240, 268.500],
+  ["M9", 10.640, 6.500], ["M9", 10.640, 10.500], ["M9", 10.640, 14.500], ["M9", 10.640, 18.500],
+  ["M9", 10.640, 56.500], ["M9", 10.640, 60.500], ["M9", 10.640, 64.500], ["M9", 10.640, 68.500],
+  ["M9", 10.640, 106.500], ["M9", 10.640, 110.500], ["M9", 10.640, 114.500], ["M9", 10.640, 118.500],
+  ["M9", 10.640, 156.500], ["M9", 10.640, 160.500], ["M9", 10.640, 164.500], ["M9", 10.640, 168.500],
+  ["M9", 10.640, 206.500], ["M9", 10.640, 210.500], ["M9", 10.640, 214.500], ["M9", 10.640, 218.500],
+  ["M9", 10.640, 256.500], ["M9", 10.640, 260.500], ["M9", 10.640, 264.500], ["M9", 10.640, 268.500],
+  ["M9", 16.040, 6.500], ["M9", 16.040, 10.500], ["M9", 16.040, 14.500], ["M9", 16.040, 18.500],
+  ["M9", 16.040, 56.500], ["M9", 16.040, 60.500], ["M9", 16.040, 64.500], ["M9", 16.040, 68.500],
+  ["M9", 16.040, 106.500], ["M9", 16.040, 110.500], ["M9", 16.040, 114.500], ["M9", 16.040, 118.500],
+  ["M9", 16.040, 156.500], ["M9", 16.040, 160.500], ["M9", 16.040, 164.500], ["M9", 16.040, 168.500],
+  ["M9", 16.040, 206.500], ["M9", 16.040, 210.500], ["M9", 16.040, 214.500], ["M9", 16.040, 218.500],
+  ["M9", 16.040, 256.500], ["M9", 16.040, 260.500], ["M9", 16.040, 264.500], ["M9", 16.040, 268.500],
+  ["M9", 59.240, 6.500], ["M9", 59.240, 10.500], ["M9", 59.240, 14.500], ["M9", 59.240, 18.500],
+  ["M9", 59.240, 56.500], ["M9", 59.240, 60.500], ["M9", 59.240, 64.500], ["M9", 59.240, 68.500],
+  ["M9", 59.240, 106.500], ["M9", 59.240, 110.500], ["M9", 59.240, 114.500], ["M9", 59.240, 118.500],
+  ["M9", 59.240, 156.500], ["M9", 59.240, 160.500], ["M9", 59.240, 164.500], ["M9", 59.240, 168.500],
+  ["M9", 59.240, 206.500], ["M9", 59.240, 210.500], ["M9", 59.240, 214.500], ["M9", 59.240, 218.500],
+  ["M9", 59.240, 256.500], ["M9", 59.240, 260.500], ["M9", 59.240, 264.500], ["M9", 59.240, 268.500],
+  ["M9", 64.640, 6.500], ["M9", 64.640, 10.500], ["M9", 64.640, 14.500], ["M9", 64.640, 18.500],
+  ["M9", 64.640, 56.500], ["M9", 64.640, 60.500], ["M9", 64.640, 64.500], ["M9", 64.640, 68.500],
+  ["M9", 64.640, 106.500], ["M9", 64.640, 110.500], ["M9", 64.640, 114.500], ["M9", 64.640, 118.500],
+  ["M9", 64.640, 156.500], ["M9", 64.640, 160.500], ["M9", 64.640, 164.500], ["M9", 64.640, 168.500],
+  ["M9", 64.640, 206.500], ["M9", 64.640, 210.500], ["M9", 64.640, 214.500], ["M9", 64.640, 218.500],
+  ["M9", 64.640, 256.500], ["M9", 64.640, 260.500], ["M9", 64.640, 264.500], ["M9", 64.640, 268.500],
+  ["M9", 70.040, 6.500], ["M9", 70.040, 10.500], ["M9", 70.040, 14.500], ["M9", 70.040, 18.500],
+  ["M9", 70.040, 56.500], ["M9", 70.040, 60.500], ["M9", 70.040, 64.500], ["M9", 70.040, 68.500],
+  ["M9", 70.040, 106.500], ["M9", 70.040, 110.500], ["M9", 70.040, 114.500], ["M9", 70.040, 118.500],
+  ["M9", 70.040, 156.500], ["M9", 70.040, 160.500], ["M9", 70.040, 164.500], ["M9", 70.040, 168.500],
+  ["M9", 70.040, 206.500], ["M9", 70.040, 210.500], ["M9", 70.040, 214.500], ["M9", 70.040, 218.500],
+  ["M9", 70.040, 256.500], ["M9", 70.040, 260.500], ["M9", 70.040, 264.500], ["M9", 70.040, 268.500],
+  ["M9", 107.840, 6.500], ["M9", 107.840, 10.500], ["M9", 107.840, 14.500], ["M9", 107.840, 18.500],
+  ["M9", 107.840, 56.500], ["M9", 107.840, 60.500], ["M9", 107.840, 64.500], ["M9", 107.840, 68.500],
+  ["M9", 107.840, 106.500], ["M9", 107.840, 110.500], ["M9", 107.840, 114.500], ["M9", 107.840, 118.500],
+  ["M9", 107.840, 156.500], ["M9", 107.840, 160.500], ["M9", 107.840, 164.500], ["M9", 107.840, 168.500],
+  ["M9", 107.840, 206.500], ["M9", 107.840, 210.500], ["M9", 107.840, 214.500], ["M9", 107.840, 218.500],
+  ["M9", 107.840, 256.500], ["M9", 107.840, 260.500], ["M9", 107.840, 264.500], ["M9", 107.840, 268.500],
+  ["M9", 113.240, 6.500], ["M9", 113.240, 10.500], ["M9", 113.240, 14.500], ["M9", 113.240, 18.500],
+  ["M9", 113.240, 56.500], ["M9", 113.240, 60.500], ["M9", 113.240, 64.500], ["M9", 113.240, 68.500],
+  ["M9", 113.240, 106.500], ["M9", 113.240, 110.500], ["M9", 113.240, 114.500], ["M9", 113.240, 118.500],
+  ["M9", 113.240, 156.500], ["M9", 113.240, 160.500], ["M9", 113.240, 164.500], ["M9", 113.240, 168.500],
+  ["M9", 113.240, 206.500], ["M9", 113.240, 210.500], ["M9", 113.240, 214.500], ["M9", 113.240, 218.500],
+  ["M9", 113.240, 256.500], ["M9", 113.240, 260.500], ["M9", 113.240, 264.500], ["M9", 113.240, 268.500],
+  ["M9", 118.640, 6.500], ["M9", 118.640, 10.500], ["M9", 118.640, 14.500], ["M9", 118.640, 18.500],
+  ["M9", 118.640, 56.500], ["M9", 118.640, 60.500], ["M9", 118.640, 64.500], ["M9", 118.640, 68.500],
+  ["M9", 118.640, 106.500], ["M9", 118.640, 110.500], ["M9", 118.640, 114.500], ["M9", 118.640, 118.500],
+  ["M9", 118.640, 156.500], ["M9", 118.640, 160.500], ["M9", 118.640, 164.500], ["M9", 118.640, 168.500],
+  ["M9", 118.640, 206.500], ["M9", 118.640, 210.500], ["M9", 118.640, 214.500], ["M9", 118.640, 218.500],
+  ["M9", 118.640, 256.500], ["M9", 118.640, 260.500], ["M9", 118.640, 264.500], ["M9", 118.640, 268.500],
+  ["M9", 156.440, 6.500], ["M9", 156.440, 10.500], ["M9", 156.440, 14.500], ["M9", 156.440, 18.500],
+  ["M9", 156.440, 56.500], ["M9", 156.440, 60.500], ["M9", 156.440, 64.500], ["M9", 156.440, 68.500],
+  ["M9", 156.440, 106.500], ["M9", 156.440, 110.500], ["M9", 156.440, 114.500], ["M9", 156.440, 118.500],
+  ["M9", 156.440, 156.500], ["M9", 156.440, 160.500], ["M9", 156.440, 164.500], ["M9", 156.440, 168.500],
+  ["M9", 156.440, 206.500], ["M9", 156.440, 210.500], ["M9", 156.440, 214.500], ["M9", 156.440, 218.500],
+  ["M9", 156.440, 256.500], ["M9", 156.440, 260.500], ["M9", 156.440, 264.500], ["M9", 156.440, 268.500],
+  ["M9", 161.840, 6.500], ["M9", 161.840, 10.500], ["M9", 161.840, 14.500], ["M9", 161.840, 18.500],
+  ["M9", 161.840, 56.500], ["M9", 161.840, 60.500], ["M9", 161.840, 64.500], ["M9", 161.840, 68.500],
+  ["M9", 161.840, 106.500], ["M9", 161.840, 110.500], ["M9", 161.840, 114.500], ["M9", 161.840, 118.500],
+  ["M9", 161.840, 156.500], ["M9", 161.840, 160.500], ["M9", 161.840, 164.500], ["M9", 161.840, 168.500],
+  ["M9", 161.840, 206.500], ["M9", 161.840, 210.500], ["M9", 161.840, 214.500], ["M9", 161.840, 218.500],
+  ["M9", 161.840, 256.500], ["M9", 161.840, 260.500], ["M9", 161.840, 264.500], ["M9", 161.840, 268.500],
+  ["M9", 167.240, 6.500], ["M9", 167.240, 10.500], ["M9", 167.240, 14.500], ["M9", 167.240, 18.500],
+  ["M9", 167.240, 56.500], ["M9", 167.240, 60.500], ["M9", 167.240, 64.500], ["M9", 167.240, 68.500],
+  ["M9", 167.240, 106.500], ["M9", 167.240, 110.500], ["M9", 167.240, 114.500], ["M9", 167.240, 118.500],
+  ["M9", 167.240, 156.500], ["M9", 167.240, 160.500], ["M9", 167.240, 164.500], ["M9", 167.240, 168.500],
+  ["M9", 167.240, 206.500], ["M9", 167.240, 210.500], ["M9", 167.240, 214.500], ["M9", 167.240, 218.500],
+  ["M9", 167.240, 256.500], ["M9", 167.240, 260.500], ["M9", 167.240, 264.500], ["M9", 167.240, 268.500],
+  ["M9", 205.040, 6.500], ["M9", 205.040, 10.500], ["M9", 205.040, 14.500], ["M9", 205.040, 18.500],
+  ["M9", 205.040, 56.500], ["M9", 205.040, 60.500], ["M9", 205.040, 64.500], ["M9", 205.040, 68.500],
+  ["M9", 205.040, 106.500], ["M9", 205.040, 110.500], ["M9", 205.040, 114.500], ["M9", 205.040, 118.500],
+  ["M9", 205.040, 156.500], ["M9", 205.040, 160.500], ["M9", 205.040, 164.500], ["M9", 205.040, 168.500],
+  ["M9", 205.040, 206.500], ["M9", 205.040, 210.500], ["M9", 205.040, 214.500], ["M9", 205.040, 218.500],
+  ["M9", 205.040, 256.500], ["M9", 205.040, 260.500], ["M9", 205.040, 264.500], ["M9", 205.040, 268.500],
+  ["M9", 210.440, 6.500], ["M9", 210.440, 10.500], ["M9", 210.440, 14.500], ["M9", 210.440, 18.500],
+  ["M9", 210.440, 56.500], ["M9", 210.440, 60.500], ["M9", 210.440, 64.500], ["M9", 210.440, 68.500],
+  ["M9", 210.440, 106.500], ["M9", 210.440, 110.500], ["M9", 210.440, 114.500], ["M9", 210.440, 118.500],
+  ["M9", 210.440, 156.500], ["M9", 210.440, 160.500], ["M9", 210.440, 164.500], ["M9", 210.440, 168.500],
+  ["M9", 210.440, 206.500], ["M9", 210.440, 210.500], ["M9", 210.440, 214.500], ["M9", 210.440, 218.500],
+  ["M9", 210.440, 256.500], ["M9", 210.440, 260.500], ["M9", 210.440, 264.500], ["M9", 210.440, 268.500],
+  ["M9", 215.840, 6.500], ["M9", 215.840, 10.500], ["M9", 215.840, 14.500], ["M9", 215.840, 18.500],
+  ["M9", 215.840, 56.500], ["M9", 215.840, 60.500], ["M9", 215.840, 64.500], ["M9", 215.840, 68.500],
+  ["M9", 215.840, 106.500], ["M9", 215.840, 110.500], ["M9", 215.840, 114.500], ["M9", 215.840, 118.500],
+  ["M9", 215.840, 156.500], ["M9", 215.840, 160.500], ["M9", 215.840, 164.500], ["M9", 215.840, 168.500],
+  ["M9", 215.840, 206.500], ["M9", 215.840, 210.500], ["M9", 215.840, 214.500], ["M9", 215.840, 218.500],
+  ["M9", 215.840, 256.500], ["M9", 215.840, 260.500], ["M9", 215.840, 264.500], ["M9", 215.840, 268.500],
+  ["M9", 259.040, 6.500], ["M9", 259.040, 10.500], ["M9", 259.040, 14.500], ["M9", 259.040, 18.500],
+  ["M9", 259.040, 56.500], ["M9", 259.040, 60.500], ["M9", 259.040, 64.500], ["M9", 259.040, 68.500],
+  ["M9", 259.040, 106.500], ["M9", 259.040, 110.500], ["M9", 259.040, 114.500], ["M9", 259.040, 118.500],
+  ["M9", 259.040, 156.500], ["M9", 259.040, 160.500], ["M9", 259.040, 164.500], ["M9", 259.040, 168.500],
+  ["M9", 259.040, 206.500], ["M9", 259.040, 210.500], ["M9", 259.040, 214.500], ["M9", 259.040, 218.500],
+  ["M9", 259.040, 256.500], ["M9", 259.040, 260.500], ["M9", 259.040, 264.500], ["M9", 259.040, 268.500],
+  ["M9", 264.440, 6.500], ["M9", 264.440, 10.500], ["M9", 264.440, 14.500], ["M9", 264.440, 18.500],
+  ["M9", 264.440, 56.500], ["M9", 264.440, 60.500], ["M9", 264.440, 64.500], ["M9", 264.440, 68.500],
+  ["M9", 264.440, 106.500], ["M9", 264.440, 110.500], ["M9", 264.440, 114.500], ["M9", 264.440, 118.500],
+  ["M9", 264.440, 156.500], ["M9", 264.440, 160.500], ["M9", 264.440, 164.500], ["M9", 264.440, 168.500],
+  ["M9", 264.440, 206.500], ["M9", 264.440, 210.500], ["M9", 264.440, 214.500], ["M9", 264.440, 218.500],
+  ["M9", 264.440, 256.500], ["M9", 264.440, 260.500], ["M9", 264.440, 264.500], ["M9", 264.440, 268.500],
+  ["M9", 269.840, 6.500], ["M9", 269.840, 10.500], ["M9", 269.840, 14.500], ["M9", 269.840, 18.500],
+  ["M9", 269.840, 56.500], ["M9", 269.840, 60.500], ["M9", 269.840, 64.500], ["M9", 269.840, 68.500],
+  ["M9", 269.840, 106.500], ["M9", 269.840, 110.500], ["M9", 269.840, 114.500], ["M9", 269.840, 118.500],
+  ["M9", 269.840, 156.500], ["M9", 269.840, 160.500], ["M9", 269.840, 164.500], ["M9", 269.840, 168.500],
+  ["M9", 269.840, 206.500], ["M9", 269.840, 210.500], ["M9", 269.840, 214.500], ["M9", 269.840, 218.500],
+  ["M9", 269.840, 256.500], ["M9", 269.840, 260.500], ["M9", 269.840, 264.500], ["M9", 269.840, 268.500],
+  ["M9", 307.640, 6.500], ["M9", 307.640, 10.500], ["M9", 307.640, 14.500], ["M9", 307.640, 18.500],
+  ["M9", 307.640, 56.500], ["M9", 307.640, 60.500], ["M9", 307.640, 64.500], ["M9", 307.640, 68.500],
+  ["M9", 307.640, 106.500], ["M9", 307.640, 110.500], ["M9", 307.640, 114.500], ["M9", 307.640, 118.500],
+  ["M9", 307.640, 156.500], ["M9", 307.640, 160.500], ["M9", 307.640, 164.500], ["M9", 307.640, 168.500],
+  ["M9", 307.640, 206.500], ["M9", 307.640, 210.500], ["M9", 307.640, 214.500], ["M9", 307.640, 218.500],
+  ["M9", 307.640, 256.500], ["M9", 307.640, 260.500], ["M9", 307.640, 264.500], ["M9", 307.640, 268.500],
+  ["M9", 313.040, 6.500], ["M9", 313.040, 10.500], ["M9", 313.040, 14.500], ["M9", 313.040, 18.500],
+  ["M9", 313.040, 56.500], ["M9", 313.040, 60.500], ["M9", 313.040, 64.500], ["M9", 313.040, 68.500],
+  ["M9", 313.040, 106.500], ["M9", 313.040, 110.500], ["M9", 313.040, 114.500], ["M9", 313.040, 118.500],
+  ["M9", 313.040, 156.500], ["M9", 313.040, 160.500], ["M9", 313.040, 164.500], ["M9", 313.040, 168.500],
+  ["M9", 313.040, 206.500], ["M9", 313.040, 210.500], ["M9", 313.040, 214.500], ["M9", 313.040, 218.500],
+  ["M9", 313.040, 256.500], ["M9", 313.040, 260.500], ["M9", 313.040, 264.500], ["M9", 313.040, 268.500],
+  ["M9", 318.440, 6.500], ["M9", 318.440, 10.500], ["M9", 318.440, 14.500], ["M9", 318.440, 18.500],
+  ["M9", 318.440, 56.500], ["M9", 318.440, 60.500], ["M9", 318.440, 64.500], ["M9", 318.440, 68.500],
+  ["M9", 318.440, 106.500], ["M9", 318.440, 110.500], ["M9", 318.440, 114.500], ["M9", 318.440, 118.500],
+  ["M9", 318.440, 156.500], ["M9", 318.440, 160.500], ["M9", 318.440, 164.500], ["M9", 318.440, 168.500],
+  ["M9", 318.440, 206.500], ["M9", 318.440, 210.500], ["M9", 318.440, 214.500], ["M9", 318.440, 218.500],
+  ["M9", 318.440, 256.500], ["M9", 318.440, 260.500], ["M9", 318.440, 264.500], ["M9", 318.440, 268.500],
+  ["M9", 356.240, 6.500], ["M9", 356.240, 10.500], ["M9", 356.240, 14.500], ["M9", 356.240, 18.500],
+  ["M9", 356.240, 56.500], ["M9", 356.240, 60.500], ["M9", 356.240, 64.500], ["M9", 356.240, 68.500],
+  ["M9", 356.240, 106.500], ["M9", 356.240, 110.500], ["M9", 356.240, 114.500], ["M9", 356.240, 118.500],
+  ["M9", 361.640, 6.500], ["M9", 361.640, 10.500], ["M9", 361.640, 14.500], ["M9", 361.640, 18.500],
+  ["M9", 361.640, 56.500], ["M9", 361.640, 60.500], ["M9", 361.640, 64.500], ["M9", 361.640, 68.500],
+  ["M9", 361.640, 106.500], ["M9", 361.640, 110.500], ["M9", 361.640, 114.500], ["M9", 361.640, 118.500],
+  ["M9", 367.040, 6.500], ["M9", 367.040, 10.500], ["M9", 367.040, 14.500], ["M9", 367.040, 18.500],
+  ["M9", 367.040, 56.500], ["M9", 367.040, 60.500], ["M9", 367.040, 64.500], ["M9", 367.040, 68.500],
+  ["M9", 367.040, 106.500], ["M9", 367.040, 110.500], ["M9", 367.040, 114.500], ["M9", 367.040, 118.500],
+  ["M9", 404.840, 6.500], ["M9", 404.840, 10.500], ["M9", 404.840, 14.500], ["M9", 404.840, 18.500],
+  ["M9", 404.840, 56.500], ["M9", 404.840, 60.500], ["M9", 404.840, 64.500], ["M9", 404.840, 68.500],
+  ["M9", 404.840, 106.500], ["M9", 404.840, 110.500], ["M9", 404.840, 114.500], ["M9", 404.840, 118.500],
+  ["M9", 410.240, 6.500], ["M9", 410.240, 10.500], ["M9", 410.240, 14.500], ["M9", 410.240, 18.500],
+  ["M9", 410.240, 56.500], ["M9", 410.240, 60.500], ["M9", 410.240, 64.500], ["M9", 410.240, 68.500],
+  ["M9", 410.240, 106.500], ["M9", 410.240, 110.500], ["M9", 410.240, 114.500], ["M9", 410.240, 118.500],
+  ["M9", 415.640, 6.500], ["M9", 415.640, 10.500], ["M9", 415.640, 14.500], ["M9", 415.640, 18.500],
+  ["M9", 415.640, 56.500], ["M9", 415.640, 60.500], ["M9", 415.640, 64.500], ["M9", 415.640, 68.500],
+  ["M9", 415.640, 106.500], ["M9", 415.640, 110.500], ["M9", 415.640, 114.500], ["M9", 415.640, 118.500],
+  ["M9", 458.840, 6.500], ["M9", 458.840, 10.500], ["M9", 458.840, 14.500], ["M9", 458.840, 18.500],
+  ["M9", 458.840, 56.500], ["M9", 458.840, 60.500], ["M9", 458.840, 64.500], ["M9", 458.840, 68.500],
+  ["M9", 458.840, 106.500], ["M9", 458.840, 110.500], ["M9", 458.840, 114.500], ["M9", 458.840, 118.500],
+  ["M9", 464.240, 6.500], ["M9", 464.240, 10.500], ["M9", 464.240, 14.500], ["M9", 464.240, 18.500],
+  ["M9", 464.240, 56.500], ["M9", 464.240, 60.500], ["M9", 464.240, 64.500], ["M9", 464.240, 68.500],
+  ["M9", 464.240, 106.500], ["M9", 464.240, 110.500], ["M9", 464.240, 114.500], ["M9", 464.240, 118.500],
+  ["M9", 469.640, 6.500], ["M9", 469.640, 10.500], ["M9", 469.640, 14.500], ["M9", 469.640, 18.500],
+  ["M9", 469.640, 56.500], ["M9", 469.640, 60.500], ["M9", 469.640, 64.500], ["M9", 469.640, 68.500],
+  ["M9", 469.640, 106.500], ["M9", 469.640, 110.500], ["M9", 469.640, 114.500], ["M9", 469.640, 118.500],
+  ["M9", 507.440, 6.500], ["M9", 507.440, 10.500], ["M9", 507.440, 14.500], ["M9", 507.440, 18.500],
+  ["M9", 507.440, 56.500], ["M9", 507.440, 60.500], ["M9", 507.440, 64.500], ["M9", 507.440, 68.500],
+  ["M9", 507.440, 106.500], ["M9", 507.440, 110.500], ["M9", 507.440, 114.500], ["M9", 507.440, 118.500],
+  ["M9", 512.840, 6.500], ["M9", 512.840, 10.500], ["M9", 512.840, 14.500], ["M9", 512.840, 18.500],
+  ["M9", 512.840, 56.500], ["M9", 512.840, 60.500], ["M9", 512.840, 64.500], ["M9", 512.840, 68.500],
+  ["M9", 512.840, 106.500], ["M9", 512.840, 110.500], ["M9", 512.840, 114.500], ["M9", 512.840, 118.500],
+  ["M9", 518.240, 6.500], ["M9", 518.240, 10.500], ["M9", 518.240, 14.500], ["M9", 518.240, 18.500],
+  ["M9", 518.240, 56.500], ["M9", 518.240, 60.500], ["M9", 518.240, 64.500], ["M9", 518.240, 68.500],
+  ["M9", 518.240, 106.500], ["M9", 518.240, 110.500], ["M9", 518.240, 114.500], ["M9", 518.240, 118.500],
+  ["M9", 556.040, 6.500], ["M9", 556.040, 10.500], ["M9", 556.040, 14.500], ["M9", 556.040, 18.500],
+  ["M9", 556.040, 56.500], ["M9", 556.040, 60.500], ["M9", 556.040, 64.500], ["M9", 556.040, 68.500],
+  ["M9", 556.040, 106.500], ["M9", 556.040, 110.500], ["M9", 556.040, 114.500], ["M9", 556.040, 118.500],
+  ["M9", 561.440, 6.500], ["M9", 561.440, 10.500], ["M9", 561.440, 14.500], ["M9", 561.440, 18.500],
+  ["M9", 561.440, 56.500], ["M9", 561.440, 60.500], ["M9", 561.440, 64.500], ["M9", 561.440, 68.500],
+  ["M9", 561.440, 106.500], ["M9", 561.440, 110.500], ["M9", 561.440, 114.500], ["M9", 561.440, 118.500],
+  ["M9", 566.840, 6.500], ["M9", 566.840, 10.500], ["M9", 566.840, 14.500], ["M9", 566.840, 18.500],
+  ["M9", 566.840, 56.500], ["M9", 566.840, 60.500], ["M9", 566.840, 64.500], ["M9", 566.840, 68.500],
+  ["M9", 566.840, 106.500], ["M9", 566.840, 110.500], ["M9", 566.840, 114.500], ["M9", 566.840, 118.500],
 ]
 sources.VSS = [
-  ["M9", 34.940, 37.500], ["M9", 34.940, 87.500], ["M9", 34.940, 137.500], ["M9", 34.940, 187.500],
-  ["M9", 34.940, 237.500], ["M9", 88.940, 37.500], ["M9", 88.940, 87.500], ["M9", 88.940, 137.500],
-  ["M9", 88.940, 187.500], ["M9", 88.940, 237.500], ["M9", 132.140, 37.500], ["M9", 132.140, 87.500],
-  ["M9", 132.140, 137.500], ["M9", 132.140, 187.500], ["M9", 132.140, 237.500], ["M9", 142.940, 37.500],
-  ["M9", 142.940, 87.500], ["M9", 142.940, 137.500], ["M9", 142.940, 187.500], ["M9", 142.940, 237.500],
-  ["M9", 186.140, 37.500], ["M9", 186.140, 87.500], ["M9", 186.140, 137.500], ["M9", 186.140, 187.500],
-  ["M9", 186.140, 237.500], ["M9", 240.140, 37.500], ["M9", 240.140, 87.500], ["M9", 240.140, 137.500],
-  ["M9", 240.140, 187.500], ["M9", 240.140, 237.500], ["M9", 283.340, 37.500], ["M9", 283.340, 87.500],
-  ["M9", 283.340, 137.500], ["M9", 283.340, 187.500], ["M9", 283.340, 237.500], ["M9", 294.140, 37.500],
-  ["M9", 294.140, 87.500], ["M9", 294.140, 137.500], ["M9", 294.140, 187.500], ["M9", 294.140, 237.500],
-  ["M9", 337.340, 37.500], ["M9", 337.340, 87.500], ["M9", 380.540, 37.500], ["M9", 380.540, 87.500],
-  ["M9", 391.340, 37.500], ["M9", 391.340, 87.500], ["M9", 434.540, 37.500], ["M9", 434.540, 87.500],
-  ["M9", 445.340, 37.500], ["M9", 445.340, 87.500], ["M9", 488.540, 37.500], ["M9", 488.540, 87.500],
-  ["M9", 531.740, 37.500], ["M9", 531.740, 87.500], ["M9", 542.540, 37.500], ["M9", 542.540, 87.500],
+  ["M9", 29.540, 31.500], ["M9", 29.540, 35.500], ["M9", 29.540, 39.500], ["M9", 29.540, 43.500],
+  ["M9", 29.540, 81.500], ["M9", 29.540, 85.500], ["M9", 29.540, 89.500], ["M9", 29.540, 93.500],
+  ["M9", 29.540, 131.500], ["M9", 29.540, 135.500], ["M9", 29.540, 139.500], ["M9", 29.540, 143.500],
+  ["M9", 29.540, 181.500], ["M9", 29.540, 185.500], ["M9", 29.540, 189.500], ["M9", 29.540, 193.500],
+  ["M9", 29.540, 231.500], ["M9", 29.540, 235.500], ["M9", 29.540, 239.500], ["M9", 29.540, 243.500],
+  ["M9", 34.940, 31.500], ["M9", 34.940, 35.500], ["M9", 34.940, 39.500], ["M9", 34.940, 43.500],
+  ["M9", 34.940, 81.500], ["M9", 34.940, 85.500], ["M9", 34.940, 89.500], ["M9", 34.940, 93.500],
+  ["M9", 34.940, 131.500], ["M9", 34.940, 135.500], ["M9", 34.940, 139.500], ["M9", 34.940, 143.500],
+  ["M9", 34.940, 181.500], ["M9", 34.940, 185.500], ["M9", 34.940, 189.500], ["M9", 34.940, 193.500],
+  ["M9", 34.940, 231.500], ["M9", 34.940, 235.500], ["M9", 34.940, 239.500], ["M9", 34.940, 243.500],
+  ["M9", 40.340, 31.500], ["M9", 40.340, 35.500], ["M9", 40.340, 39.500], ["M9", 40.340, 43.500],
+  ["M9", 40.340, 81.500], ["M9", 40.340, 85.500], ["M9", 40.340, 89.500], ["M9", 40.340, 93.500],
+  ["M9", 40.340, 131.500], ["M9", 40.340, 135.500], ["M9", 40.340, 139.500], ["M9", 40.340, 143.500],
+  ["M9", 40.340, 181.500], ["M9", 40.340, 185.500], ["M9", 40.340, 189.500], ["M9", 40.340, 193.500],
+  ["M9", 40.340, 231.500], ["M9", 40.340, 235.500], ["M9", 40.340, 239.500], ["M9", 40.340, 243.500],
+  ["M9", 83.540, 31.500], ["M9", 83.540, 35.500], ["M9", 83.540, 39.500], ["M9", 83.540, 43.500],
+  ["M9", 83.540, 81.500], ["M9", 83.540, 85.500], ["M9", 83.540, 89.500], ["M9", 83.540, 93.500],
+  ["M9", 83.540, 131.500], ["M9", 83.540, 135.500], ["M9", 83.540, 139.500], ["M9", 83.540, 143.500],
+  ["M9", 83.540, 181.500], ["M9", 83.540, 185.500], ["M9", 83.540, 189.500], ["M9", 83.540, 193.500],
+  ["M9", 83.540, 231.500], ["M9", 83.540, 235.500], ["M9", 83.540, 239.500], ["M9", 83.540, 243.500],
+  ["M9", 88.940, 31.500], ["M9", 88.940, 35.500], ["M9", 88.940, 39.500], ["M9", 88.940, 43.500],
+  ["M9", 88.940, 81.500], ["M9", 88.940, 85.500], ["M9", 88.940, 89.500], ["M9", 88.940, 93.500],
+  ["M9", 88.940, 131.500], ["M9", 88.940, 135.500], ["M9", 88.940, 139.500], ["M9", 88.940, 143.500],
+  ["M9", 88.940, 181.500], ["M9", 88.940, 185.500], ["M9", 88.940, 189.500], ["M9", 88.940, 193.500],
+  ["M9", 88.940, 231.500], ["M9", 88.940, 235.500], ["M9", 88.940, 239.500], ["M9", 88.940, 243.500],
+  ["M9", 94.340, 31.500], ["M9", 94.340, 35.500], ["M9", 94.340, 39.500], ["M9", 94.340, 43.500],
+  ["M9", 94.340, 81.500], ["M9", 94.340, 85.500], ["M9", 94.340, 89.500], ["M9", 94.340, 93.500],
+  ["M9", 94.340, 131.500], ["M9", 94.340, 135.500], ["M9", 94.340, 139.500], ["M9", 94.340, 143.500],
+  ["M9", 94.340, 181.500], ["M9", 94.340, 185.500], ["M9", 94.340, 189.500], ["M9", 94.340, 193.500],
+  ["M9", 94.340, 231.500], ["M9", 94.340, 235.500], ["M9", 94.340, 239.500], ["M9", 94.340, 243.500],
+  ["M9", 132.140, 31.500], ["M9", 132.140, 35.500], ["M9", 132.140, 39.500], ["M9", 132.140, 43.500],
+  ["M9", 132.140, 81.500], ["M9", 132.140, 85.500], ["M9", 132.140, 89.500], ["M9", 132.140, 93.500],
+  ["M9", 132.140, 131.500], ["M9", 132.140, 135.500], ["M9", 132.140, 139.500], ["M9", 132.140, 143.500],
+  ["M9", 132.140, 181.500], ["M9", 132.140, 185.500], ["M9", 132.140, 189.500], ["M9", 132.140, 193.500],
+  ["M9", 132.140, 231.500], ["M9", 132.140, 235.500], ["M9", 132.140, 239.500], ["M9", 132.140, 243.500],
+  ["M9", 137.540, 31.500], ["M9", 137.540, 35.500], ["M9", 137.540, 39.500], ["M9", 137.540, 43.500],
+  ["M9", 137.540, 81.500], ["M9", 137.540, 85.500], ["M9", 137.540, 89.500], ["M9", 137.540, 93.500],
+  ["M9", 137.540, 131.500], ["M9", 137.540, 135.500], ["M9", 137.540, 139.500], ["M9", 137.540, 143.500],
+  ["M9", 137.540, 181.500], ["M9", 137.540, 185.500], ["M9", 137.540, 189.500], ["M9", 137.540, 193.500],
+  ["M9", 137.540, 231.500], ["M9", 137.540, 235.500], ["M9", 137.540, 239.500], ["M9", 137.540, 243.500],
+  ["M9", 142.940, 31.500], ["M9", 142.940, 35.500], ["M9", 142.940, 39.500], ["M9", 142.940, 43.500],
+  ["M9", 142.940, 81.500], ["M9", 142.940, 85.500], ["M9", 142.940, 89.500], ["M9", 142.940, 93.500],
+  ["M9", 142.940, 131.500], ["M9", 142.940, 135.500], ["M9", 142.940, 139.500], ["M9", 142.940, 143.500],
+  ["M9", 142.940, 181.500], ["M9", 142.940, 185.500], ["M9", 142.940, 189.500], ["M9", 142.940, 193.500],
+  ["M9", 142.940, 231.500], ["M9", 142.940, 235.500], ["M9", 142.940, 239.500], ["M9", 142.940, 243.500],
+  ["M9", 180.740, 31.500], ["M9", 180.740, 35.500], ["M9", 180.740, 39.500], ["M9", 180.740, 43.500],
+  ["M9", 180.740, 81.500], ["M9", 180.740, 85.500], ["M9", 180.740, 89.500], ["M9", 180.740, 93.500],
+  ["M9", 180.740, 131.500], ["M9", 180.740, 135.500], ["M9", 180.740, 139.500], ["M9", 180.740, 143.500],
+  ["M9", 180.740, 181.500], ["M9", 180.740, 185.500], ["M9", 180.740, 189.500], ["M9", 180.740, 193.500],
+  ["M9", 180.740, 231.500], ["M9", 180.740, 235.500], ["M9", 180.740, 239.500], ["M9", 180.740, 243.500],
+  ["M9", 186.140, 31.500], ["M9", 186.140, 35.500], ["M9", 186.140, 39.500], ["M9", 186.140, 43.500],
+  ["M9", 186.140, 81.500], ["M9", 186.140, 85.500], ["M9", 186.140, 89.500], ["M9", 186.140, 93.500],
+  ["M9", 186.140, 131.500], ["M9", 186.140, 135.500], ["M9", 186.140, 139.500], ["M9", 186.140, 143.500],
+  ["M9", 186.140, 181.500], ["M9", 186.140, 185.500], ["M9", 186.140, 189.500], ["M9", 186.140, 193.500],
+  ["M9", 186.140, 231.500], ["M9", 186.140, 235.500], ["M9", 186.140, 239.500], ["M9", 186.140, 243.500],
+  ["M9", 191.540, 31.500], ["M9", 191.540, 35.500], ["M9", 191.540, 39.500], ["M9", 191.540, 43.500],
+  ["M9", 191.540, 81.500], ["M9", 191.540, 85.500], ["M9", 191.540, 89.500], ["M9", 191.540, 93.500],
+  ["M9", 191.540, 131.500], ["M9", 191.540, 135.500], ["M9", 191.540, 139.500], ["M9", 191.540, 143.500],
+  ["M9", 191.540, 181.500], ["M9", 191.540, 185.500], ["M9", 191.540, 189.500], ["M9", 191.540, 193.500],
+  ["M9", 191.540, 231.500], ["M9", 191.540, 235.500], ["M9", 191.540, 239.500], ["M9", 191.540, 243.500],
+  ["M9", 234.740, 31.500], ["M9", 234.740, 35.500], ["M9", 234.740, 39.500], ["M9", 234.740, 43.500],
+  ["M9", 234.740, 81.500], ["M9", 234.740, 85.500], ["M9", 234.740, 89.500], ["M9", 234.740, 93.500],
+  ["M9", 234.740, 131.500], ["M9", 234.740, 135.500], ["M9", 234.740, 139.500], ["M9", 234.740, 143.500],
+  ["M9", 234.740, 181.500], ["M9", 234.740, 185.500], ["M9", 234.740, 189.500], ["M9", 234.740, 193.500],
+  ["M9", 234.740, 231.500], ["M9", 234.740, 235.500], ["M9", 234.740, 239.500], ["M9", 234.740, 243.500],
+  ["M9", 240.140, 31.500], ["M9", 240.140, 35.500], ["M9", 240.140, 39.500], ["M9", 240.140, 43.500],
+  ["M9", 240.140, 81.500], ["M9", 240.140, 85.500], ["M9", 240.140, 89.500], ["M9", 240.140, 93.500],
+  ["M9", 240.140, 131.500], ["M9", 240.140, 135.500], ["M9", 240.140, 139.500], ["M9", 240.140, 143.500],
+  ["M9", 240.140, 181.500], ["M9", 240.140, 185.500], ["M9", 240.140, 189.500], ["M9", 240.140, 193.500],
+  ["M9", 240.140, 231.500], ["M9", 240.140, 235.500], ["M9", 240.140, 239.500], ["M9", 240.140, 243.500],
+  ["M9", 283.340, 31.500], ["M9", 283.340, 35.500], ["M9", 283.340, 39.500], ["M9", 283.340, 43.500],
+  ["M9", 283.340, 81.500], ["M9", 283.340, 85.500], ["M9", 283.340, 89.500], ["M9", 283.340, 93.500],
+  ["M9", 283.340, 131.500], ["M9", 283.340, 135.500], ["M9", 283.340, 139.500], ["M9", 283.340, 143.500],
+  ["M9", 283.340, 181.500], ["M9", 283.340, 185.500], ["M9", 283.340, 189.500], ["M9", 283.340, 193.500],
+  ["M9", 283.340, 231.500], ["M9", 283.340, 235.500], ["M9", 283.340, 239.500], ["M9", 283.340, 243.500],
+  ["M9", 288.740, 31.500], ["M9", 288.740, 35.500], ["M9", 288.740, 39.500], ["M9", 288.740, 43.500],
+  ["M9", 288.740, 81.500], ["M9", 288.740, 85.500], ["M9", 288.740, 89.500], ["M9", 288.740, 93.500],
+  ["M9", 288.740, 131.500], ["M9", 288.740, 135.500], ["M9", 288.740, 139.500], ["M9", 288.740, 143.500],
+  ["M9", 288.740, 181.500], ["M9", 288.740, 185.500], ["M9", 288.740, 189.500], ["M9", 288.740, 193.500],
+  ["M9", 288.740, 231.500], ["M9", 288.740, 235.500], ["M9", 288.740, 239.500], ["M9", 288.740, 243.500],
+  ["M9", 294.140, 31.500], ["M9", 294.140, 35.500], ["M9", 294.140, 39.500], ["M9", 294.140, 43.500],
+  ["M9", 294.140, 81.500], ["M9", 294.140, 85.500], ["M9", 294.140, 89.500], ["M9", 294.140, 93.500],
+  ["M9", 294.140, 131.500], ["M9", 294.140, 135.500], ["M9", 294.140, 139.500], ["M9", 294.140, 143.500],
+  ["M9", 294.140, 181.500], ["M9", 294.140, 185.500], ["M9", 294.140, 189.500], ["M9", 294.140, 193.500],
+  ["M9", 294.140, 231.500], ["M9", 294.140, 235.500], ["M9", 294.140, 239.500], ["M9", 294.140, 243.500],
+  ["M9", 331.940, 31.500], ["M9", 331.940, 35.500], ["M9", 331.940, 39.500], ["M9", 331.940, 43.500],
+  ["M9", 331.940, 81.500], ["M9", 331.940, 85.500], ["M9", 331.940, 89.500], ["M9", 331.940, 93.500],
+  ["M9", 337.340, 31.500], ["M9", 337.340, 35.500], ["M9", 337.340, 39.500], ["M9", 337.340, 43.500],
+  ["M9", 337.340, 81.500], ["M9", 337.340, 85.500], ["M9", 337.340, 89.500], ["M9", 337.340, 93.500],
+  ["M9", 342.740, 31.500], ["M9", 342.740, 35.500], ["M9", 342.740, 39.500], ["M9", 342.740, 43.500],
+  ["M9", 342.740, 81.500], ["M9", 342.740, 85.500], ["M9", 342.740, 89.500], ["M9", 342.740, 93.500],
+  ["M9", 380.540, 31.500], ["M9", 380.540, 35.500], ["M9", 380.540, 39.500], ["M9", 380.540, 43.500],
+  ["M9", 380.540, 81.500], ["M9", 380.540, 85.500], ["M9", 380.540, 89.500], ["M9", 380.540, 93.500],
+  ["M9", 385.940, 31.500], ["M9", 385.940, 35.500], ["M9", 385.940, 39.500], ["M9", 385.940, 43.500],
+  ["M9", 385.940, 81.500], ["M9", 385.940, 85.500], ["M9", 385.940, 89.500], ["M9", 385.940, 93.500],
+  ["M9", 391.340, 31.500], ["M9", 391.340, 35.500], ["M9", 391.340, 39.500], ["M9", 391.340, 43.500],
+  ["M9", 391.340, 81.500], ["M9", 391.340, 85.500], ["M9", 391.340, 89.500], ["M9", 391.340, 93.500],
+  ["M9", 434.540, 31.500], ["M9", 434.540, 35.500], ["M9", 434.540, 39.500], ["M9", 434.540, 43.500],
+  ["M9", 434.540, 81.500], ["M9", 434.540, 85.500], ["M9", 434.540, 89.500], ["M9", 434.540, 93.500],
+  ["M9", 439.940, 31.500], ["M9", 439.940, 35.500], ["M9", 439.940, 39.500], ["M9", 439.940, 43.500],
+  ["M9", 439.940, 81.500], ["M9", 439.940, 85.500], ["M9", 439.940, 89.500], ["M9", 439.940, 93.500],
+  ["M9", 445.340, 31.500], ["M9", 445.340, 35.500], ["M9", 445.340, 39.500], ["M9", 445.340, 43.500],
+  ["M9", 445.340, 81.500], ["M9", 445.340, 85.500], ["M9", 445.340, 89.500], ["M9", 445.340, 93.500],
+  ["M9", 483.140, 31.500], ["M9", 483.140, 35.500], ["M9", 483.140, 39.500], ["M9", 483.140, 43.500],
+  ["M9", 483.140, 81.500], ["M9", 483.140, 85.500], ["M9", 483.140, 89.500], ["M9", 483.140, 93.500],
+  ["M9", 488.540, 31.500], ["M9", 488.540, 35.500], ["M9", 488.540, 39.500], ["M9", 488.540, 43.500],
+  ["M9", 488.540, 81.500], ["M9", 488.540, 85.500], ["M9", 488.540, 89.500], ["M9", 488.540, 93.500],
+  ["M9", 493.940, 31.500], ["M9", 493.940, 35.500], ["M9", 493.940, 39.500], ["M9", 493.940, 43.500],
+  ["M9", 493.940, 81.500], ["M9", 493.940, 85.500], ["M9", 493.940, 89.500], ["M9", 493.940, 93.500],
+  ["M9", 531.740, 31.500], ["M9", 531.740, 35.500], ["M9", 531.740, 39.500], ["M9", 531.740, 43.500],
+  ["M9", 531.740, 81.500], ["M9", 531.740, 85.500], ["M9", 531.740, 89.500], ["M9", 531.740, 93.500],
+  ["M9", 537.140, 31.500], ["M9", 537.140, 35.500], ["M9", 537.140, 39.500], ["M9", 537.140, 43.500],
+  ["M9", 537.140, 81.500], ["M9", 537.140, 85.500], ["M9", 537.140, 89.500], ["M9", 537.140, 93.500],
+  ["M9", 542.540, 31.500], ["M9", 542.540, 35.500], ["M9", 542.540, 39.500], ["M9", 542.540, 43.500],
+  ["M9", 542.540, 81.500], ["M9", 542.540, 85.500], ["M9", 542.540, 89.500], ["M9", 542.540, 93.500],
 ]
 
 [[macro]]

@@ -15,7 +15,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # mesh
 # M7 runs north and south only, also over the slices, where it is the one layer that the top may use. M8 and M9
-# carry the mesh from the bumps, VDD and VSS straps half a pitch apart.
+# carry the mesh from the bumps, VDD and VSS straps half a pitch apart. They carry nothing else, so each rail has a
+# 1.6 um strap every 5.4 um on both (30% of the layer), 1.1 um from the other rail's: the deck allows straps of at
+# most 2 um and wants 1 um between wide ones. With a strap every 10.8 um the mesh gave the slices about 1.5 times
+# the drop in a static analysis of acc_19's grid.
 set mesh_spacing [expr {$outline(mesh_pitch) / 2 - $outline(mesh_width)}]
 set m7_spacing [expr {$outline(m7_pitch) / 2 - $outline(m7_width)}]
 add_pdn_stripe -grid top -layer M7 -width $outline(m7_width) -spacing $m7_spacing -pitch $outline(m7_pitch) \

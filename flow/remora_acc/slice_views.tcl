@@ -1,3 +1,4 @@
+set ::script_dir [file dirname [file normalize [info script]]]
 set corner $::env(SLICE_CORNER)
 set kit $::env(PLATFORM_DIR)/lib/NLDM
 set suffix [dict get {slow SS typical TT fast FF} $corner]
@@ -55,5 +56,9 @@ if {!$tree_built} {
   close $file
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/remora_slice.lef
+  # Static IR analysis loads a macro at the centre of each of its supply pin shapes, so the abstract's
+  # supply straps are cut into abutting segments of one M7 pitch of the top (segment_supply_pins.py).
+  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/remora_slice.abstract.lef
+  exec python3 [file join $::script_dir ../scripts/segment_supply_pins.py] --length 10.8 $::env(SLICE_VIEWS)/remora_slice.abstract.lef \
+    $::env(SLICE_VIEWS)/remora_slice.lef
 }

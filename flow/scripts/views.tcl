@@ -1,3 +1,4 @@
+set ::script_dir [file dirname [file normalize [info script]]]
 set corner $::env(SLICE_CORNER)
 set results $::env(SLICE_RESULTS)
 set views $::env(SLICE_VIEWS)
@@ -31,6 +32,10 @@ set_drive 0 [all_inputs]
 
 write_timing_model -library_name remora_slice_$corner -cell_name remora_slice $views/remora_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/remora_slice.lef
+  # Static IR analysis loads a macro at the centre of each of its supply pin shapes, so the abstract's
+  # supply straps are cut into abutting segments of one M7 pitch of the top (segment_supply_pins.py).
+  write_abstract_lef -bloat_occupied_layers $views/remora_slice.abstract.lef
+  exec python3 [file join $::script_dir segment_supply_pins.py] --length 10.8 $views/remora_slice.abstract.lef \
+    $views/remora_slice.lef
 }
 puts "views: $corner written"
