@@ -18,3 +18,11 @@ foreach layer {M2 M3} {
     -adjustment $adjustment
 }
 puts "grt: M2 and M3 in the channels adjusted by $adjustment"
+
+# The south strip under slice 3 carries slice 2's runs to the top region, and with its stock M2 capacity the router
+# put 170 um of such a run on M2 (acc_19). Its M2 keeps 40% of its tracks there, for the pins of the repeaters and
+# port cells in the strip, and the runs take M4 and M6.
+set south_strip [list $east [expr {[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+  $outline(fence_x) $strip_south]
+set_global_routing_region_adjustment $south_strip -layer M2 -adjustment 0.6
+puts "grt: M2 in the south strip under slice 3 adjusted by 0.6"
