@@ -4,14 +4,16 @@ patience = 4
 
 # CI points slice_views at views written from the slice's global placement. slice_layout is the slice GDS that the
 # top's own GDS merged, the ECO's result.
+# top is the top's flow folder (make's ACC); -D top=FOLDER judges another.
 [vars]
 slice_views = "build/remora_slice/base/views"
 slice_layout = "build/remora_slice/base_eco/results/6_final.gds"
+top = "build/remora_acc"
 
 [files]
-synth = "build/remora_acc/results/1_2_yosys.v"
-odb = "build/remora_acc/results/6_final.odb"
-gds = "build/remora_acc/results/6_final.gds"
+synth = "$top/results/1_2_yosys.v"
+odb = "$top/results/6_final.odb"
+gds = "$top/results/6_final.gds"
 
 # feed points every 4 um along the M9 straps under each rail's bumps, from make acc-power-sources
 [power]

@@ -105,11 +105,14 @@ proc place_port_group {names edge from to {order increasing}} {
 }
 
 # results, west edge
-# From south to north: slice 2, then slices 3 and 1 on either side of the horizontal channel's mouth, then slice 0.
+# From south to north: slice 3, slice 2, slice 0, slice 1. The results of slices 1 and 3 come along the north and
+# south strips, where their long runs can be cut by repeaters (strip_repeaters.tcl), and meet the west edge at its
+# corners; those of slices 0 and 2 leave their slices' west edges straight into the west strip. With slices 3 and 1
+# on either side of the horizontal channel's mouth, their runs of 190 to 390 um had no row on the way (acc_21).
 set bottom $outline(strip_south)
 set quarter [expr {($outline(height) - $outline(strip_south) - $outline(strip_north)) / 4}]
 set index 0
-foreach slice {2 3 1 0} {
+foreach slice {3 2 0 1} {
   set from [expr {$bottom + $index * $quarter}]
   place_port_group [ports_matching res${slice}_*] west $from [expr {$from + $quarter}]
   incr index

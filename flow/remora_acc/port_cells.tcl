@@ -33,13 +33,6 @@ proc inside_pin {bterm} {
 }
 
 # port buffers
-# The results of slices 1 and 3 reach the west edge along both channels, 190 to 310 um from their slice pins with
-# no row on the way. Their port buffers stand in the west strip at the horizontal channel's mouth, within
-# 15 um of its middle, and drive the last stretch along the strip to their pins; beside their pins they
-# lengthened the slice's run by up to 68 um (res3_desc[25], 375 um and 1.05 ns of slew in acc_21).
-lassign $outline(channel_y) mouth_south mouth_north
-set mouth_y [expr {round(($mouth_south + $mouth_north) / 2 * $dbu)}]
-set mouth_band [expr {round(15.0 * $dbu)}]
 set beside [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -50,11 +43,6 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
       set target [inside_pin $bterm]
-      if {[string match {res[13]_*} [$bterm getName]]} {
-        lassign $target x y
-        set y [expr {max($mouth_y - $mouth_band, min($mouth_y + $mouth_band, $y))}]
-        set target [list $x $y]
-      }
       $inst setLocation {*}$target
       dict set beside [$inst getName] $target
     }
