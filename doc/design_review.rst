@@ -209,6 +209,23 @@ architecture is to be reviewed the same way before it is built.
        interface manual now states 131,333 cycles.
      - ``+test=refresh`` checks the bubble in every request cycle of a
        saturated stretch.
+   * - R18
+     - Found on the routed top (acc_21), not in the first review: the plan
+       held that runs of up to 0.9H on M4 to M7 need no repeater. In a
+       channel full of parallel runs a wire gathers about 0.25 fF/um, mostly
+       coupling, and 199 um of M4 reached 329 ps of slew at the slow corner
+       against 320 ps. The real runs were 200 to 450 um, since the results of
+       slices 1 and 3 and slice 2's side buses turn through two channels, and
+       444 pins were over the limit, the worst at 1.06 ns.
+     - high
+     - The channels stay plain. The results of slices 1 and 3 run along the
+       north and south strips to the west edge's corner quarters, and slice
+       2's side buses along the south strip, cut by BUFx12f repeaters in the
+       strips into pieces of at most 170 um. M2 and M3 get no capacity in the
+       channels and 40% of M2 in those strips. Slice 0's punt, table and
+       readback runs cross no strip and stay uncut.
+     - The top's sign-off slew and capacitance check, and the flat timing
+       check.
 
 Results
 -------

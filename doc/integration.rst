@@ -9,8 +9,8 @@ construction in Remora-ACC specification.
 Outline and pins
 ----------------
 
-The block is an L inside a W × H rectangle with W = 2H, H being about 276 um in
-the current estimate. The header parser is placed in the north-east notch of
+The block is an L inside a W × H rectangle with W = 2H, H being 286.74 um
+(573.48 × 286.74 um). The header parser is placed in the north-east notch of
 0.4W × 0.5H, next to the descriptor pins.
 
 =============================================  =================================
@@ -22,8 +22,15 @@ results                                        west edge
 punt, register port, clocks, resets, test      south edge, below the notch
 =============================================  =================================
 
-The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which the
-chip feeds from bumps over the block.
+Along the west edge, from south to north, stand the results of slices 3, 2, 0
+and 1, each in a quarter of the edge.
+
+The block routes signals on M1 to M7. M8 and M9 carry its power mesh, a strap
+of each supply every 5.4 um on both layers, which the chip feeds from bumps
+over the block: each supply's bumps 50 um apart, VDD and VSS in alternate
+columns 25 um apart, on 16 um pads (the block's sign-off feeds the straps under
+each pad). The block's static drop is judged against 2% of the supply, the
+slices' own against 1%.
 
 Clocks, resets and test
 -----------------------

@@ -493,10 +493,20 @@ Channels and strips
 A horizontal channel at y = 0.5H and a vertical channel at x = 0.6H, each 12 um
 wide at most, separate the slices. They are plain channels without cells.
 Strips of 6 um along the north edge, the west edge, the two faces of the notch
-and the south edge carry top-level wires and hold the port buffers. Only M7
-crosses a slice. M7 runs north and south, and east-west top-level wires
-therefore run in channels and strips. No top-level path is longer than about
-0.9H (250 um), and none has a register of its own.
+and the south edge carry top-level wires and hold the port buffers and the
+repeaters. Only M7 crosses a slice. M7 runs north and south, and east-west
+top-level wires therefore run in channels and strips. No top-level path has a
+register of its own.
+
+The first plan held that runs of up to 0.9H on M4 to M7 stay within Liberty's
+slew limit without repeaters. The routed top showed otherwise (acc_21): in a
+channel full of parallel runs a wire gathers about 0.25 fF/um, most of it
+coupling, and 199 um on M4 reached 329 ps at the slow corner against the
+320 ps limit, while runs of 300 to 400 um reached 0.8 to 1.3 ns. Since the
+channels must stay plain, the long runs of slices 1, 2 and 3 are sent along
+strips and cut there by BUFx12f repeaters into pieces of at most 170 um
+(``flow/remora_acc/strip_repeaters.tcl``). Slice 0's punt, table and readback
+runs cross no strip on their way and are not cut.
 
 Pins
 ~~~~
@@ -522,7 +532,8 @@ top region.
      - down the vertical channel, east along the horizontal channel
    * - 1
      - notch's west face, directly
-     - down the vertical channel, west along the horizontal channel
+     - up the vertical channel, west along the north strip, down the west
+       strip to the top quarter of the west edge
      - down the strip at the notch's west face
    * - 2
      - notch's south face at its corner, west along the horizontal channel,
@@ -531,20 +542,24 @@ top region.
      - down the vertical channel, east along the south strip
    * - 3
      - notch's south face, down through the top region
-     - up the vertical channel, west along the horizontal channel
+     - down the vertical channel, west along the south strip, up the west
+       strip to the bottom quarter of the west edge
      - directly into the top region
 
 A slice's results are 162 wires (valid, 128 descriptor bits, 32 result bits and
 ready), its descriptors 130, and its punt, table, readback, clock, reset and
-scan pins 154. The busiest segment is the horizontal channel west of the
-crossing, which carries the results of slices 1 and 3, 2 × 162 = 324 wires. A
-12 um channel holds 333 tracks on M2, 250 on M4 and 187 on M6, 770 in all, so
-the segment uses 42% of its tracks. Long runs stay on M4 to M7, and on M4 and
-M6 alone the 324 wires fill 74% of the 437 tracks. The vertical channel has the
-same track count on M3, M5 and M7. Each vertical segment carries one slice's
-results and the other slice's 154 side wires, 316 at most, and the horizontal
-channel east of the crossing carries slice 2's descriptors and slice 0's side
-wires, 284 in all.
+scan pins 154. A 12 um channel holds 333 tracks on M2, 250 on M4 and 187 on M6
+(the vertical channel as many on M3, M5 and M7). The slices' pins are on M4,
+and global routing gives M2 and M3 no capacity in the channels, so the runs
+take M4 to M7: 437 tracks each way, less the supply straps. The results of
+slices 1 and 3 no longer cross the horizontal channel west of the crossing.
+The busiest segments are the vertical channel's ends, where one slice's 162
+results and the other slice's 130 descriptors or 154 side wires meet, about
+300 wires, and the horizontal channel east of the crossing, with slice 2's
+descriptors and slice 0's side wires, 284 in all. A 6 um strip holds about half
+a channel's tracks: the west halves of the north and south strips carry the 162
+results of slice 1 and slice 3, and the south strip's east half slice 2's side
+wires.
 
 Inside a slice
 ~~~~~~~~~~~~~~
@@ -563,7 +578,17 @@ Layers and power grid
 A slice uses M1 to M6 for signals and supplies and has its supply pins on M6.
 The top routes signals on M1 to M7. M8 and M9 carry the top's power mesh, which
 is fed from bumps given as the top's power sources and reaches the supply pins
-of the slices through via stacks.
+of the slices through via stacks. M8 and M9 carry nothing else, so each has a
+1.6 um strap of each supply every 5.4 um (the deck allows straps of at most
+2 um and wants 1 um between wide ones). M7 has a 0.544 um strap of each supply
+every 10.8 um, also over the slices. The bumps of each supply stand 50 um
+apart, VDD and VSS in alternate columns 25 um apart, on 16 um pads.
+
+The slices' supply pins are their M6 straps. The static analysis loads a
+macro at the centre of each of its supply pin shapes, so the slice's abstract
+gives each strap as abutting segments of 10.8 um; given whole, each slice's
+73 mW entered the top's grid on one column through its middle, and the top
+read 5.5% of drop there (acc_20).
 
 Power
 -----
