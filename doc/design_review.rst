@@ -122,8 +122,8 @@ architecture is to be reviewed the same way before it is built.
        slice 0's descriptors along the north strip and slice 2's side buses
        along the south strip. No segment carries more than 324 wires, which
        fit on the 437 tracks of M4 and M6 (74%).
-     - The top's global route with its congestion map (not run yet). Slew
-       and capacitance in sign-off.
+     - The top's global route with its congestion map. Slew and
+       capacitance in sign-off.
    * - R11
      - Policers started with empty buckets after a core reset, but RFC 4115
        starts them full (Tc(0) = CBS, Te(0) = EBS). A 10 Mb/s policer with a
@@ -259,6 +259,14 @@ R7      ``reset_desc``: 8 resets across the phases of a transfer, no transfer
         completes after the ports close.
 R8      The slice's floorplan check: both tables side by side (R0 and MY), the
         banks in facing pairs, 50.4% utilization at placement (run 05).
+R9      The top floorplan check: the fenced region 34.72 x 130.95 um against
+        ``u_slice3`` at 49.8% utilization (acc_22), fill and decap only in the
+        rest of the quadrant; 36.0% of the region's rows outside the queue
+        macros' keep-outs after routing.
+R10     Global route of acc_19 and acc_22 without overflow, with M2 and M3
+        kept to a tenth of their tracks in the channels. Slew is not clean:
+        444 pins (acc_19) and 361 (acc_22) over the limit at the slow corner;
+        see R18.
 R11     ``reset_mid``: policed results after each reset as the model gives them
         with full buckets.
 R12     ``reset_cmd``: 48 resets across a table write command and resets between
@@ -274,4 +282,10 @@ R16     ``refresh_ops``: at offset 0 the bubble takes the request cycle and the
         would change one of the two state reads and 7 lookup results, so the
         order is observed.
 R17     ``refresh``: a bubble in every request cycle of the saturated stretch.
+R18     acc_22, with slice 2's side buses cut in the south strip: 361 pins
+        over the slew limit, setup -45.9 ps and output setup -42.6 ps at SS.
+        acc_23, with the results of slices 1 and 3 also sent along the north
+        and south strips and cut there: 144 pins over, but slice 1's results
+        miss setup by up to 149.9 ps, one piece having been routed round the
+        congested top of the vertical channel in 460 um. Open.
 ======  ==============================================================================

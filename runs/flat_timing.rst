@@ -273,12 +273,57 @@ over the limit. The fast corner passes with 2.5 ps of hold at a slice's own
 register, the figure of the flow's final report for that layout alone;
 shift mode passes at both corners. The slice SPEF here is the flow's, not sign-off's.
 
+The acc_22 top with the signed slice
+-----------------------------------
+
+``make signoff-flat-timing`` (func and shift, two threads, 16 min 30 s in all,
+beside other runs) read both levels' sign-off outputs: the top's netlist and
+SPEF from acc_22's sign-off run, the slice's from run 22, the slice of record::
+
+    flat_timing: linked, 158077 leaf cells
+    flat_timing: setup: worst slack -240.4 ps at u_slice2/u_input.stage1_descriptor[124]$_DFF_P_/D, TNS -26974.4 ps, 343 violating endpoints
+    flat_timing: hold: worst slack 26.2 ps at u_slice0/u_policer.stage9_payload[25]$_DFF_P_/SI, TNS 0.0 ps, 0 violating endpoints
+    flat_timing: FAIL setup slack -240.4 ps at u_slice2/u_input.stage1_descriptor[124]$_DFF_P_/D
+    flat_timing: setup: worst slack -92.2 ps at u_slice2/u_input.stage1_descriptor[124]$_DFF_P_/D, TNS -150.5 ps, 2 violating endpoints
+    flat_timing: hold: worst slack 5.5 ps at u_punt_fifo/u_queue_high/u_macro/wd_in[28], TNS 0.0 ps, 0 violating endpoints
+    flat_timing: FAIL setup slack -92.2 ps at u_slice2/u_input.stage1_descriptor[124]$_DFF_P_/D
+    flat_timing: PASS shift slow
+    flat_timing: PASS shift fast
+
+Worst setup slack at the slow corner by boundary group and slice, in ps:
+
+=============  ========  ========  ========  ========
+group          u_slice0  u_slice1  u_slice2  u_slice3
+=============  ========  ========  ========  ========
+descriptors    -113.8    135.0     -240.4    132.4
+desc_ready     81.3      396.6     97.4      341.9
+res_ready      17.7      -202.3    -39.2     -76.9
+results        437.5     8.6       399.8     -55.4
+punt_beats     151.1     428.8     63.5      411.3
+punt_ready     126.1     189.9     28.2      253.6
+table_bus      235.1     455.6     219.1     659.9
+=============  ========  ========  ========  ========
+
+Slice 2's punt beats and ``punt_ready``, -98.9 and -143.0 ps on acc_19, pass
+with the repeaters in the south strip. Slice 2's descriptors got worse, and
+fail at the fast corner too: on the worst path the port's input buffer
+(``input290``, a BUFx12f at the notch's south face) drives 92.5 fF to the
+slice pin ``u_slice2/desc_data[124]``, where the slew is 1,174.5 ps at FF and
+the wire takes 389.8 ps. 92.5 fF is about 370 um of wire, where the way by the
+horizontal channel is about 200 um; the route was not traced. The top's own
+sign-off cannot see this slew: the slice's timing views, written by
+``write_timing_model``, carry no ``max_transition`` on the slice's inputs, so
+a slice input pin has no limit at the top. ``res_ready`` of slice 1 misses by
+202.3 ps here against 45.9 ps with the views in the top's sign-off.
+
 Open
 ----
 
-Setup at the slow corner fails by up to 134.7 ps across the boundary (above).
-The top's SPEF came from the flow's extraction, not from sign-off's, and shift
-mode was not run on the routed layouts. Whether the port delays should count
-from the mean of all registers, as the flat run does, or from the top's own,
-as the top's sign-off does, is not settled. The check does not judge slew,
-capacitance or fanout limits.
+Setup fails across the boundary on acc_22 at the slow corner by up to
+240.4 ps on 343 endpoints, and at the fast corner by 92.2 ps on 2 (slice 2's
+descriptors); shift mode passes at both corners, and hold everywhere. The
+slices' views carry no slew limit on their inputs, which leaves the slew of
+the top's runs into the slices unjudged by the top's sign-off. Whether the
+port delays should count from the mean of all registers, as the flat run does,
+or from the top's own, as the top's sign-off does, is not settled. The check
+does not judge slew, capacitance or fanout limits.

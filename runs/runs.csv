@@ -36,3 +36,5 @@ acc_19_route,2026-12-25,93e4d06,remora_acc,final,-36.4,-58.5,10.0,0,0,1133.9,814
 acc_20_signoff,2026-12-25,93e4d06,remora_acc,signoff,-118.7,,10.4,,0,1133.9,8143,full sign-off on the run-13 slice views: FAIL; drc lvs routing crossings power pass; IR 5.67%; 525 slew pins
 21_eco,2026-12-25,24d4861,remora_slice,eco,20.9,0,6.4,0,0,5250.3,41511,fourth ECO round on run 19 with a 12 ps setup margin: 2 cells resized; 34 hold buffers; figures from the flow's final report
 22_signoff,2026-12-25,9cc96dc,remora_slice,signoff,16.4,0,6.4,,0,5131.3,37432,SIGNOFF PASS: 27 passed; power 73.4 mW; IR 0.95%; mutants 96.7% and 95%
+acc_22_route,2026-12-25,d0808bc,remora_acc,final,-45.7,-228.7,5.5,0,0,1163.5,8299,run-21 slice views with segmented supply pins; M8/M9 straps every 5.4 um; 88 repeaters for slice 2 in the south strip; figures from the flow's final report
+acc_23_route,2026-12-25,a4b0fc8,remora_acc,final,-149.9,-1087.8,10.9,0,0,1272.0,8716,results of slices 1 and 3 along the north and south strips; 492 strip repeaters; M2 and M3 out of the channels; 144 slew pins; figures from the flow's final report

@@ -11,14 +11,17 @@ slices and reads them back, and the punt merge with its 256-record queue
 toward the host. The block is an L-shaped partition in ASAP7, closed with
 OpenROAD-flow-scripts.
 
-![Routed top with its four slices (run acc_19)](doc/images/remora_acc_routed.png)
+![Routed top with its four slices (run acc_22)](doc/images/remora_acc_routed.png)
 
 ## Targets and results
 
 The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
 on the flow files of the commit that each record names; the records are in
-`runs/` and the table of runs in `runs/runs.csv`. The slice is signed off (`SIGNOFF PASS`, run 22); the top and so the block
-are not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
+`runs/` and the table of runs in `runs/runs.csv`. The slice's figures come from
+run 22 (commit `9cc96dc`), the top's from acc_22 (the flow of commit `d0808bc`,
+its global-route hook mended by hand as its record says) and its sign-off at
+commit `cc19889`. The slice is signed off (`SIGNOFF PASS`, run 22); the top and
+so the block are not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
 the project's own checks passing, signs off the block.
 
 | target | limit | measured | run |
@@ -27,30 +30,30 @@ the project's own checks passing, signs off the block.
 | latency, accepted to presented | at most 16 cycles | 12 | bench `+test=workload` |
 | sustained run against the model | bit for bit | matches, 12,000 lookups | bench `+test=workload` |
 | testbench | every run passes | 12 of 12 sign-off runs, and `+test=wrap` past the counter wrap | `make ci`, `make bench-wrap` |
-| coverage | lines and branches at 90% | 100% and 100% (slice), 100% and 99.7% (top) | run 14, acc_20 |
-| mutants | sign-off bars | 100% and 95% of the control draws at the top; 96.7% and 95% at the slice | acc_21, run 22 |
+| coverage | lines and branches at 90% | 100% and 100% (slice), 100% and 99.7% (top) | run 14, acc_22 |
+| mutants | sign-off bars | 100% and 95% of the control draws at the top; 96.7% and 95% at the slice | acc_22, run 22 |
 | withdrawn fakeregfile_128x64 | absent from every library set | absent at both levels | `make own-checks` |
 | slice cells at first synthesis | about 24,000 (WAYS 2 planned) | 26,904 at WAYS 2, 27,224 at WAYS 3; WAYS = 2 | runs 01, 02 |
 | slice outline and utilization | 52% | 159.84 x 131.22 um; 50.4% placed, 54.9% after the fourth ECO round | runs 05, 22 |
-| top's fenced region | 52% | 34.72 x 130.95 um, 49.8% placed; 36.0% of the rows outside the macro blockages after routing | acc_12, acc_19 |
+| top's fenced region | 52% | 34.72 x 130.95 um, 49.8% placed; 36.0% of the rows outside the macro blockages after routing | acc_22 |
 | L die | W = 2H | 573.48 x 286.74 um, 131,552 um2 with the notch obstructed | `make acc-check-floorplan` |
-| channels between slices | at most 12 um | 11.88 and 11.92 um | `make acc-check-floorplan` (43 of 43 on acc_19) |
-| SLVT share | at most 25% of cells | 5.3% (slice), 15.6% (top) | `make own-checks` |
+| channels between slices | at most 12 um | 11.88 and 11.92 um, no rows or cells | `make acc-check-floorplan` (43 of 43 on acc_22) |
+| SLVT share | at most 25% of cells | 5.1% (slice, run 21), 15.5% (top, acc_22) | `make signoff-own-checks` |
 | slice setup and hold, SS / FF, extracted | no negative slack | setup +16.4 ps at SS, hold +6.4 ps at FF | run 22 (sign-off) |
 | slice slew, capacitance | Liberty | no pin over its limit at any corner | run 22 |
 | slice clock slew at every tree pin | 60 ps (SDC) | 55.0 ps at SS, 47.4 ps at FF, func and shift | `scripts/clock_slew.sh` with run 22's SPEF |
 | slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 73.4 mW | run 22 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, after four ECO rounds on the routed slice | run 22 |
-| top routed to GDS | 0 router markers | 0 markers, DRC 0 in the judged rules, LVS clean | acc_19, acc_20 |
-| top setup and hold, extracted | no negative slack | setup at SS -36.4 ps (`u_gate_punt` to slice 2's `punt_ready`), output setup at SS -22.1 ps (slice 3's `res_desc[25]`); hold +10.0 ps | acc_21 |
-| top slew, capacitance | Liberty | 444 pins over 320 ps at SS, worst 1.057 ns, on channel runs; 1 pin at 23.78 fF against 23.04 fF | acc_21 |
-| top IR drop | at most 2% | 5.53% VDD, 5.67% VSS at the slices; top cells up to 2.7% | acc_20 |
-| top power | sign-off | 308.3 mW at TT on the workload | acc_20 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, DRC and LVS among them; slack and electrical open; IR drop and levels failed for want of a slice run of record (acc_21). With the run-13 slice: FAIL, 22 pass, IR drop 5.67% (acc_20) | acc_20, acc_21 |
-| flat timing across the levels | no negative slack | func slow: setup -143.0 ps, 243 boundary endpoints; func fast: setup +48.3 ps, hold +2.5 ps; shift passes at both corners (acc_19 with run 19) | `runs/flat_timing.rst` |
-| scan shift, every chain | shifts | 8 slice chains and all 36 chains through the routed top of acc_19 | `make own-checks` |
-| four-state reset simulation | no unknown control output | none, on the RTL and on the top's synthesized netlist with the routed slice of run 11 | `make own-checks` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end: the slice alone took 3 h 48 min to GDS in its first run, and the steps were run one by one as the records say | |
+| top routed to GDS | 0 router markers | 0 markers; DRC and LVS pass | acc_22 |
+| top setup and hold, extracted | no negative slack | setup at SS -45.9 ps (`res1_ready` to slice 1, 3 endpoints), output setup at SS -42.6 ps (slice 3's `res_result[3]`, 6 endpoints); hold +5.5 ps at FF | acc_22 |
+| top slew, capacitance | Liberty | 361 pins over 320 ps at SS, worst 0.979 ns, on runs of 200 to 450 um; 2 pins at 24.26 and 24.14 fF against 23.04 fF. acc_23, with the runs cut in the strips: 144 pins, but setup -149.9 ps | acc_22, acc_23 |
+| top IR drop | at most 2% | 0.67% VDD, 0.77% VSS | acc_22 |
+| top power | sign-off | 305.4 mW at TT on the workload, each slice at its own 73.4 mW | acc_22 |
+| top sign-off | SIGNOFF PASS | first run: SIGNOFF FAIL, 26 checks pass (DRC, LVS, IR, levels, power among them); `ir` failed only on a pending row left from acc_20 and `record` on acc_21's recorded figures; slack and electrical open. The run of record, with the pending list brought up to date: in progress | acc_22 |
+| flat timing across the levels | no negative slack | func slow: setup -240.4 ps, 343 boundary endpoints; func fast: setup -92.2 ps on 2 (slice 2's descriptors), hold +5.5 ps; shift passes at both corners (acc_22 with run 22) | `runs/flat_timing.rst` |
+| scan shift, every chain | shifts | 8 slice chains (run 21) and all 36 chains through the routed top of acc_22 | `make signoff-own-checks` |
+| four-state reset simulation | no unknown control output | none, on the RTL and on the routed netlists of acc_22 and run 21 | `make signoff-own-checks` |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end: a run from a clean clone of `cb1fbab` was stopped after 2 h 55 min in the slice's detailed routing, to free the machine for the top | `runs/make_signoff_cb1fbab.rst` |
 
 ## What is closed and what is open
 
@@ -62,32 +65,43 @@ mutants; the project's own checks (four-state reset simulation, scan shift,
 SLVT share, clock slew, withdrawn macro, floorplan and top floorplan, flat
 timing), each shown to fail on a bad input; both levels routed to GDS from the
 committed flow, the slice with its ECO stage and its views written one corner
-a session, and a full sign-off run on each level. At the top, routing, DRC,
-LVS, crossings and the workload's power now pass (acc_20, acc_21).
+a session, and a full sign-off run on each level. The slice is signed off (run
+22). At the top, routing, DRC, LVS, crossings, the slices' `levels`, the
+workload's power and now the IR drop pass (acc_22): the top's drop fell from
+5.5% to 0.77% once the slice's abstract gave its supply straps as segments
+(the analysis loads a macro at the centre of each supply pin shape, so each
+slice's 73 mW had entered the grid on one column), M8 and M9 carried a strap
+of each supply every 5.4 um, and the feed points ran along the straps under
+each bump's pad.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slice: signed off (run 22). The third ECO round gave every output a BUFx12f
-  for the top's channel wires and mended the last slew pin, and the fourth
-  repaired setup with a 12 ps margin. The top has not yet been placed or
-  judged on the views of this layout, so the top's `levels` check has not
-  seen the slice's PASS.
-- Top, slew: 444 pins over 320 ps at SS (acc_21), at the far end of channel
-  runs of 200 to 600 um. On M4 and M5 such a run's own RC gives a far-end
-  slew over the limit whatever drives it; it needs M6 and M7 for most of its
-  length or a repeater, and the plan's channels have no rows. This, and not
-  the drivers, is what keeps the channel nets over the limit.
-- Top, IR drop: 5.53% on VDD and 5.67% on VSS against 2% at the slices, the
-  top's own cells up to 2.7% (acc_20). The grid over the slices was not sized
-  for four slices of 74 mW.
-- Top, timing: setup at SS misses by 36.4 ps from `u_gate_punt` to slice 2's
-  `punt_ready` and by 22.1 ps at slice 3's `res_desc[25]` output, and one pin
-  is 0.74 fF over its capacitance limit (acc_21).
-- Flat timing on acc_19 with the third slice round misses setup at the slow
-  corner by up to 143.0 ps on 243 boundary endpoints (descriptors of slices 0
-  and 2, `res_ready`, slice 2's punt paths, slice 3's results), all on channel
-  runs of 200 um or more; the fast corner and shift mode pass.
-- `make signoff` has not been run from a clean checkout end to end.
+- Top, slew and the port budgets on the long runs. The runs between the
+  slices' pins and the west edge or the top region are 200 to 450 um, and in
+  a channel full of them a wire gathers about 0.25 fF/um, so 200 um of M4
+  already reaches the 320 ps limit (review row R18). acc_22 cuts only slice
+  2's side buses in the south strip and leaves 361 pins over the limit at SS,
+  and misses setup by 45.9 ps on `res1_ready` and by 42.6 ps on slice 3's
+  results. acc_23 sends the results of slices 1 and 3 along the north and
+  south strips and cuts every long run there (492 repeaters): 144 pins over,
+  but slice 1's results miss setup by up to 149.9 ps, where a piece meant to
+  be 180 um was routed round the congested top of the vertical channel in
+  460 um (`runs/acc_23_route.rst`). Slice 0's punt, table and readback runs
+  cross no strip at all. The plain channels leave no place to cut them; a
+  repeater island at the channels' crossing, or a register stage on these
+  paths, would change the requirements or the plan.
+- Top, capacitance: two cells in `u_punt_fifo` drive 24.26 and 24.14 fF
+  against 23.04 fF (acc_22).
+- Flat timing on acc_22 with the signed slice misses setup by up to 240.4 ps
+  at the slow corner on 343 boundary endpoints, and by 92.2 ps at the fast
+  corner on slice 2's descriptors, whose port buffer drives about 370 um of
+  wire with 1.17 ns of slew at the slice pin. The top's sign-off cannot see
+  that slew: the slice's timing views carry no `max_transition` on its
+  inputs, a weakness of the hand-off views found here and not yet mended.
+  Shift mode passes at both corners.
+- `make signoff` has not been run from a clean checkout end to end; the run
+  from `cb1fbab` reached the slice's detailed routing in 2 h 55 min
+  (`runs/make_signoff_cb1fbab.rst`).
 
 Mutant survivors, each read and explained in `tb/README.rst`: at the top, a
 bank read enable during reset (no output changes); at the slice, an output
