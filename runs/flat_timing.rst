@@ -313,7 +313,12 @@ the wire takes 389.8 ps. 92.5 fF is about 370 um of wire, where the way by the
 horizontal channel is about 200 um; the route was not traced. The top's own
 sign-off cannot see this slew: the slice's timing views, written by
 ``write_timing_model``, carry no ``max_transition`` on the slice's inputs, so
-a slice input pin has no limit at the top. ``res_ready`` of slice 1 misses by
+a slice input pin has no limit at the top. ``flow/scripts/view_limits.py`` now
+gives every input of the views the kit's limit of their corner (320 ps). An
+STA of acc_22 with the flow's SPEF at SS, reading a slow view so treated,
+counted 669 pins over the limit instead of 361: 308 slice inputs, worst
+``u_slice2/tbl_data[6]`` at 1,238.9 ps and ``u_slice2/desc_data[124]`` at
+1,205.4 ps. ``res_ready`` of slice 1 misses by
 202.3 ps here against 45.9 ps with the views in the top's sign-off.
 
 Open

@@ -25,6 +25,9 @@ estimate_parasitics -placement
 file mkdir $::env(SLICE_VIEWS)
 set view $::env(SLICE_VIEWS)/remora_slice_$corner.lib
 write_timing_model $view
+# The view gets the kit's slew limit of its corner, which write_timing_model leaves out (view_limits.py).
+exec python3 [file join $::script_dir ../scripts/view_limits.py] \
+  --kit-lib [lindex [lsort [glob $kit/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_*.lib*]] 0] $view
 
 # Before its clock tree is built, the slice's clock reaches the registers through clock gates that each drive
 # thousands of pins, and the model carries 3.5 to 4.2 ns of insertion delay and about 1.2 pF on the clock pin. Such a

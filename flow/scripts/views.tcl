@@ -31,6 +31,10 @@ read_spef $results/6_final.spef
 set_drive 0 [all_inputs]
 
 write_timing_model -library_name remora_slice_$corner -cell_name remora_slice $views/remora_slice_$corner.lib
+# The view gets the kit's slew limit of its corner, which write_timing_model leaves out (view_limits.py).
+exec python3 [file join $::script_dir view_limits.py] \
+  --kit-lib [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_*.lib*]] 0] \
+  $views/remora_slice_$corner.lib
 if {$corner eq "slow"} {
   # Static IR analysis loads a macro at the centre of each of its supply pin shapes, so the abstract's
   # supply straps are cut into abutting segments of one M7 pitch of the top (segment_supply_pins.py).

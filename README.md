@@ -96,9 +96,13 @@ Open, each listed in `signoff/pending` with its figure:
   at the slow corner on 343 boundary endpoints, and by 92.2 ps at the fast
   corner on slice 2's descriptors, whose port buffer drives about 370 um of
   wire with 1.17 ns of slew at the slice pin. The top's sign-off cannot see
-  that slew: the slice's timing views carry no `max_transition` on its
-  inputs, a weakness of the hand-off views found here and not yet mended.
-  Shift mode passes at both corners.
+  that slew: the slice's timing views carried no `max_transition` on its
+  inputs. The views now take the kit's limit on every input
+  (`flow/scripts/view_limits.py`, from the commit after acc_22's sign-off);
+  with it, an STA of acc_22 with the flow's SPEF at SS counts 669 pins over
+  the limit instead of 361, 308 of them slice inputs (worst
+  `u_slice2/tbl_data[6]`, 1.239 ns). No sign-off run has read the new views
+  yet. Shift mode passes at both corners.
 - `make signoff` has not been run from a clean checkout end to end; the run
   from `cb1fbab` reached the slice's detailed routing in 2 h 55 min
   (`runs/make_signoff_cb1fbab.rst`).
