@@ -2,7 +2,7 @@ make signoff from a clean checkout of commit cb1fbab, stopped
 ==============================================================
 
 ``make signoff`` was started on a fresh clone of commit ``cb1fbab`` with an
-empty ``build/`` (a link to an empty folder) at 03:54 and stopped by hand at
+empty ``build/`` (a link to an empty folder) at 03:54 and stopped at
 06:49, after 2 h 55 min, in the slice's detailed routing. It was stopped to
 give the machine's cores to the top's runs acc_22 and acc_23, since the steps
 still ahead of it (the rest of detailed routing, the slice's ECO round, its

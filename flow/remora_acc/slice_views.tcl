@@ -25,9 +25,6 @@ estimate_parasitics -placement
 file mkdir $::env(SLICE_VIEWS)
 set view $::env(SLICE_VIEWS)/remora_slice_$corner.lib
 write_timing_model $view
-# The view gets the kit's slew limit of its corner, which write_timing_model leaves out (view_limits.py).
-exec python3 [file join $::script_dir ../scripts/view_limits.py] \
-  --kit-lib [lindex [lsort [glob $kit/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_*.lib*]] 0] $view
 
 # Before its clock tree is built, the slice's clock reaches the registers through clock gates that each drive
 # thousands of pins, and the model carries 3.5 to 4.2 ns of insertion delay and about 1.2 pF on the clock pin. Such a
@@ -58,6 +55,10 @@ if {!$tree_built} {
   puts -nonewline $file $text
   close $file
 }
+# The view gets the kit's slew limit of its corner, which write_timing_model leaves out (view_limits.py). It comes
+# after the clock pin's patch above, whose pattern reads the pin's attributes in the order that the model writes.
+exec python3 [file join $::script_dir ../scripts/view_limits.py] \
+  --kit-lib [lindex [lsort [glob $kit/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_*.lib*]] 0] $view
 if {$corner eq "slow"} {
   # Static IR analysis loads a macro at the centre of each of its supply pin shapes, so the abstract's
   # supply straps are cut into abutting segments of one M7 pitch of the top (segment_supply_pins.py).

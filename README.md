@@ -19,9 +19,10 @@ The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
 on the flow files of the commit that each record names; the records are in
 `runs/` and the table of runs in `runs/runs.csv`. The slice's figures come from
 run 22 (commit `9cc96dc`), the top's from acc_22 (the flow of commit `d0808bc`,
-its global-route hook mended by hand as its record says) and its sign-off at
-commit `cc19889`. The slice is signed off (`SIGNOFF PASS`, run 22); the top and
-so the block are not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
+its global-route hook's bracket error mended, as its record says) and its sign-off run
+of record, on the configuration and pending list of commit `feb9657`. The
+slice is signed off (`SIGNOFF PASS`, run 22); the top and so the block are
+not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
 the project's own checks passing, signs off the block.
 
 | target | limit | measured | run |
