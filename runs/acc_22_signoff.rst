@@ -10,9 +10,12 @@ with the slice's views of run 21 and its sign-off of record (run 22) in
   only on its pending row, which no longer had anything to excuse, and
   ``record`` on figures recorded from acc_21 (power without the slices,
   area, wire length); ``slack`` and ``electrical`` open;
-- the second run, with the pending list brought to this layout and
-  ``--record``, is the run of record; its verdict is in
-  ``runs/signoff.csv`` and below.
+- the second run (``--out build/signoff/remora_acc``), with the pending list
+  brought to this layout (commit ``feb9657``) and ``--record``, is the run of
+  record: ``SIGNOFF OPEN remora_acc (not signed off): 27 passed; open: slack,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record``. Its
+  figures are in ``runs/signoff.csv``; its slack, electrical, IR and power
+  figures equal the first run's.
 
 What the first run showed, check by check, for the items that the earlier
 top runs had open or failed:

@@ -38,3 +38,4 @@ acc_20_signoff,2026-12-25,93e4d06,remora_acc,signoff,-118.7,,10.4,,0,1133.9,8143
 22_signoff,2026-12-25,9cc96dc,remora_slice,signoff,16.4,0,6.4,,0,5131.3,37432,SIGNOFF PASS: 27 passed; power 73.4 mW; IR 0.95%; mutants 96.7% and 95%
 acc_22_route,2026-12-25,d0808bc,remora_acc,final,-45.7,-228.7,5.5,0,0,1163.5,8299,run-21 slice views with segmented supply pins; M8/M9 straps every 5.4 um; 88 repeaters for slice 2 in the south strip; figures from the flow's final report
 acc_23_route,2026-12-25,a4b0fc8,remora_acc,final,-149.9,-1087.8,10.9,0,0,1272.0,8716,results of slices 1 and 3 along the north and south strips; 492 strip repeaters; M2 and M3 out of the channels; 144 slew pins; figures from the flow's final report
+acc_22_signoff,2026-12-25,feb9657,remora_acc,signoff,-45.9,,5.5,,0,1163.5,8299,SIGNOFF OPEN: 27 passed; slack and electrical open; IR 0.67% and 0.77%; levels drc lvs power pass; 361 slew pins

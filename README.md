@@ -50,7 +50,7 @@ the project's own checks passing, signs off the block.
 | top slew, capacitance | Liberty | 361 pins over 320 ps at SS, worst 0.979 ns, on runs of 200 to 450 um; 2 pins at 24.26 and 24.14 fF against 23.04 fF. acc_23, with the runs cut in the strips: 144 pins, but setup -149.9 ps | acc_22, acc_23 |
 | top IR drop | at most 2% | 0.67% VDD, 0.77% VSS | acc_22 |
 | top power | sign-off | 305.4 mW at TT on the workload, each slice at its own 73.4 mW | acc_22 |
-| top sign-off | SIGNOFF PASS | first run: SIGNOFF FAIL, 26 checks pass (DRC, LVS, IR, levels, power among them); `ir` failed only on a pending row left from acc_20 and `record` on acc_21's recorded figures; slack and electrical open. The run of record, with the pending list brought up to date: in progress | acc_22 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, IR drop, levels, power, crossings, mutants, coverage among them); slack and electrical open, as `signoff/pending` lists | acc_22 |
 | flat timing across the levels | no negative slack | func slow: setup -240.4 ps, 343 boundary endpoints; func fast: setup -92.2 ps on 2 (slice 2's descriptors), hold +5.5 ps; shift passes at both corners (acc_22 with run 22) | `runs/flat_timing.rst` |
 | scan shift, every chain | shifts | 8 slice chains (run 21) and all 36 chains through the routed top of acc_22 | `make signoff-own-checks` |
 | four-state reset simulation | no unknown control output | none, on the RTL and on the routed netlists of acc_22 and run 21 | `make signoff-own-checks` |
