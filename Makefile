@@ -53,7 +53,8 @@ final: | $(SLICE)/results/5_route.odb
 
 # timing ECO on the routed slice, into a layout of its own
 # ECO_SOURCE=$(SLICE_ECO) takes a further round on the ECO's own layout and replaces it. ECO_REROUTE_NETS lists
-# nets that are routed again as well, such as the net that a DRT-1231 stop names.
+# nets that are routed again as well. When detailed routing stops on DRT-1231, the round starts again with the net
+# that the stop names added to that list, up to four attempts in all.
 SLICE_ECO := build/remora_slice/$(SLICE_VARIANT)_eco
 ECO_SOURCE ?= $(SLICE)
 ECO_HOLD_MARGIN ?= 12
@@ -67,9 +68,17 @@ ECO_FLOW = $(ORFS) WORK_HOME=$(SLICE_ECO) RESULTS_DIR=$(SLICE_ECO)/results LOG_D
 .PHONY: eco
 eco: | $(ECO_SOURCE)/results/6_final.odb
 	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs
-	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	nets='$(ECO_REROUTE_NETS)'; done=0; \
+	for attempt in 1 2 3 4; do \
+	  if ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	    ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_REROUTE_NETS="$$nets" $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco; \
+	  then done=1; break; fi; \
+	  net=$$(sed -n 's/^eco: .* has no access point, so add \([^ ]*\) to ECO_REROUTE_NETS.*/\1/p' \
+	    $(SLICE_ECO)/logs/6_eco.log | tail -1); \
+	  if [ -z "$$net" ]; then break; fi; \
+	  nets="$$nets $$net"; echo "eco: attempt $$attempt stopped on DRT-1231, again with ECO_REROUTE_NETS='$$nets'"; \
+	done; [ $$done = 1 ]
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(SLICE_ECO)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
