@@ -39,3 +39,5 @@ acc_20_signoff,2026-12-25,93e4d06,remora_acc,signoff,-118.7,,10.4,,0,1133.9,8143
 acc_22_route,2026-12-25,d0808bc,remora_acc,final,-45.7,-228.7,5.5,0,0,1163.5,8299,run-21 slice views with segmented supply pins; M8/M9 straps every 5.4 um; 88 repeaters for slice 2 in the south strip; figures from the flow's final report
 acc_23_route,2026-12-25,a4b0fc8,remora_acc,final,-149.9,-1087.8,10.9,0,0,1272.0,8716,results of slices 1 and 3 along the north and south strips; 492 strip repeaters; M2 and M3 out of the channels; 144 slew pins; figures from the flow's final report
 acc_22_signoff,2026-12-25,feb9657,remora_acc,signoff,-45.9,,5.5,,0,1163.5,8299,SIGNOFF OPEN: 27 passed; slack and electrical open; IR 0.67% and 0.77%; levels drc lvs power pass; 361 slew pins
+acc_24_grt,2026-12-25,8034467,remora_acc,grt,,,,847,,,,one BUFx12f per slice pin on the 35 broadcast nets (broadcast.tcl) and slice 0's descriptors cut in the north strip; three global routes from placement; the first failed with 847 overflow; the second and third stopped with 744 and 222 congested gcells; not in the flow
+acc_25_grt,2026-12-25,8034467,remora_acc,grt,,,,576,,,,slice 0's descriptors cut in the north strip and CAP_MARGIN 10 without broadcast.tcl; global route failed with 576 overflow (M4 570); not in the flow
