@@ -1,0 +1,88 @@
+make signoff from a clean checkout of commit 8034467
+====================================================
+
+How it was run
+--------------
+
+A fresh clone of commit ``8034467``, with ``build/`` a link to an empty
+folder. The slice's steps up to its global route were not run again: they
+were taken from the clean run of commit ``cb1fbab``
+(``runs/make_signoff_cb1fbab.rst``), since none of their inputs changed
+between the two commits (``git diff cb1fbab 8034467`` touches, among the
+slice's files, only ``views.tcl``, ``view_limits.py`` and
+``segment_supply_pins.py``, which act after routing, and the ECO recipe in
+the Makefile). From that global route:
+
+1. the slice's detailed routing, by ORFS's ``do-5_2_route do-5_3_fillcell
+   do-5_route do-5_route.sdc`` with 8 threads: 69 min 36 s (08:43 to 09:52),
+   0 router violations;
+2. ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8 ACC_CORES=8``, from 09:52, with
+   one other run of 6 threads beside it (the top experiments acc_24 and
+   acc_25, then a second ECO round on this slice).
+
+The whole chain from an empty folder therefore took the clean run's 47 min
+to the slice's global route (6 threads, part of it at a lower priority), the
+70 min of detailed routing and the steps below.
+
+``make signoff``
+----------------
+
+=========================  ======  =============  ==============================================
+step                       result  time           what it did
+=========================  ======  =============  ==============================================
+``bench-wrap``             PASS    157 s          counter wrap run
+``signoff-slice-layout``   PASS    6,836 s        slice fill, report and GDS (5 min); one ECO
+                                                  round (98 min, 90 of them in detailed
+                                                  routing: 729 cells changed, 10,456 nets
+                                                  routed again, 0 markers); report and GDS
+                                                  (7 min); views, one session a corner (4 min)
+``signoff-slice``          FAIL    1,207 s        ``SIGNOFF FAIL remora_slice``: 25 passed;
+                                                  failed slack, electrical, record
+=========================  ======  =============  ==============================================
+
+The top's steps (``signoff-acc-layout``, ``signoff-acc``) and the floorplan
+checks, own checks and flat timing after them were still running when this
+record was written.
+
+The slice
+---------
+
+The slice of ``make signoff`` is not the slice of record. One ECO round on a
+fresh route left it short of sign-off, where the slice of record (run 22) had
+four rounds, each started by hand on the one before with its own settings:
+
+====================  =========================================  =====================
+figure                ``make signoff`` (8034467)                 run 22 (of record)
+====================  =========================================  =====================
+cells at synthesis    27,050                                     26,904
+cell area             5,128.9 um2                                5,131.3 um2
+setup, SS             -24.7 ps, one endpoint                     +16.4 ps
+                      (``u_policer.stage8_forward_select[3]``
+                      to ``stage9_candidate[42]``)
+hold, FF              +0.9 ps                                    +6.4 ps
+slew                  3 pins over 320 ps at SS, worst            none
+                      ``_32780_/A`` 397.1 ps
+power                 73.3 mW                                    73.4 mW
+DRC, LVS, IR, bench,  pass                                       pass
+mutants, coverage
+====================  =========================================  =====================
+
+The ``record`` check failed because the setup figure differs from run 22's
+recorded one by more than its tolerance. The flow's estimate before the ECO's
+routing had +21.2 ps of setup and +12.0 ps of hold; the reroute of 10,456 nets
+took both away. The flow's final report gave -24.7 ps as well.
+
+A second round
+--------------
+
+A second ECO round on that slice's ECO layout (``make eco
+ECO_SOURCE=build/remora_slice/base_eco NUM_CORES=6``, in a copy of its build
+folder, from commit ``746d905``) changed 178 cells, added 172 hold buffers and
+routed 3,592 nets again in 93 min. Before routing, its estimate had +24.7 ps of
+setup and +12.0 ps of hold; after routing, the flow's final report gave
+-24.07 ps, on the same path. On it, ``_30235_`` (AOI221x1, SLVT) drives
+14.0 fF into ``stage9_candidate[42]/D`` with 222.6 ps of slew, and the capture
+clock arrives 52.8 ps before the launch clock. The ECO's estimate, which reads
+the old layout's SPEF for the nets it leaves alone, is about 49 ps optimistic
+on this path; a further round on the same settings would meet the same path.
+No sign-off was run on the second round.

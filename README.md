@@ -54,7 +54,7 @@ the project's own checks passing, signs off the block.
 | flat timing across the levels | no negative slack | func slow: setup -240.4 ps, 343 boundary endpoints; func fast: setup -92.2 ps on 2 (slice 2's descriptors), hold +5.5 ps; shift passes at both corners (acc_22 with run 22) | `runs/flat_timing.rst` |
 | scan shift, every chain | shifts | 8 slice chains (run 21) and all 36 chains through the routed top of acc_22 | `make signoff-own-checks` |
 | four-state reset simulation | no unknown control output | none, on the RTL and on the routed netlists of acc_22 and run 21 | `make signoff-own-checks` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run end to end: a run from a clean clone of `cb1fbab` was stopped after 2 h 55 min in the slice's detailed routing, to free the machine for the top | `runs/make_signoff_cb1fbab.rst` |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | commit `8034467`, from the clean global route of `cb1fbab` (same inputs): the slice's steps took 2 h 24 min after its detailed routing (70 min); its one ECO round left `SIGNOFF FAIL remora_slice` (setup -24.7 ps at SS on one endpoint, 3 slew pins up to 397 ps). The top's steps were still running at this commit | `runs/make_signoff_8034467.rst` |
 
 ## What is closed and what is open
 
@@ -104,9 +104,17 @@ Open, each listed in `signoff/pending` with its figure:
   the limit instead of 361, 308 of them slice inputs (worst
   `u_slice2/tbl_data[6]`, 1.239 ns). No sign-off run has read the new views
   yet. Shift mode passes at both corners.
-- `make signoff` has not been run from a clean checkout end to end; the run
-  from `cb1fbab` reached the slice's detailed routing in 2 h 55 min
-  (`runs/make_signoff_cb1fbab.rst`).
+- `make signoff` from a clean checkout (commit `8034467`, from the clean
+  global route of `cb1fbab`, whose inputs are the same) does not reproduce the
+  signed slice: its one ECO round on a fresh route ends at -24.7 ps of setup
+  and 3 slew pins over the limit, where the slice of record took four rounds,
+  each started on the one before (`runs/make_signoff_8034467.rst`). The top's
+  steps of that run were still running at this commit.
+- More cuts at the top overflow its global route. One BUFx12f per slice pin on
+  the 35 nets that reach several slices (`flow/remora_acc/broadcast.tcl`, not
+  in the flow), and slice 0's descriptors cut in the north strip, each failed
+  global routing (acc_24, acc_25: `runs/acc_24_grt.rst`); the committed flow
+  stays at acc_23's.
 
 Mutant survivors, each read and explained in `tb/README.rst`: at the top, a
 bank read enable during reset (no output changes); at the slice, an output
