@@ -38,11 +38,58 @@ step                       result  time           what it did
                                                   (7 min); views, one session a corner (4 min)
 ``signoff-slice``          FAIL    1,207 s        ``SIGNOFF FAIL remora_slice``: 25 passed;
                                                   failed slack, electrical, record
+``signoff-acc-layout``     PASS    4,487 s        top from synthesis to GDS on the new views
+                                                  (global route without overflow, 0 router
+                                                  markers)
+``signoff-acc``            FAIL    2,558 s        ``SIGNOFF FAIL remora_acc``: 26 passed; failed
+                                                  levels (the slice failed) and record; slack
+                                                  and electrical open as ``signoff/pending``
+                                                  lists
+``signoff-floorplans``     PASS    4 s            both floorplan checks (43 items at the top)
+``signoff-own-checks``     PASS    561 s          reset simulation (RTL and both routed
+                                                  netlists), scan shift (8 and 36 chains),
+                                                  SLVT share (4.8% and 15.0%), clock slew,
+                                                  withdrawn macro
+``signoff-flat-timing``    FAIL    651 s          func slow: setup -259.2 ps at
+                                                  ``res1_desc[0]``, 370 endpoints; func fast:
+                                                  -115.7 ps, 3 endpoints; hold passes (22.6 and
+                                                  0.9 ps); shift passes at both corners
 =========================  ======  =============  ==============================================
 
-The top's steps (``signoff-acc-layout``, ``signoff-acc``) and the floorplan
-checks, own checks and flat timing after them were still running when this
-record was written.
+``make signoff: 16461 s in all, commit 8034467`` (4 h 34 min, 09:52 to 14:27).
+With the 70 min of the slice's detailed routing and the clean run's 47 min to
+its global route, the chain from an empty folder took about 6 h 31 min.
+
+The top
+-------
+
+The top of ``make signoff`` is the committed flow's (acc_23's configuration)
+on this run's slice views, which carry the kit's slew limit on the slice's
+inputs. Its sign-off:
+
+==============  ==================================================================
+check           figure
+==============  ==================================================================
+slack           setup at SS -42.3 ps, ``u_gate_slice1/open`` to slice 1's
+                ``res_ready`` (9 endpoints); output setup -151.7 ps at SS (16
+                endpoints) and -58.0 ps at TT (6), slice 1's results; hold +0.8 ps
+                at FF
+electrical      slew: 445 pins over 320 ps at SS, 429 at TT, 417 at FF; worst
+                1.474 ns at ``strip_repeater_490/A``, the first piece of slice 2's
+                ``rbk_data[8]`` to its south strip repeater, 472 um routed for a
+                way of about 170 um (``rbk_data[29]``: 488 um); capacitance:
+                ``u_punt_fifo/_1284_/Y`` 24.27 fF, ``_1290_/Y`` 24.09 fF against
+                23.04 fF
+clocks          pass (16 items)
+ir              VDD 0.58%, VSS 0.77% (at most 2%)
+power           305.3 mW at TT
+drc, lvs        pass (DRC 42 min)
+record          failed: cell area 1,273.1 um2, setup -151.7 ps and wire length
+                366,120 um against acc_22's recorded 1,163.5 um2, -45.9 ps and
+                354,780 um
+==============  ==================================================================
+
+The pending list now gives this top's figures.
 
 The slice
 ---------
@@ -78,7 +125,7 @@ A second round
 A second ECO round on that slice's ECO layout (``make eco
 ECO_SOURCE=build/remora_slice/base_eco NUM_CORES=6``, in a copy of its build
 folder, from commit ``746d905``) changed 178 cells, added 172 hold buffers and
-routed 3,592 nets again in 93 min. Before routing, its estimate had +24.7 ps of
+routed 3,592 nets again, in 95 min with its report and GDS. Before routing, its estimate had +24.7 ps of
 setup and +12.0 ps of hold; after routing, the flow's final report gave
 -24.07 ps, on the same path. On it, ``_30235_`` (AOI221x1, SLVT) drives
 14.0 fF into ``stage9_candidate[42]/D`` with 222.6 ps of slew, and the capture

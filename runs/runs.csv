@@ -41,3 +41,6 @@ acc_23_route,2026-12-25,a4b0fc8,remora_acc,final,-149.9,-1087.8,10.9,0,0,1272.0,
 acc_22_signoff,2026-12-25,feb9657,remora_acc,signoff,-45.9,,5.5,,0,1163.5,8299,SIGNOFF OPEN: 27 passed; slack and electrical open; IR 0.67% and 0.77%; levels drc lvs power pass; 361 slew pins
 acc_24_grt,2026-12-25,8034467,remora_acc,grt,,,,847,,,,one BUFx12f per slice pin on the 35 broadcast nets (broadcast.tcl) and slice 0's descriptors cut in the north strip; three global routes from placement; the first failed with 847 overflow; the second and third stopped with 744 and 222 congested gcells; not in the flow
 acc_25_grt,2026-12-25,8034467,remora_acc,grt,,,,576,,,,slice 0's descriptors cut in the north strip and CAP_MARGIN 10 without broadcast.tcl; global route failed with 576 overflow (M4 570); not in the flow
+make_signoff_8034467,2026-12-25,8034467,remora_slice,signoff,-24.7,-24.7,0.9,0,0,5128.9,,make signoff from a clean checkout (slice steps from the clean global route of cb1fbab): one ECO round; SIGNOFF FAIL (slack electrical record); 3 slew pins up to 397 ps
+make_signoff_8034467,2026-12-25,8034467,remora_acc,signoff,-151.7,,0.8,0,0,1273.1,,make signoff top on that slice's views: SIGNOFF FAIL (levels record); slack electrical open; 445 slew pins; flat timing -259.2 ps; 16461 s in all
+eco2_8034467,2026-12-25,746d905,remora_slice,eco,-24.07,-24.07,,0,,,,second ECO round on the make signoff slice: 178 cells changed; 172 hold buffers; same path misses; figures from the flow's final report

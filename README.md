@@ -18,12 +18,15 @@ OpenROAD-flow-scripts.
 The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
 on the flow files of the commit that each record names; the records are in
 `runs/` and the table of runs in `runs/runs.csv`. The slice's figures come from
-run 22 (commit `9cc96dc`), the top's from acc_22 (the flow of commit `d0808bc`,
-its global-route hook's bracket error mended, as its record says) and its sign-off run
-of record, on the configuration and pending list of commit `feb9657`. The
-slice is signed off (`SIGNOFF PASS`, run 22); the top and so the block are
-not. Only a `SIGNOFF PASS` of the `signoff` command at every level, with
-the project's own checks passing, signs off the block.
+run 22 (commit `9cc96dc`), signed off after four ECO rounds. The top has two
+sets: acc_22 (the flow of commit `d0808bc`, its global-route hook's bracket
+error mended, as its record says), the best top so far, and the top that
+`make signoff` built from a clean checkout of commit `8034467` (called
+"make signoff" below), whose flow is the committed one and whose sign-off is
+the latest: `signoff/pending` gives its figures. The slice is signed off
+(`SIGNOFF PASS`, run 22); the top and so the block are not. Only a
+`SIGNOFF PASS` of the `signoff` command at every level, with the project's own
+checks passing, signs off the block.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,16 +48,16 @@ the project's own checks passing, signs off the block.
 | slice clock slew at every tree pin | 60 ps (SDC) | 55.0 ps at SS, 47.4 ps at FF, func and shift | `scripts/clock_slew.sh` with run 22's SPEF |
 | slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 73.4 mW | run 22 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, after four ECO rounds on the routed slice | run 22 |
-| top routed to GDS | 0 router markers | 0 markers; DRC and LVS pass | acc_22 |
-| top setup and hold, extracted | no negative slack | setup at SS -45.9 ps (`res1_ready` to slice 1, 3 endpoints), output setup at SS -42.6 ps (slice 3's `res_result[3]`, 6 endpoints); hold +5.5 ps at FF | acc_22 |
-| top slew, capacitance | Liberty | 361 pins over 320 ps at SS, worst 0.979 ns, on runs of 200 to 450 um; 2 pins at 24.26 and 24.14 fF against 23.04 fF. acc_23, with the runs cut in the strips: 144 pins, but setup -149.9 ps | acc_22, acc_23 |
-| top IR drop | at most 2% | 0.67% VDD, 0.77% VSS | acc_22 |
-| top power | sign-off | 305.4 mW at TT on the workload, each slice at its own 73.4 mW | acc_22 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, IR drop, levels, power, crossings, mutants, coverage among them); slack and electrical open, as `signoff/pending` lists | acc_22 |
-| flat timing across the levels | no negative slack | func slow: setup -240.4 ps, 343 boundary endpoints; func fast: setup -92.2 ps on 2 (slice 2's descriptors), hold +5.5 ps; shift passes at both corners (acc_22 with run 22) | `runs/flat_timing.rst` |
+| top routed to GDS | 0 router markers | 0 markers; DRC and LVS pass | acc_22; make signoff |
+| top setup and hold, extracted | no negative slack | acc_22: setup at SS -45.9 ps (`res1_ready` to slice 1, 3 endpoints), output setup at SS -42.6 ps (slice 3's `res_result[3]`, 6 endpoints); hold +5.5 ps at FF. make signoff: setup at SS -42.3 ps (`u_gate_slice1/open` to slice 1's `res_ready`, 9 endpoints), output setup -151.7 ps at SS and -58.0 ps at TT (slice 1's results, 16 endpoints); hold +0.8 ps at FF | acc_22; make signoff |
+| top slew, capacitance | Liberty | acc_22: 361 pins over 320 ps at SS, worst 0.979 ns, on runs of 200 to 450 um (its views had no limit on slice inputs); 2 pins at 24.26 and 24.14 fF against 23.04 fF. make signoff, with the limit on slice inputs: 445 pins at SS, worst 1.474 ns on slice 2's readback pieces routed in 472 to 488 um; 2 pins at 24.27 and 24.09 fF | acc_22; make signoff |
+| top IR drop | at most 2% | 0.67% VDD, 0.77% VSS (acc_22); 0.58% and 0.77% (make signoff) | acc_22; make signoff |
+| top power | sign-off | 305.4 mW at TT on the workload, each slice at its own 73.4 mW (acc_22); 305.3 mW (make signoff) | acc_22; make signoff |
+| top sign-off | SIGNOFF PASS | acc_22: SIGNOFF OPEN, 27 checks pass (DRC, LVS, IR drop, levels, power, crossings, mutants, coverage among them), slack and electrical open. make signoff: SIGNOFF FAIL, 26 pass, slack and electrical open as `signoff/pending` lists, `levels` failed (its slice failed) and `record` failed (its figures are not acc_22's recorded ones) | acc_22; make signoff |
+| flat timing across the levels | no negative slack | acc_22 with run 22: func slow setup -240.4 ps, 343 boundary endpoints; func fast -92.2 ps on 2; hold +5.5 ps. make signoff: func slow -259.2 ps at `res1_desc[0]`, 370 endpoints; func fast -115.7 ps on 3; hold passes (22.6 and 0.9 ps). Shift passes at both corners in both | `runs/flat_timing.rst`, `runs/make_signoff_8034467.rst` |
 | scan shift, every chain | shifts | 8 slice chains (run 21) and all 36 chains through the routed top of acc_22 | `make signoff-own-checks` |
 | four-state reset simulation | no unknown control output | none, on the RTL and on the routed netlists of acc_22 and run 21 | `make signoff-own-checks` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | commit `8034467`, from the clean global route of `cb1fbab` (same inputs): the slice's steps took 2 h 24 min after its detailed routing (70 min); its one ECO round left `SIGNOFF FAIL remora_slice` (setup -24.7 ps at SS on one endpoint, 3 slew pins up to 397 ps). The top's steps were still running at this commit | `runs/make_signoff_8034467.rst` |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | ran end to end at commit `8034467` (from the clean global route of `cb1fbab`, same inputs) in 4 h 34 min after the slice's 70 min of detailed routing: `SIGNOFF FAIL` at both levels. Slice: one ECO round leaves setup -24.7 ps at SS and 3 slew pins. Top: slack and electrical open as pending lists, `levels` and `record` failed. Floorplan and own checks pass; flat timing fails | `runs/make_signoff_8034467.rst` |
 
 ## What is closed and what is open
 
@@ -105,11 +108,14 @@ Open, each listed in `signoff/pending` with its figure:
   `u_slice2/tbl_data[6]`, 1.239 ns). No sign-off run has read the new views
   yet. Shift mode passes at both corners.
 - `make signoff` from a clean checkout (commit `8034467`, from the clean
-  global route of `cb1fbab`, whose inputs are the same) does not reproduce the
-  signed slice: its one ECO round on a fresh route ends at -24.7 ps of setup
-  and 3 slew pins over the limit, where the slice of record took four rounds,
-  each started on the one before (`runs/make_signoff_8034467.rst`). The top's
-  steps of that run were still running at this commit.
+  global route of `cb1fbab`, whose inputs are the same) ran end to end and
+  ends `SIGNOFF FAIL` at both levels. It does not reproduce the signed slice:
+  its one ECO round on a fresh route ends at -24.7 ps of setup and 3 slew pins
+  over the limit, where the slice of record took four rounds, each started on
+  the one before; a second round, run apart, ended at -24.07 ps on the same
+  path. Its top fails `levels` for that reason, and `record` since its figures
+  are not acc_22's (`runs/make_signoff_8034467.rst`, layout pictures
+  `doc/images/remora_*_routed_make_signoff.png`).
 - More cuts at the top overflow its global route. One BUFx12f per slice pin on
   the 35 nets that reach several slices (`flow/remora_acc/broadcast.tcl`, not
   in the flow), and slice 0's descriptors cut in the north strip, each failed
