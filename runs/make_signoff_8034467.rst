@@ -133,3 +133,22 @@ clock arrives 52.8 ps before the launch clock. The ECO's estimate, which reads
 the old layout's SPEF for the nets it leaves alone, is about 49 ps optimistic
 on this path; a further round on the same settings would meet the same path.
 No sign-off was run on the second round.
+
+A second ECO round (continued)
+------------------------------
+
+A third round on the second one's layout with ``ECO_SETUP_MARGIN=60`` changed
+166 cells (estimate before routing: +60.0 ps of setup, +12.0 ps of hold) and
+was stopped in its detailed routing to free the machine for the sign-off runs
+below; it has no result.
+
+Sign-off with the pending list brought to these layouts
+-------------------------------------------------------
+
+With the pending list of commit ``f4cf354`` (rows for the slice's setup miss
+and slew pins, and the top's rows of this run), both levels' layouts of this
+run were judged again in the same checkout, with ``--record``:
+
+- ``signoff run signoff/remora_slice.toml -j 7 --record``:
+  ``SIGNOFF OPEN remora_slice (not signed off): 25 passed; open: slack,
+  electrical``; the same figures as above.

@@ -17,16 +17,18 @@ OpenROAD-flow-scripts.
 
 The RTL is frozen at commit `8fb2bed`. Figures come from the runs named, made
 on the flow files of the commit that each record names; the records are in
-`runs/` and the table of runs in `runs/runs.csv`. The slice's figures come from
-run 22 (commit `9cc96dc`), signed off after four ECO rounds. The top has two
-sets: acc_22 (the flow of commit `d0808bc`, its global-route hook's bracket
-error mended, as its record says), the best top so far, and the top that
-`make signoff` built from a clean checkout of commit `8034467` (called
-"make signoff" below), whose flow is the committed one and whose sign-off is
-the latest: `signoff/pending` gives its figures. The slice is signed off
-(`SIGNOFF PASS`, run 22); the top and so the block are not. Only a
-`SIGNOFF PASS` of the `signoff` command at every level, with the project's own
-checks passing, signs off the block.
+`runs/` and the table of runs in `runs/runs.csv`. Each level has two sets of
+figures. The first are the best so far: the slice of run 22 (commit
+`9cc96dc`), signed off after four ECO rounds, each started on the one before,
+and the top acc_22 on its views (the flow of commit `d0808bc`, its global-route
+hook's bracket error mended, as its record says). The second are those of the
+layouts that `make signoff` built from a clean checkout of commit `8034467`
+(called "make signoff" below): the committed flow's own result, whose sign-off
+runs are the latest, with the pending list of commit `f4cf354`, and whose
+figures `signoff/pending` and `runs/signoff.csv` give. Run 22 is the one
+`SIGNOFF PASS`; no top and so not the block is signed off. Only a `SIGNOFF
+PASS` of the `signoff` command at every level, with the project's own checks
+passing, signs off the block.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,11 +45,11 @@ checks passing, signs off the block.
 | L die | W = 2H | 573.48 x 286.74 um, 131,552 um2 with the notch obstructed | `make acc-check-floorplan` |
 | channels between slices | at most 12 um | 11.88 and 11.92 um, no rows or cells | `make acc-check-floorplan` (43 of 43 on acc_22) |
 | SLVT share | at most 25% of cells | 5.1% (slice, run 21), 15.5% (top, acc_22) | `make signoff-own-checks` |
-| slice setup and hold, SS / FF, extracted | no negative slack | setup +16.4 ps at SS, hold +6.4 ps at FF | run 22 (sign-off) |
-| slice slew, capacitance | Liberty | no pin over its limit at any corner | run 22 |
+| slice setup and hold, SS / FF, extracted | no negative slack | run 22: setup +16.4 ps at SS, hold +6.4 ps at FF. make signoff: setup -24.7 ps at SS (one endpoint in the policer), hold +0.9 ps at FF | run 22; make signoff |
+| slice slew, capacitance | Liberty | run 22: no pin over its limit at any corner. make signoff: 3 pins over 320 ps at SS, worst 397.1 ps | run 22; make signoff |
 | slice clock slew at every tree pin | 60 ps (SDC) | 55.0 ps at SS, 47.4 ps at FF, func and shift | `scripts/clock_slew.sh` with run 22's SPEF |
 | slice DRC, LVS, IR drop, power | sign-off | 0 DRC markers, LVS clean, 0.95% against 1%, 73.4 mW | run 22 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, after four ECO rounds on the routed slice | run 22 |
+| slice sign-off | SIGNOFF PASS | run 22: SIGNOFF PASS, 27 checks, after four ECO rounds on the routed slice. make signoff: SIGNOFF OPEN, 25 passed, slack and electrical open, after one ECO round | run 22; make signoff (`--record`, pending of `f4cf354`) |
 | top routed to GDS | 0 router markers | 0 markers; DRC and LVS pass | acc_22; make signoff |
 | top setup and hold, extracted | no negative slack | acc_22: setup at SS -45.9 ps (`res1_ready` to slice 1, 3 endpoints), output setup at SS -42.6 ps (slice 3's `res_result[3]`, 6 endpoints); hold +5.5 ps at FF. make signoff: setup at SS -42.3 ps (`u_gate_slice1/open` to slice 1's `res_ready`, 9 endpoints), output setup -151.7 ps at SS and -58.0 ps at TT (slice 1's results, 16 endpoints); hold +0.8 ps at FF | acc_22; make signoff |
 | top slew, capacitance | Liberty | acc_22: 361 pins over 320 ps at SS, worst 0.979 ns, on runs of 200 to 450 um (its views had no limit on slice inputs); 2 pins at 24.26 and 24.14 fF against 23.04 fF. make signoff, with the limit on slice inputs: 445 pins at SS, worst 1.474 ns on slice 2's readback pieces routed in 472 to 488 um; 2 pins at 24.27 and 24.09 fF | acc_22; make signoff |
@@ -69,8 +71,10 @@ mutants; the project's own checks (four-state reset simulation, scan shift,
 SLVT share, clock slew, withdrawn macro, floorplan and top floorplan, flat
 timing), each shown to fail on a bad input; both levels routed to GDS from the
 committed flow, the slice with its ECO stage and its views written one corner
-a session, and a full sign-off run on each level. The slice is signed off (run
-22). At the top, routing, DRC, LVS, crossings, the slices' `levels`, the
+a session, and a full sign-off run on each level; `make signoff` from a clean
+checkout, end to end (4 h 34 min after the slice's detailed routing). The
+slice of run 22 is signed off; the slice that `make signoff` builds with one
+ECO round is not (SIGNOFF OPEN). At the top, routing, DRC, LVS, crossings, the slices' `levels`, the
 workload's power and now the IR drop pass (acc_22): the top's drop fell from
 5.5% to 0.77% once the slice's abstract gave its supply straps as segments
 (the analysis loads a macro at the centre of each supply pin shape, so each
