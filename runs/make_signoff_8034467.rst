@@ -152,3 +152,10 @@ run were judged again in the same checkout, with ``--record``:
 - ``signoff run signoff/remora_slice.toml -j 7 --record``:
   ``SIGNOFF OPEN remora_slice (not signed off): 25 passed; open: slack,
   electrical``; the same figures as above.
+- ``signoff run signoff/remora_acc.toml -j 7 --record``: ``SIGNOFF OPEN
+  remora_acc (not signed off): 26 passed; open: slack, electrical, levels``
+  (``levels`` is open because its slice is), with the figures above; DRC took
+  45 min.
+
+Both levels of the committed flow's own build are thus open, not failed, with
+every miss in ``signoff/pending``; ``runs/signoff.csv`` holds their figures.

@@ -44,3 +44,5 @@ acc_25_grt,2026-12-25,8034467,remora_acc,grt,,,,576,,,,slice 0's descriptors cut
 make_signoff_8034467,2026-12-25,8034467,remora_slice,signoff,-24.7,-24.7,0.9,0,0,5128.9,,make signoff from a clean checkout (slice steps from the clean global route of cb1fbab): one ECO round; SIGNOFF FAIL (slack electrical record); 3 slew pins up to 397 ps
 make_signoff_8034467,2026-12-25,8034467,remora_acc,signoff,-151.7,,0.8,0,0,1273.1,,make signoff top on that slice's views: SIGNOFF FAIL (levels record); slack electrical open; 445 slew pins; flat timing -259.2 ps; 16461 s in all
 eco2_8034467,2026-12-25,746d905,remora_slice,eco,-24.07,-24.07,,0,,,,second ECO round on the make signoff slice: 178 cells changed; 172 hold buffers; same path misses; figures from the flow's final report
+make_signoff_8034467_rec,2026-12-25,f4cf354,remora_slice,signoff,-24.7,-24.7,0.9,0,0,5128.9,,the slice of make signoff judged again with its pending rows and --record: SIGNOFF OPEN; 25 passed; slack electrical open
+make_signoff_8034467_rec,2026-12-25,f4cf354,remora_acc,signoff,-151.7,,0.8,0,0,1273.1,,the top of make signoff judged again with --record: SIGNOFF OPEN; 26 passed; slack electrical levels open
