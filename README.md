@@ -100,7 +100,7 @@ Open, each listed in `signoff/pending` with its figure:
   repeater island at the channels' crossing, or a register stage on these
   paths, would change the requirements or the plan.
 - Top, capacitance: two cells in `u_punt_fifo` drive 24.26 and 24.14 fF
-  against 23.04 fF (acc_22).
+  against 23.04 fF (acc_22), 24.27 and 24.09 fF on the top of `make signoff`.
 - Flat timing on acc_22 with the signed slice misses setup by up to 240.4 ps
   at the slow corner on 343 boundary endpoints, and by 92.2 ps at the fast
   corner on slice 2's descriptors, whose port buffer drives about 370 um of
@@ -110,8 +110,11 @@ Open, each listed in `signoff/pending` with its figure:
   (`flow/scripts/view_limits.py`, from the commit after acc_22's sign-off);
   with it, an STA of acc_22 with the flow's SPEF at SS counts 669 pins over
   the limit instead of 361, 308 of them slice inputs (worst
-  `u_slice2/tbl_data[6]`, 1.239 ns). No sign-off run has read the new views
-  yet. Shift mode passes at both corners.
+  `u_slice2/tbl_data[6]`, 1.239 ns). The first sign-off to read such views,
+  that of the top of `make signoff` (acc_23's flow), counts 445 pins at SS,
+  worst 1.474 ns on slice 2's readback pieces routed in 472 to 488 um for a
+  way of about 170 um; its flat timing misses by 259.2 ps at SS and 115.7 ps
+  at FF. Shift mode passes at both corners in both.
 - `make signoff` from a clean checkout (commit `8034467`, from the clean
   global route of `cb1fbab`, whose inputs are the same) ran end to end and
   ends `SIGNOFF FAIL` at both levels; judged again with its misses in the
