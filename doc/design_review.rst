@@ -7,7 +7,9 @@ the floorplan, timing budgets across the boundaries, clocks, resets and the
 hazards of the pipeline. Each fault that could be shown with a failing case is
 kept below with its severity, the fix now in the specification and the test or
 run that covers it. No requirement was relaxed. A later change to the
-architecture is to be reviewed the same way before it is built.
+architecture is to be reviewed the same way before it is built. Rows R19 to R23
+come from such a reading of the second floorplan revision, whose cases were
+worked by arithmetic from the requirements and the revised plan.
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +115,20 @@ architecture is to be reviewed the same way before it is built.
        power grid, with fill and decap only.
      - The top's placement, with the utilization check.
    * - R10
-     - The crossing of the channels carried the results of slices 1 and 3
-       (324 wires) and slice 0's punt, table and readback buses (134), more
-       than the 437 tracks of M4 and M6 in 12 um. The overflow goes to M2,
-       whose resistance over these lengths breaks the port budgets.
+     - The first floorplan put each slice's pins on its east and west edges,
+       so the results of the east slices and the buses of the west slices met
+       in the channels. The routed top (acc_22, and make signoff at
+       ``8034467``) showed the fix below to be wrong: about 860 east-west runs
+       of 170 to 450 um shared 24 um of channel and strips with no row to cut
+       them, and 445 pins were over the slew limit (R18).
      - high
-     - Results on the slice's west edge and every other pin on its east edge,
-       slice 0's descriptors along the north strip and slice 2's side buses
-       along the south strip. No segment carries more than 324 wires, which
-       fit on the 437 tracks of M4 and M6 (74%).
-     - The top's global route with its congestion map. Slew and
-       capacitance in sign-off.
+     - Second floorplan revision: every slice pin on the slice's north edge,
+       the lower row mirrored (MX) so that every slice's pins face the strip
+       along its die edge, strips of 26 um with repeater rows, and channels
+       that carry no slice signal. Global routing gives the channels no
+       capacity for top signals.
+     - The revised top's global route and its congestion map, its slew
+       estimate, and slew and capacitance in sign-off.
    * - R11
      - Policers started with empty buckets after a core reset, but RFC 4115
        starts them full (Tc(0) = CBS, Te(0) = EBS). A 10 Mb/s policer with a
@@ -226,6 +231,57 @@ architecture is to be reviewed the same way before it is built.
        readback runs cross no strip and stay uncut.
      - The top's sign-off slew and capacitance check, and the flat timing
        check.
+   * - R19
+     - The strips were sized at their middle (427 wires), but the busiest
+       section is the north strip's east end beside the arm strip, where every
+       east-bound bus of both upper slices passes: two descriptor buses, two
+       punt buses, two readback buses and the table broadcast, about 530
+       wires. At 60% of the M4 and M6 tracks that needs 24 to 26 um, and the
+       south strip beside the top region is alike.
+     - high
+     - Both strips are sized at that section to 25.92 um, and the bounding box
+       is held to 220,000 um² (H at most about 331 um).
+     - The derivation in the specification (Floorplan), and the revised top's
+       global route without overflow, its congestion map read at the strips'
+       east ends.
+   * - R20
+     - One gate flip-flop for each slice closed both its descriptor and its
+       result ports. In the fenced region it made the run from the slice pin
+       to the gate and back to a port about 1,000 um long, 700 to 760 ps
+       against about 494 ps for ``res0_valid``.
+     - high
+     - Each slice has one gate flip-flop for its descriptor ports and one for
+       its result ports (nine in all, with punt), each placed beside the
+       middle port of its group with the port buffers. The core reset reaches
+       each gate on a branch of its own along the strips.
+     - Output and input budgets at SS in sign-off, flat timing on the
+       handshake ports, and the floorplan check of each gate's distance to its
+       ports.
+   * - R21
+     - A 150 to 159 um M3 leg down the arm strip (about 5.8 kOhm and 38 fF)
+       gives 370 to 505 ps of slew against 320 ps. A piece rule for M4 to M7
+       alone does not cover it.
+     - medium
+     - Repeaters stand on every run at most 110 um apart along the planned
+       way, whatever layer the router picks, which keeps an M2 or M3 piece
+       within the 320 ps limit.
+     - Sign-off slew at every corner, and the repeater script's count of runs
+       and longest way.
+   * - R22
+     - An M7 leg over ``u_slice1`` ends in the plain horizontal channel with
+       no row for a repeater; carried on over ``u_slice3`` it is at least
+       274 um of M7, 380 to 519 ps of slew.
+     - medium
+     - No top signal crosses a slice. Global routing gives M7 over the slices
+       no capacity, and the arm strip carries every leg.
+     - The revised top's global route: no top signal wire over a slice.
+   * - R23
+     - A slice grown to 21,600 um² at its present aspect is 162.2 x 133.2 um,
+       which raises H and takes the bounding box over its ceiling.
+     - low
+     - A slice that must grow grows in width, to about 164 um. The slice stays
+       at 159.84 x 131.22 um (20,974 um²).
+     - The die-area goals of sign-off at both levels.
 
 Results
 -------

@@ -442,133 +442,169 @@ Floorplan
 ---------
 
 The block is an L inside a W × H rectangle with W = 2H. The header parser
-occupies the north-east notch of 0.4W × 0.5H, which spans x = 1.2H to 2H and y
-= 0.5H to H. The block's area is 2H² − 0.4H² = 1.6H².
+occupies the north-east notch, which spans x = 1.2H to 2H and y = 0.5H to H.
+This is the floorplan's second revision. The first put each slice's pins on its
+east and west edges, so the buses of the west slices and the results of the
+east slices met in the channels, and the routed top had 445 pins over the slew
+limit on runs of 170 to 450 um with no row to cut them. The revision takes
+every slice signal out of the channels.
 
-===========  ===============  ==========  =============================================
-region       x                y           content
-===========  ===============  ==========  =============================================
-u_slice0     0 to 0.6H        0.5H to H   slice, R0
-u_slice1     0.6H to 1.2H     0.5H to H   slice, R0, east edge facing the notch
-u_slice2     0 to 0.6H        0 to 0.5H   slice, R0
-u_slice3     0.6H to 1.2H     0 to 0.5H   slice, R0, east edge facing the top region
-top region   from 1.2H        0 to 0.5H   fenced rows at 52% with the register
-                                          target, table-write engine, punt merge and
-                                          its two macros, reset synchronizers and
-                                          clock root
-===========  ===============  ==========  =============================================
+===========  ====================  ===========  ======================================
+region       x (um)                y (um)       content
+===========  ====================  ===========  ======================================
+u_slice0     29.808 to 189.648     169.056 up   slice, R0, pins facing the north strip
+u_slice1     201.312 to 361.152    169.056 up   slice, R0, pins facing the north strip
+u_slice2     29.808 to 189.648     25.920 up    slice, MX, pins facing the south strip
+u_slice3     201.312 to 361.152    25.920 up    slice, MX, pins facing the south strip
+north strip  0 to 1.2H             300.276 up   the upper row's buses, repeater rows
+south strip  0 to 2H               0 to 25.920  the lower row's buses, repeater rows
+west strip   0 to 29.808           between      results turning to the west edge
+arm strip    361.152 to 1.2H       0.5H to H    the upper row's side buses going down
+top region   361.692 to 396.306    25.920 up    fenced rows at 52% with the register
+                                                target, table-write engine, punt
+                                                merge and its two macros, reset
+                                                synchronizers and clock root
+===========  ====================  ===========  ======================================
 
-Each slice region gives up 6 um on each side to a channel or a strip, and a
-slice measures (0.6H − 12) × (0.5H − 12) um.
+The outline follows from the slice and the strips: H = 2 × 131.22 + 11.88 +
+2 × 25.92 = 326.16 um (a multiple of two rows), W = 652.32 um, and the bounding
+box is 212,761 um² against the ceiling of 220,000 um². 1.2H = 391.39 um holds
+two slices, the vertical channel and 29.8 and 30.2 um for the west strip and
+the arm strip. The slices' x positions are multiples of 0.432 um, the site
+width and the M5 pitch together, so that their north-edge pins fall on the
+top's M5 tracks. A slice that must grow grows in width, to at most about
+164 um, which 1.2H still holds.
 
 Slice size
 ~~~~~~~~~~
 
-The standard-cell area of a slice is estimated from about 24,000 cells. About
-6,000 of them are scan flip-flops (the output store and punt queue alone hold
-about 3,400 bits) at 0.36 um² each (SDFHx1), and the other 18,000 cells are
-taken at about 0.1 um², between a NAND2x1 (0.087 um²) and an XOR2x1
-(0.175 um²). That gives 2,200 + 1,800 = 4,000 um². The macros add
+The standard-cell area of a slice was estimated from about 24,000 cells: about
+6,000 scan flip-flops at 0.36 um² and 18,000 other cells at about 0.1 um², or
+4,000 um². The first synthesis gave 26,904 cells and 3,700 um², and scan twins,
+taps, the tree and repair add about 930 um². The macros add
 2 × 16.72 × 84 + 2 × 16.72 × 42 + 8 × 8.36 × 28 = 6,086 um². Utilization is
 counted as cells and macros over the region's area, as OpenROAD and sign-off
-count it, so at 52% the slice needs (4,000 + 6,086) / 0.52 = 19,400 um². This
-is an estimate until synthesis gives the real cell area.
+count it, so at 52% a slice needs 20,612 um². Its outline is 159.84 × 131.22 um
+(20,974 um², under the ceiling of 21,600 um²), with the core 0.54 um inside,
+so that the M1 and M2 rails stop short of the edge.
 
-Setting (0.6H − 12) × (0.5H − 12) = 19,400 gives H = 276 um and W = 553 um,
-with slices of 154 × 126 um. The block's area is 1.6H² = 122,100 um², and the
-notch is 0.4H² = 30,500 um². A slice of 126 um height takes the two 84 um
-bucket tables side by side, but not stacked.
-
-The top's own logic is about 13,000 cells, of which about 1,000 are flip-flops,
-or 1,000 × 0.36 + 12,000 × 0.1 = 1,600 um², plus its two fakeram_256x64
-(1,404 um²). At 52% it needs 5,800 um², a fenced strip 46 um wide and 126 um
-tall against ``u_slice3``. The whole quadrant under the notch would be at only
-10%, and four equal slices in the west part fix H. The rest of the quadrant
-(about 21,000 um², a sixth of the block) holds no logic. It carries routing and
-the power grid, and its rows hold only fill and decap.
+The top's own logic came to about 5,700 cells and 2,225 um² with its two
+fakeram_256x64. At 52% the fenced region is 34.6 um wide beside ``u_slice3``
+and as tall as a slice. The rest of the quadrant under the notch holds no logic
+except the repeaters on the descriptor path of slices 2 and 3. It carries
+routing and the power grid, and its rows hold only fill and decap.
 
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
 
-A horizontal channel at y = 0.5H and a vertical channel at x = 0.6H, each 12 um
-wide at most, separate the slices. They are plain channels without cells.
-Strips of 6 um along the north edge, the west edge, the two faces of the notch
-and the south edge carry top-level wires and hold the port buffers and the
-repeaters. Only M7 crosses a slice. M7 runs north and south, and east-west
-top-level wires therefore run in channels and strips. No top-level path has a
-register of its own.
+A horizontal channel at y = 0.5H (11.92 um) and a vertical channel at x = 0.6H
+(11.66 um) separate the slices. They hold the power grid and no rows or cells,
+and global routing gives them no capacity for top signals, so no slice signal
+enters them. No top signal wire crosses a slice: the slices close M1 to M6
+over themselves, and global routing gives M7 over them no capacity.
 
-The first plan held that runs of up to 0.9H on M4 to M7 stay within Liberty's
-slew limit without repeaters. The routed top showed otherwise (acc_21): in a
-channel full of parallel runs a wire gathers about 0.25 fF/um, most of it
-coupling, and 199 um on M4 reached 329 ps at the slow corner against the
-320 ps limit, while runs of 300 to 400 um reached 0.8 to 1.3 ns. Since the
-channels must stay plain, the long runs of slices 1, 2 and 3 are sent along
-strips and cut there by BUFx12f repeaters into pieces of at most 170 um
-(``flow/remora_acc/strip_repeaters.tcl``). Slice 0's punt, table and readback
-runs cross no strip on their way and are not cut.
+The strips are sized at their busiest section, the north strip over the east
+end of ``u_slice1``, beside the arm strip. Every east-bound net of both upper
+slices passes there, and slice 1's descriptors enter: two descriptor buses
+(2 × 130), two punt buses (2 × 68), two readback buses (2 × 33), the table
+broadcast to each slice (2 × 33), slice 1's 16 chain ends and the branches of
+the clock-free controls, about 550 nets. M4 and M6 give 20.8 and 15.6 tracks
+per um, 36.5 in all. Kept to 60% of them, with M2 left to the repeater rows and
+short hops, the section needs 550 / (0.6 × 36.5) = 25.1 um, so the north and
+south strips are 25.92 um (96 rows) and run at 58% there. The south strip
+beside the top region carries the same buses of the lower row. The arm strip
+carries the upper row's side buses and slice 1's chain ends down, about 290
+nets on M3, M5 and M7 (64.2 tracks per um), and needs 7.5 um at 60%; it is as
+wide as 1.2H leaves it, 30.24 um.
+
+Repeaters
+~~~~~~~~~
+
+Every top run from a slice pin follows a planned way from its pin into the
+strip that the pin faces, along the strips and down the west strip, the arm
+strip, or (lower row) up from the south strip to its far end. A net that the
+top drives to several slices (the table broadcast, the slices' reset, scan
+enable and test mode) first gets a buffer beside its driver for each slice, so
+that each slice's run is a two-pin net, and the net that closes the port gates
+gets a branch for each gate. A script finds these nets by query and cuts each
+way every 110 um at the nearest point with rows, by a BUFx12f.
+
+The piece follows from the measured wire RC. In a full strip a wire gathers
+about 0.23 to 0.25 fF/um, mostly coupling, and the 320 ps slew limit at the
+slow corner is reached after about 130 um of M2, 200 um of M4 or M5 and 260 um
+of M6 or M7, whatever drives it. A piece of 110 um stays within the limit on
+any layer that the router picks, M2 included, with about 15% to spare, and the
+pieces are short enough that no leg down the arm strip needs a layer rule.
+
+The tree builder builds the register tree of the top region alone. Each
+slice's clock pin and each port gate's clock pin gets a chain of its own along
+the same way, a BUFx16f every 80 um, fed from the clock port's net, so that no
+clock wire passes over a slice. The register tree then gets delay buffers ahead
+of its root until its mean arrival is within 15 ps of the mean of the slices'
+registers (each slice pin's arrival plus the insertion delay of its view), and
+a slice still more than 10 ps ahead gets buffers in front of its clock pin.
 
 Pins
 ~~~~
 
-A slice has its result pins on its west edge and all other pins on its east
-edge, with the descriptor pins in the upper half. The block has its descriptor
-pins on the two faces of the notch, its result pins on the west edge, and its
-punt, register port, clock, reset and test pins on the south edge, next to the
-top region.
+Every signal pin of a slice is on its north edge, on M5, grouped west to east:
+results (162 pins over x = 1.0 to 46.4 um), clock, reset and test (20, to
+54.4 um), punt, table and readback (134, to 102.3 um), and descriptors (130,
+105.5 to 158.9 um). In the top the upper row stands R0 and the lower row MX, so
+each slice's pins face the strip along its die edge.
+
+The block's ports stand 0.24 um apart. Each group is in the order of the slice
+pins that it reaches, so that the runs of a group turn as nested L shapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 26 32
+   :widths: 24 24 52
 
-   * - slice
-     - descriptors in
-     - results out
-     - punt, table, readback, clock, reset and scan
-   * - 0
-     - notch's west face, west along the north strip, down the vertical
-       channel
-     - west edge
-     - down the vertical channel, east along the horizontal channel
-   * - 1
-     - notch's west face, directly
-     - up the vertical channel, west along the north strip, down the west
-       strip to the top quarter of the west edge
-     - down the strip at the notch's west face
-   * - 2
-     - notch's south face at its corner, west along the horizontal channel,
-       down the vertical channel
-     - west edge
-     - down the vertical channel, east along the south strip
-   * - 3
-     - notch's south face, down through the top region
-     - down the vertical channel, west along the south strip, up the west
-       strip to the bottom quarter of the west edge
-     - directly into the top region
+   * - ports
+     - edge
+     - place
+   * - ``res0_*``, ``res1_*``
+     - west, M4
+     - 324 ports from the north-west corner down (y = 247.9 to 325.7 um),
+       reached west along the north strip and down the west strip
+   * - ``res2_*``, ``res3_*``
+     - west, M4
+     - 324 ports from the south-west corner up (y = 0.5 to 78.3 um), reached
+       west along the south strip and up the west strip
+   * - ``desc0_*``, ``desc1_*``
+     - notch's west face, M4
+     - 260 ports from its north end down (y = 263.3 to 325.7 um), to the
+       slices west along the north strip
+   * - ``desc2_*``, ``desc3_*``
+     - notch's south face, M5
+     - 260 ports from 2 um east of the top region, down through the quadrant's
+       descriptor band to the south strip and west along it
+   * - slice chain ends
+     - south, M5
+     - slice 0's under the west strip, slices 2 and 3 under their own pins,
+       slice 1's at the top region's west edge, reached down the arm strip
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, the top's chain ends,
+       ``punt_*``, ``reg_clk``, ``reg_rst_n``, ``rp_*``
+     - south, M5
+     - under the top region, after slice 1's chain ends
 
-A slice's results are 162 wires (valid, 128 descriptor bits, 32 result bits and
-ready), its descriptors 130, and its punt, table, readback, clock, reset and
-scan pins 154. A 12 um channel holds 333 tracks on M2, 250 on M4 and 187 on M6
-(the vertical channel as many on M3, M5 and M7). The slices' pins are on M4,
-and global routing gives M2 and M3 no capacity in the channels, so the runs
-take M4 to M7: 437 tracks each way, less the supply straps. The results of
-slices 1 and 3 no longer cross the horizontal channel west of the crossing.
-The busiest segments are the vertical channel's ends, where one slice's 162
-results and the other slice's 130 descriptors or 154 side wires meet, about
-300 wires, and the horizontal channel east of the crossing, with slice 2's
-descriptors and slice 0's side wires, 284 in all. A 6 um strip holds about half
-a channel's tracks: the west halves of the north and south strips carry the 162
-results of slice 1 and slice 3, and the south strip's east half slice 2's side
-wires.
+The gate flip-flop and AND gates of each group of handshake ports
+(``descN_ready`` and ``descN_valid``, ``resN_valid`` and ``resN_ready``,
+``punt_valid`` and ``punt_ready``) stand beside the middle port of their group,
+with the port buffers. There are nine gates, one for each slice's descriptor
+ports, one for its result ports, and one for punt. A gate in the fenced region
+would turn a result run of about 275 um into one of about 1,000 um.
 
 Inside a slice
 ~~~~~~~~~~~~~~
 
-Data flows from east to west. The input register, key builder, hashes and table
-staging sit at the east side. The two bucket tables stand side by side, one R0
-and one MY, with the compare logic between them. The eight state banks stand in
-facing pairs, two banks high, around the policer update logic, and the two
-configuration macros stand next to them. The output store is at the west edge.
+Data flows from east to west along the north side. The input register, key
+builder, hashes and table staging sit at the north-east, under the descriptor
+pins. The two bucket tables stand side by side at the north, one R0 and one MY,
+with the compare logic between them, and the two configuration macros stand
+under them. The eight state banks stand in facing pairs, two banks high, around
+the policer update logic, with the punt queue and table port above them by
+their pins. The output store is at the north-west, under the result pins.
 Macros are placed R0 or MY, not R90. The floorplan script finds them by query
 and sets their orientations and keep-outs.
 

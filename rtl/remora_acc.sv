@@ -48,7 +48,8 @@ module remora_acc (
 
   logic              core_reset;
   logic              port_close;
-  logic [3:0]        slice_open;
+  logic [3:0]        desc_open;
+  logic [3:0]        res_open;
   logic              punt_open;
   logic              reg_reset_core;
   logic              reg_reset;
@@ -107,29 +108,54 @@ module remora_acc (
     .core_reset_reg (core_reset_reg)
   );
 
-  // port gating, one gate flip-flop for each slice's ports and one for punt, because the ports lie far apart
-  port_gate u_gate_slice0 (
+  // port gating, one gate flip-flop for each slice's descriptor ports, one for its result ports and one for punt,
+  // so that every gate stands beside the ports that it closes
+  port_gate u_gate_desc0 (
     .clk   (clk),
     .close (port_close),
-    .open  (slice_open[0])
+    .open  (desc_open[0])
   );
 
-  port_gate u_gate_slice1 (
+  port_gate u_gate_desc1 (
     .clk   (clk),
     .close (port_close),
-    .open  (slice_open[1])
+    .open  (desc_open[1])
   );
 
-  port_gate u_gate_slice2 (
+  port_gate u_gate_desc2 (
     .clk   (clk),
     .close (port_close),
-    .open  (slice_open[2])
+    .open  (desc_open[2])
   );
 
-  port_gate u_gate_slice3 (
+  port_gate u_gate_desc3 (
     .clk   (clk),
     .close (port_close),
-    .open  (slice_open[3])
+    .open  (desc_open[3])
+  );
+
+  port_gate u_gate_res0 (
+    .clk   (clk),
+    .close (port_close),
+    .open  (res_open[0])
+  );
+
+  port_gate u_gate_res1 (
+    .clk   (clk),
+    .close (port_close),
+    .open  (res_open[1])
+  );
+
+  port_gate u_gate_res2 (
+    .clk   (clk),
+    .close (port_close),
+    .open  (res_open[2])
+  );
+
+  port_gate u_gate_res3 (
+    .clk   (clk),
+    .close (port_close),
+    .open  (res_open[3])
   );
 
   port_gate u_gate_punt (
@@ -138,10 +164,10 @@ module remora_acc (
     .open  (punt_open)
   );
 
-  assign slice_desc_valid = {desc3_valid, desc2_valid, desc1_valid, desc0_valid} & slice_open;
-  assign slice_res_ready = {res3_ready, res2_ready, res1_ready, res0_ready} & slice_open;
-  assign {desc3_ready, desc2_ready, desc1_ready, desc0_ready} = slice_desc_ready & slice_open;
-  assign {res3_valid, res2_valid, res1_valid, res0_valid} = slice_res_valid & slice_open;
+  assign slice_desc_valid = {desc3_valid, desc2_valid, desc1_valid, desc0_valid} & desc_open;
+  assign slice_res_ready = {res3_ready, res2_ready, res1_ready, res0_ready} & res_open;
+  assign {desc3_ready, desc2_ready, desc1_ready, desc0_ready} = slice_desc_ready & desc_open;
+  assign {res3_valid, res2_valid, res1_valid, res0_valid} = slice_res_valid & res_open;
   assign punt_valid = queue_valid & punt_open;
   assign queue_ready = punt_ready & punt_open;
 

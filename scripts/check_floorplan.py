@@ -9,6 +9,7 @@ import odb
 UTILIZATION_BAND = (48.0, 56.0)
 MACRO_ORIENTATIONS = {"R0", "MY"}
 TOP_LAYER = "M6"
+PIN_LAYERS = {"M3", "M5"}
 CHAINS = 8
 CHAIN_SPREAD = 4
 
@@ -78,11 +79,23 @@ def check_macros(block):
               f"{microns(block, margin.xMin()):.1f} um")
 
 
+PIN_GROUPS = ("results", "control", "side", "descriptors")
+
+
+def pin_group(name):
+    if name.startswith("res_"):
+        return "results"
+    if name.startswith("desc_"):
+        return "descriptors"
+    if name.startswith(("punt_", "tbl_", "rbk_")):
+        return "side"
+    return "control"
+
+
 def check_pins(block):
     die = box(block.getDieArea())
-    middle = (die[1] + die[3]) / 2
     wrong = []
-    placed = 0
+    spans = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -91,21 +104,24 @@ def check_pins(block):
         if not boxes:
             wrong.append(f"{name} unplaced")
             continue
-        placed += 1
         x0, y0, x1, y1 = boxes[0]
-        centre = (y0 + y1) / 2
-        if name.startswith("res_"):
-            side_ok = x0 == die[0]
-            where = "west edge"
-        elif name.startswith("desc_"):
-            side_ok = x1 == die[2] and centre >= middle
-            where = "upper half of the east edge"
-        else:
-            side_ok = x1 == die[2] and centre < middle
-            where = "lower half of the east edge"
-        if not side_ok:
-            wrong.append(f"{name} not on the {where}")
-    check("pin sides", placed > 0 and not wrong, "; ".join(wrong[:5]) if wrong else f"{placed} pins")
+        layers = {shape.getTechLayer().getName() for pin in bterm.getBPins() for shape in pin.getBoxes()}
+        if y1 != die[3]:
+            wrong.append(f"{name} not on the north edge")
+        if not layers <= PIN_LAYERS:
+            wrong.append(f"{name} on {' '.join(sorted(layers))}")
+        group = pin_group(name)
+        low, high = spans.get(group, (x0, x1))
+        spans[group] = (min(low, x0), max(high, x1))
+    check("pins on the north edge", spans and not wrong, "; ".join(wrong[:5]) if wrong else
+          f"{sum(1 for bterm in block.getBTerms() if bterm.getSigType() not in ('POWER', 'GROUND'))} pins")
+
+    # groups west to east, none overlapping the next
+    order = [group for group in PIN_GROUPS if group in spans]
+    ordered = order == list(PIN_GROUPS) and all(spans[a][1] < spans[b][0] for a, b in zip(order, order[1:]))
+    check("pin groups west to east: " + ", ".join(PIN_GROUPS), ordered,
+          ", ".join(f"{group} {microns(block, spans[group][0]):.1f}-{microns(block, spans[group][1]):.1f}"
+                    for group in order))
 
 
 def check_layers(block, config):

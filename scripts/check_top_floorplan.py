@@ -10,11 +10,15 @@ import outline  # noqa: E402
 NM = outline.NM
 FENCE_BAND = (48.0, 56.0)
 CHANNEL_MAX = 12.0
+STRIP_BAND = (22.0, 26.5)
+SIDE_STRIP_MIN = 20.0
+BOX_MAX = 220000.0
 POSITION_TOLERANCE = 0.1
 QUEUE_ORIENTATIONS = {"R0", "MY"}
 KEEP_OUT = 2.0
 TOP_LAYER = "M7"
-GATE_REACH = 10.0
+GATE_REACH = 40.0
+DESCRIPTOR_BAND = 2.0 + 0.24 * 2 * 130 + 4.0
 PHYSICAL = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_TIEHIGH", "CORE_TIELOW"}
 
 results = []
@@ -43,6 +47,28 @@ def is_logic(inst):
     return not master.getName().startswith(("FILLER", "DECAP", "TAPCELL"))
 
 
+def check_plan(plan):
+    """The planned outline alone, as CI reads it without a placed top."""
+    height, width = plan["height"] / NM, plan["width"] / NM
+    check("plan W = 2H", plan["width"] == 2 * plan["height"], f"{width:.3f} x {height:.3f} um")
+    check("plan bounding box", width * height <= BOX_MAX, f"{width * height:,.0f} um2 (at most {BOX_MAX:,.0f})")
+    low, high = STRIP_BAND
+    for name in ("strip_north", "strip_south"):
+        value = plan[name] / NM
+        check(f"plan {name.replace('_', ' ')}", low <= value <= high, f"{value:.3f} um (band {low} to {high})")
+    for name in ("strip_west", "strip_arm"):
+        value = plan[name] / NM
+        check(f"plan {name.replace('_', ' ')}", value >= SIDE_STRIP_MIN, f"{value:.3f} um (at least {SIDE_STRIP_MIN})")
+    for name in ("channel_x", "channel_y"):
+        lower, upper = plan[name]
+        gap = (upper - lower) / NM
+        check(f"plan {name.replace('_', ' ')}", 0 < gap <= CHANNEL_MAX, f"{gap:.3f} um (at most {CHANNEL_MAX:.0f})")
+    orients = {name: value[2] for name, value in plan["slices"].items()}
+    expected = {"u_slice0": "R0", "u_slice1": "R0", "u_slice2": "MX", "u_slice3": "MX"}
+    check("plan orientations, upper row R0 and lower row MX", orients == expected,
+          " ".join(f"{name} {orient}" for name, orient in sorted(orients.items())))
+
+
 def check_outline(block, plan, um):
     die = box(block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -60,7 +86,7 @@ def check_outline(block, plan, um):
 def check_slices(block, plan, um):
     slices = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "remora_slice"}
     check("four slices", sorted(slices) == sorted(plan["slices"]), " ".join(sorted(slices)))
-    for name, (x, y) in plan["slices"].items():
+    for name, (x, y, orient) in plan["slices"].items():
         inst = slices.get(name)
         if inst is None:
             continue
@@ -69,7 +95,7 @@ def check_slices(block, plan, um):
                    and abs(master.getHeight() * NM / um - plan["slice_height"]) <= 1)
         check(f"{name} view matches the slice outline", size_ok,
               f"{master.getWidth() / um:.3f} x {master.getHeight() / um:.3f} um")
-        check(f"{name} orientation", inst.getOrient() == "R0", inst.getOrient())
+        check(f"{name} orientation", inst.getOrient() == orient, f"{inst.getOrient()}, planned {orient}")
         placed_x, placed_y = inst.getLocation()
         off = max(abs(placed_x / um - x / NM), abs(placed_y / um - y / NM))
         check(f"{name} at its planned position", inst.isPlaced() and off <= POSITION_TOLERANCE,
@@ -106,8 +132,8 @@ def check_region(block, plan, slices, um):
         return None
     fence = box(region.getBoundaries()[0])
     check("top region is a fence", region.getRegionType() == "EXCLUSIVE", region.getRegionType())
-    at_arm = abs(fence[0] - plan["arm"] * um // NM) <= 1 and fence[1] >= 0 and fence[3] <= plan["middle"] * um // NM
-    check("top region east of x = 1.2H, below y = 0.5H", at_arm,
+    beside = abs(fence[0] - plan["fence_x"] * um // NM) <= 1 and fence[3] <= plan["middle"] * um // NM
+    check("top region against the arm strip's column, below y = 0.5H", beside,
           f"({fence[0] / um:.3f} {fence[1] / um:.3f}) to ({fence[2] / um:.3f} {fence[3] / um:.3f})")
     if "u_slice3" in slices:
         check("top region against u_slice3", fence[0] >= slices["u_slice3"].getBBox().xMax())
@@ -133,10 +159,11 @@ def check_region(block, plan, slices, um):
                  if is_logic(inst) and inst.getName() not in members and overlap(box(inst.getBBox()), fence)]
     check("no other logic in the fence", not strangers, " ".join(strangers[:3]))
 
-    quadrant = (fence[2], fence[1], block.getDieArea().xMax(), fence[3])
+    band = max(plan["arm"] * um // NM, fence[2]) + int(DESCRIPTOR_BAND * um)
+    quadrant = (band, fence[1], block.getDieArea().xMax(), fence[3])
     stray = [inst.getName() for inst in block.getInsts() if is_logic(inst) and overlap(box(inst.getBBox()), quadrant)]
-    check("no logic in the quadrant past the fence", not stray, f"{len(stray)} cells, " + " ".join(stray[:3])
-          if stray else "")
+    check("no logic in the quadrant past the descriptor band", not stray, f"{len(stray)} cells, " +
+          " ".join(stray[:3]) if stray else "")
     return fence
 
 
@@ -165,23 +192,25 @@ def check_queue(block, fence, um):
 def check_port_gates(block, plan, fence, um):
     gates = {inst.getName().split("/")[0]: inst for inst in block.getInsts()
              if inst.getName().startswith("u_gate_") and inst.getMaster().getName().startswith(("SDF", "DFF"))}
-    names = [f"u_gate_slice{index}" for index in range(4)] + ["u_gate_punt"]
-    check("five port gate flip-flops", sorted(gates) == sorted(names), " ".join(sorted(gates)))
-    corner = (plan["arm"] * um // NM, plan["middle"] * um // NM)
+    names = [f"u_gate_{side}{index}" for side in ("desc", "res") for index in range(4)] + ["u_gate_punt"]
+    check("nine port gate flip-flops", sorted(gates) == sorted(names), " ".join(sorted(gates)))
     for name in names:
         inst = gates.get(name)
         if inst is None:
             continue
+        prefix = "punt_" if name == "u_gate_punt" else name[len("u_gate_"):-1] + name[-1] + "_"
+        pins = []
+        for bterm in block.getBTerms():
+            if bterm.getName().startswith(prefix):
+                found, x, y = bterm.getFirstPinLocation()
+                if found:
+                    pins.append((x, y))
         cell = box(inst.getBBox())
         outside = fence is None or overlap(cell, fence) == 0
-        if name == "u_gate_punt":
-            distance = cell[1] - block.getDieArea().yMin()
-            where = "from the south edge"
-        else:
-            distance = abs(cell[0] - corner[0]) + abs(cell[1] - corner[1])
-            where = "from the notch corner"
-        check(f"{name} outside the top region, by its ports", outside and distance <= GATE_REACH * um,
-              f"({cell[0] / um:.1f} {cell[1] / um:.1f}), {distance / um:.1f} um {where}")
+        distance = min((abs(cell[0] - x) + abs(cell[1] - y) for x, y in pins), default=None)
+        check(f"{name} outside the top region, by its ports", outside and distance is not None
+              and distance <= GATE_REACH * um, f"({cell[0] / um:.1f} {cell[1] / um:.1f}), " +
+              (f"{distance / um:.1f} um from the nearest {prefix}* port" if distance is not None else "no ports"))
 
 
 def check_supply_over_slices(block, slices):
@@ -244,8 +273,23 @@ def check_pins(block, plan, um):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
+    parser.add_argument("--odb")
+    parser.add_argument("--plan-only", action="store_true", help="check the planned outline alone")
+    parser.add_argument("--strip", type=float, help="north and south strip width in um, for a trial plan")
     args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
+
+    width, height, origin = outline.slice_outline()
+    strip = round(args.strip * NM) if args.strip else outline.STRIP
+    plan = outline.plan(width, height, strip)
+    print(f"slice outline {width / NM:.3f} x {height / NM:.3f} um from {origin}")
+    check_plan(plan)
+    if args.plan_only:
+        failed = results.count(False)
+        print(f"top plan: {results.count(True)} passed, {failed} failed")
+        sys.exit(1 if failed else 0)
+    if not args.odb:
+        print("FAIL no --odb given")
+        sys.exit(1)
 
     db = odb.dbDatabase.create()
     if not os.path.exists(args.odb) or odb.read_db(db, args.odb) is None or db.getChip() is None:
@@ -253,10 +297,6 @@ def main():
         sys.exit(1)
     block = db.getChip().getBlock()
     um = block.getDbUnitsPerMicron()
-
-    width, height, origin = outline.slice_outline()
-    plan = outline.plan(width, height)
-    print(f"slice outline {width / NM:.3f} x {height / NM:.3f} um from {origin}")
 
     check_outline(block, plan, um)
     slices = check_slices(block, plan, um)

@@ -47,9 +47,9 @@ export ADDER_MAP_FILE =
 # The units keep their hierarchy, because the cells under a unit instance are the ones fenced into the top region.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# The five port gates are equal flip-flops with one input, and synthesis would merge them into one. Each is kept
+# The nine port gates are equal flip-flops with one input, and synthesis would merge them into one. Each is kept
 # as its own module, by the name that read_slang gives the instance.
-GATE_INSTANCES = slice0 slice1 slice2 slice3 punt
+GATE_INSTANCES = desc0 desc1 desc2 desc3 res0 res1 res2 res3 punt
 export SYNTH_KEEP_MODULES = $(foreach gate,$(GATE_INSTANCES),port_gate$$remora_acc.u_gate_$(gate))
 # The platform sets DONT_USE_CELLS after this file is read, hence the override. DFFHQx4 has no scan twin. SDF* is
 # left off the platform's list, so that the resizer can size the scan flip-flops.
@@ -71,6 +71,7 @@ export PDN_TCL = $(ACC_DIR)/pdn.tcl
 
 # placement
 export LAYER_PARASITICS_FILE = $(ACC_DIR)/set_rc.tcl
+export CAP_ALLOWANCE ?= 1.35
 # The fence's cells fill about 35% of its free area. At 0.60 the placer packed them to 55 to 60% in the bins
 # nearest their pins and left the north end of the fence empty, and at 0.45 they spread evenly at about 40%.
 export PLACE_DENSITY = 0.45
@@ -90,15 +91,11 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_PIN_SWAP = 1
 
 # routing
-# Long runs in the channels take M4 to M7 (grt_layers.tcl).
+# The channels and the slices take no top signal wire (grt_layers.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(ACC_DIR)/grt_layers.tcl
-export CHANNEL_LOW_LAYER_ADJUSTMENT ?= 1.0
-export CHANNEL_MID_LAYER_ADJUSTMENT ?= 0
-# Signal nets whose pins span this many um or more take the clock's layers in global routing (grt_long_nets.tcl).
-export LONG_NET_MIN_LENGTH ?= 0
-export POST_GLOBAL_ROUTE_TCL = $(ACC_DIR)/grt_post.tcl
-# The global router's resistance-aware mode stays on, though without critical nets it moved no channel run off M2
-# and M3 (acc_17), and with 30% of the nets critical it changed the layers by under 3% (a trial at global route).
+export CHANNEL_ADJUSTMENT ?= 1.0
+# share of M2 and M3 kept from top signals in the strips and the quadrant's descriptor band (grt_layers.tcl)
+export STRIP_LOW_LAYER_ADJUSTMENT ?= 0.7
 export ENABLE_RESISTANCE_AWARE = 1
 
 # finishing

@@ -2,23 +2,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 eval [exec python3 $::env(ACC_DIR)/outline.py tcl]
 
-# register tree root and the delay buffers that the tree builder put ahead of it, nearest the root first
-set register_root [$block findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} {
-  error "cts: no register tree root clkbuf_regs_0_clk"
+# register tree root, the one buffer on the clock port's net
+set split [[$block findBTerm clk] getNet]
+set roots {}
+foreach iterm [$split getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots [$iterm getInst]
+  }
 }
-set delay_buffers {}
-set split [[$register_root findITerm A] getNet]
-while {[set output [$split getFirstOutput]] ne "NULL" && [string match delaybuf_* [[$output getInst] getName]]} {
-  lappend delay_buffers [[$output getInst] getName]
-  set split [[[$output getInst] findITerm A] getNet]
+if {[llength $roots] != 1} {
+  error "cts: expected one register tree root on [$split getName], found [llength $roots]"
 }
+set register_root [lindex $roots 0]
 
-# clock of slices 0 and 2
-# Their clock pins face the vertical channel, 170 um and more from any row near the top region, and the macro tree
-# reached them with about 300 ps of slew. Each pin now has a buffer in the strip at the channel's end (slice 2 the
-# south strip, slice 0 the north strip), fed along the strips from the net where the macro and register trees part,
-# ahead of any delay buffers, so that the two stages do not make these slices late against the registers.
+# One BUFx24 beside the clock port drives the register tree's root and every chain, since the port's own driver
+# gave 362 ps of slew into fourteen loads (acc_30's first global route).
+set clock_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_root]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+$clock_root setLocation $port_x [expr {$port_y + round(1.0 * $dbu)}]
+$clock_root setPlacementStatus PLACED
+set root_input [$register_root findITerm A]
+$root_input disconnect
+[$clock_root findITerm A] connect $split
+set split [odb::dbNet_create $block clknet_root]
+$split setSigType CLOCK
+[$clock_root findITerm Y] connect $split
+$root_input connect $split
+
+# clock of the slices and the port gates
+# Each slice's clock pin faces its strip, and each port gate stands beside its ports. Each pin gets a chain of its
+# own along the planned way (ways.tcl) from the register tree's root, a BUFx16f every 80 um, fed from the clock
+# port's net.
+source $::env(ACC_DIR)/ways.tcl
 proc clock_buffer {name feed x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -31,22 +46,36 @@ proc clock_buffer {name feed x y} {
   [$buffer findITerm Y] connect $net
   return $net
 }
-set strip_x [expr {$outline(arm) - $outline(margin) - 1.5}]
-set south_y [expr {$outline(margin) + 1.0}]
-set north_y [expr {$outline(height) - $outline(margin) - 1.5}]
-foreach {slice path} [list u_slice2 [list $strip_x $south_y $outline(column) $south_y] \
-  u_slice0 [list $strip_x $north_y $outline(column) $north_y]] {
-  set pin [[$block findInst $slice] findITerm clk]
+set clock_piece 80.0
+lassign [centre_of [$register_root findITerm A]] root_x root_y
+set clock_sinks {}
+foreach {name pin_name} $::far_clock_pins {
+  lappend clock_sinks [lindex [split $name /] 0] [[$block findInst $name] findITerm $pin_name]
+}
+foreach {sink pin} $clock_sinks {
+  lassign [centre_of $pin] pin_x pin_y
+  set strip [expr {$pin_y > $outline(middle) ? "north" : "south"}]
+  set points [lreverse_points [plan_way $pin_x $pin_y $root_x $root_y $strip]]
+  set length [way_length $points]
+  set count [expr {max(1, int(ceil($length / $clock_piece)))}]
   set net $split
-  $pin disconnect
-  set stage 0
-  foreach {x y} $path {
-    set net [clock_buffer clkbuf_${slice}_$stage $net $x $y]
-    incr stage
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set distance [expr {$length * $stage / $count}]
+    set found [row_point $points $distance [expr {$clock_piece / 3}]]
+    if {$found eq ""} {
+      set found [nearest_row_point {*}[way_point $points $distance] 20.0]
+    }
+    if {$found eq ""} {
+      error "cts: no row within reach of $distance um on the clock way of $sink"
+    }
+    set net [clock_buffer clkbuf_${sink}_$stage $net {*}[lrange $found 0 1]]
   }
   $pin connect $net
+  puts [format "cts: %s clock by a way of %.1f um, %d buffers" $sink $length $count]
 }
-
 proc is_register_clock {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   return [expr {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"}]
@@ -114,10 +143,10 @@ foreach {inst_name pin_name} $::queue_clock_pins {
 global_connect
 
 # slices against the registers
-# The tree builder balances the slices' pins with the insertion delay of their views, but by their mean, and
-# slices 1 and 3 came out 30 to 100 ps ahead of the registers, which cost res_ready 60 ps. Its delay buffers ahead of
-# the registers come off while the registers are later than every slice's own registers (pin arrival and insertion
-# delay, slow corner), and a slice that is still more than 10 ps ahead gets buffers in front of its clock pin.
+# A slice's registers are clocked at its pin's arrival plus the insertion delay of its view. The chains differ by
+# up to 300 um, so the slices' registers spread over about 200 ps. The register tree gets BUFx4 delay buffers ahead
+# of its root until its mean arrival is within 15 ps of the slices' mean (slow corner), and a slice that is still
+# more than 10 ps ahead of the registers gets buffers in front of its clock pin.
 set view [open [lindex $::env(SLICE_LIBS) 0]]
 set text [read $view]
 close $view
@@ -160,13 +189,23 @@ proc pad_clock {pin index} {
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set removed 0
-while {[llength $delay_buffers] > 0
-  && [mean_register_arrival] > [tcl::mathfunc::max {*}[lmap slice $slices {slice_arrival $slice $insertion}]] + 15} {
-  remove_buffers [list [lindex $delay_buffers end]]
-  set delay_buffers [lrange $delay_buffers 0 end-1]
+set register_delay 0
+set root_input [$register_root findITerm A]
+set slice_arrivals [lmap slice $slices {slice_arrival $slice $insertion}]
+set slice_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$slice_arrivals]] / [llength $slice_arrivals]}]
+while {[mean_register_arrival] < $slice_mean - 15 && $register_delay < 40} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_delay_$register_delay]
+  $buffer setLocation {*}[$register_root getLocation]
+  $buffer setPlacementStatus PLACED
+  set feed [$root_input getNet]
+  $root_input disconnect
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_delay_$register_delay]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $root_input connect $net
   estimate_parasitics -placement
-  incr removed
+  incr register_delay
 }
 set registers [mean_register_arrival]
 set padding 0
@@ -178,7 +217,8 @@ foreach slice $slices {
   }
 }
 
-puts [format "cts: %d delay buffers removed, %d added at slice pins, registers at %.1f ps" $removed $padding $registers]
+puts [format "cts: %d delay buffers ahead of the register tree, %d added at slice pins, registers at %.1f ps" \
+  $register_delay $padding $registers]
 foreach slice $slices {
   puts [format "cts: %s registers at %.1f ps" $slice [slice_arrival $slice $insertion]]
 }
@@ -224,7 +264,6 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
 
-source $::env(ACC_DIR)/fence_members.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

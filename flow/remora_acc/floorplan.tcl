@@ -17,7 +17,7 @@ if {abs($view_width - $outline(slice_width)) > 0.001 || abs($view_height - $outl
 puts "outline: H $outline(height) um, W $outline(width) um, slice $view_width x $view_height um from $outline(source)"
 
 # rows
-# Rows are cut out of the notch and out of the two channels, which carry wires only. The die is the L's bounding
+# Rows are cut out of the notch and out of the two channels, which carry no slice signal and no cell. The die is the L's bounding
 # rectangle. A polygonal die or placement blockages would serve as well, but the global placer counts every
 # blockage against the top region's area and then diverges.
 proc remove_rows {x0 y0 x1 y1} {
@@ -93,9 +93,12 @@ puts [format "top region: %.3f x %.3f um at (%.3f %.3f), %d cells, %.1f um2 with
   $fence_width $fence_height $outline(fence_x) $fence_bottom [llength $members] $fence_area]
 
 # quadrant under the notch
-# Past the top region the quadrant holds no logic. Its rows come out here, so that the placer does not spread port
-# and repair buffers over it, and come back for fill and decap (quadrant_rows.tcl). The strips along the south
-# edge and the notch's south face keep theirs.
-remove_rows [to_dbu $fence_right] [to_dbu $fence_bottom] [to_dbu $outline(width)] [to_dbu $fence_top]
+# Past the top region the quadrant holds no logic, except the repeaters of the descriptors of slices 2 and 3,
+# which come down from the notch's south face in a band beside the region (pins.tcl). The rest of its rows come
+# out here, so that the placer does not spread port and repair buffers over it, and come back for fill and decap
+# (quadrant_rows.tcl).
+set descriptor_band [expr {2.0 + 0.24 * 2 * 130 + 4.0}]
+remove_rows [to_dbu [expr {max($outline(arm), $fence_right) + $descriptor_band}]] [to_dbu $fence_bottom] \
+  [to_dbu $outline(width)] [to_dbu $fence_top]
 
 source $::env(ACC_DIR)/pins.tcl

@@ -1,41 +1,54 @@
-# Long top-level runs off M2 and M3 in the channels
-# The channels hold no cell, so a wire there is a long run between a slice pin and a strip or the top region. Left
-# to itself, the global router put such runs on M2 and M3 (46 and 36 ohm/um), and a 313 um result net from slice 1
-# reached the port buffer with 1.3 ns of slew after extraction (run acc_17). With a tenth of their tracks left in
-# the channels, M2 and M3 still took about 170 um of some 30 runs each way (acc_22's global route), so they take
-# none there now: the slices' pins are on M4, and the runs take M4 to M7.
+# channels and slices closed to top signals
+# The channels carry the power grid and no slice signal, and a top wire over a slice has no row for a repeater at
+# its far end. Global routing gets no capacity there, so that every run keeps to the strips, the top region and
+# the quadrant. The slices' own obstructions close M1 to M6 over them, and this closes M7.
 eval [exec python3 $::env(ACC_DIR)/outline.py tcl]
-set adjustment $::env(CHANNEL_LOW_LAYER_ADJUSTMENT)
+set adjustment $::env(CHANNEL_ADJUSTMENT)
 lassign $outline(channel_x) west east
 lassign $outline(channel_y) south north
-set strip_west $outline(strip_west)
-set strip_arm [expr {$outline(arm) - $outline(strip_arm)}]
-set strip_south $outline(strip_south)
-set strip_north [expr {$outline(height) - $outline(strip_north)}]
-foreach layer {M2 M3} {
-  set_global_routing_region_adjustment [list $strip_west $south $strip_arm $north] -layer $layer -adjustment $adjustment
-  set_global_routing_region_adjustment [list $west $strip_south $east $strip_north] -layer $layer \
+set east_right [expr {[lindex $outline(u_slice1) 0] + $outline(slice_width)}]
+set top [expr {[lindex $outline(u_slice0) 1] + $outline(slice_height)}]
+
+# The boxes given to the router stay a gcell or more apart: where two adjustments of one layer met, the router
+# added their reductions and the capacity wrapped round to a huge number (acc_30's second global route).
+set gap 2.0
+set channels [list \
+  [list $west [expr {$outline(strip_south) + $gap}] $east [expr {$top - $gap}]] \
+  [list [expr {$outline(strip_west) + $gap}] $south [expr {$west - $gap}] $north] \
+  [list [expr {$east + $gap}] $south [expr {$east_right - $gap}] $north]]
+foreach box $channels {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  lassign $outline($slice) x y
+  set_global_routing_region_adjustment [list [expr {$x + $gap}] [expr {$y + $gap}] \
+    [expr {$x + $outline(slice_width) - $gap}] [expr {$y + $outline(slice_height) - $gap}]] -layer M7 \
     -adjustment $adjustment
 }
-puts "grt: M2 and M3 in the channels adjusted by $adjustment"
+puts "grt: channels on M2 to M7 and the slices on M7 adjusted by $adjustment"
 
-# M4 and M5 in the channels
-# The runs that still break the slew limit after M2 and M3 left the channels are 180 to 430 um long on M4 and M5
-# (20 and 19 ohm/um), where M6 and M7 (12 and 13 ohm/um) had a quarter and a third of their channel tracks in use
-# (make signoff at commit 8034467). CHANNEL_MID_LAYER_ADJUSTMENT takes that share of M4 and M5 in the channels.
-set mid_adjustment $::env(CHANNEL_MID_LAYER_ADJUSTMENT)
-if {$mid_adjustment > 0} {
-  foreach layer {M4 M5} {
-    set_global_routing_region_adjustment [list $strip_west $south $strip_arm $north] -layer $layer \
-      -adjustment $mid_adjustment
-    set_global_routing_region_adjustment [list $west $strip_south $east $strip_north] -layer $layer \
-      -adjustment $mid_adjustment
+# M2 and M3 in the strips
+# The repeaters cut every run into pieces of 110 um, which on M2 or M3 (46 and 36 ohm/um) took 80 to 115 ps a stage
+# at SS, against about 55 ps on M4 to M7 (acc_30's first global route, where M2 and M3 carried 58% of the runs'
+# length). STRIP_LOW_LAYER_ADJUSTMENT of their capacity is kept out in the strips and the descriptor band, which
+# leaves the rest for the repeaters' pins and short hops.
+set low $::env(STRIP_LOW_LAYER_ADJUSTMENT)
+set width $outline(width)
+set height $outline(height)
+set arm $outline(arm)
+set middle $outline(middle)
+set north_edge [expr {$height - $outline(strip_north)}]
+set strips [list \
+  [list 0 [expr {$north_edge + $gap}] $arm $height] \
+  [list 0 0 $width [expr {$outline(strip_south) - $gap}]] \
+  [list 0 $outline(strip_south) [expr {$outline(strip_west) - $gap}] $north_edge] \
+  [list [expr {$east_right + $gap}] [expr {$middle + $gap}] $arm $north_edge] \
+  [list [expr {$arm + 5.0}] $outline(strip_south) [expr {$arm + 75.0}] [expr {$middle - $gap}]]]
+foreach box $strips {
+  foreach layer {M2 M3} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $low
   }
-  puts "grt: M4 and M5 in the channels adjusted by $mid_adjustment"
 }
-
-# The strips keep their stock M2: with 40% or 70% of it in the north and south strips, global routing overflowed
-# where the results of slices 1 and 3 turn into the west strip and the vertical channel (acc_23's first two
-# global routes: 1,145 and 315).
-
-source $::env(ACC_DIR)/grt_long_nets.tcl
+puts "grt: M2 and M3 in the strips adjusted by $low"

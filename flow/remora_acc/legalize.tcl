@@ -1,10 +1,11 @@
 source $::env(ACC_DIR)/fence_members.tcl
 
 # quadrant under the notch
-# The quadrant has no rows until fill, yet global placement leaves some port buffers in it. They are spread over
+# Past the descriptor band the quadrant has no rows until fill, yet global placement leaves some port buffers in it. They are spread over
 # the nearer strip (along the south edge or the notch's south face) in their vertical order, because legalization
 # alone piles them into the strip's nearest rows and pushes some back.
 eval [exec python3 $::env(ACC_DIR)/outline.py tcl]
+source $::env(ACC_DIR)/ways.tcl
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [[$block getCoreArea] yMin]
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x < [$fence xMax] || $y < $bottom || $y >= $top} {
+  if {$x < [$fence xMax] || $y < $bottom || $y >= $top || [in_rows [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]} {
     continue
   }
   if {$y < $centre} {

@@ -3,14 +3,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# slices
+# slices, the upper row R0 and the lower row MX, so that every slice's pins face its strip
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "remora_slice"} {
     continue
   }
   set name [$inst getName]
-  place_macro -macro_name $name -location $outline($name) -orientation R0
+  place_macro -macro_name $name -location $outline($name) -orientation $outline($name,orient)
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lassign $outline($name) x y
+  if {abs([$box xMin] - round($x * $dbu)) > 1 || abs([$box yMin] - round($y * $dbu)) > 1} {
+    error "$name stands at ([$box xMin] [$box yMin]), planned at ($x $y) um"
+  }
 }
 
 # punt queue macros

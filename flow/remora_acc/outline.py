@@ -10,9 +10,13 @@ SITE = 54
 ROW = 270
 STEP = 2 * ROW
 M4_PITCH = 48
+# slice x on both the site grid and the M5 pitch, so that the slices' north-edge pins fall on the top's M5 tracks
+SLICE_X_GRID = 432
 
 CHANNEL = 11880
-STRIP = 6000
+CHANNEL_MAX = 12000
+# north and south strips, sized at their busiest section (specification, Floorplan)
+STRIP = 25920
 MARGIN = 2 * ROW
 
 # power mesh and bumps
@@ -49,24 +53,24 @@ def slice_outline(args_slice=None):
     return round(width * NM), round(height * NM), "SLICE_OUTLINE"
 
 
-def plan(width, height):
+def plan(width, height, strip=STRIP):
     half = CHANNEL // 2
-    need = max(2 * height + CHANNEL + 2 * STRIP, math.ceil((2 * width + CHANNEL + 2 * STRIP) / 1.2))
-    size_h = ceil_to(need, STEP)
+    size_h = ceil_to(2 * height + CHANNEL + 2 * strip, STEP)
     size_w = 2 * size_h
     column = size_h * 6 // 10
     arm = size_h * 12 // 10
     middle = size_h // 2
-    west_x = floor_to(column - half - width, SITE)
-    east_x = column + half
-    # place_macro puts a slice's M4 pins on the top's tracks, so its y is kept on their pitch
+    west_x = floor_to(column - half - width, SLICE_X_GRID)
+    east_x = floor_to(west_x + width + CHANNEL_MAX, SLICE_X_GRID)
     north_y = ceil_to(middle + half, M4_PITCH)
     south_y = floor_to(middle - half - height, M4_PITCH)
+    if east_x + width > arm:
+        raise SystemExit(f"outline: 1.2H = {arm / NM:.3f} um does not hold two slices and the vertical channel")
     slices = {
-        "u_slice0": (west_x, north_y),
-        "u_slice1": (east_x, north_y),
-        "u_slice2": (west_x, south_y),
-        "u_slice3": (east_x, south_y),
+        "u_slice0": (west_x, north_y, "R0"),
+        "u_slice1": (east_x, north_y, "R0"),
+        "u_slice2": (west_x, south_y, "MX"),
+        "u_slice3": (east_x, south_y, "MX"),
     }
     return {
         "slice_width": width,
@@ -80,8 +84,8 @@ def plan(width, height):
         "slices": slices,
         "channel_x": (west_x + width, east_x),
         "channel_y": (south_y + height, north_y),
-        "fence_x": arm,
-        "fence_y": (ceil_to(south_y, ROW), floor_to(south_y + height, ROW)),
+        "fence_x": ceil_to(east_x + width + MARGIN, SITE),
+        "fence_y": (ceil_to(south_y, ROW), floor_to(middle - half, ROW)),
         "strip_west": west_x,
         "strip_arm": arm - east_x - width,
         "strip_south": south_y,
@@ -128,8 +132,9 @@ def main():
             print(f"set outline({key}) {um(outline[key])}")
         for key in ("channel_x", "channel_y", "fence_y"):
             print(f"set outline({key}) {{{um(outline[key][0])} {um(outline[key][1])}}}")
-        for name, (x, y) in outline["slices"].items():
+        for name, (x, y, orient) in outline["slices"].items():
             print(f"set outline({name}) {{{um(x)} {um(y)}}}")
+            print(f"set outline({name},orient) {orient}")
         for key, value in (("m7_pitch", M7_PITCH), ("m7_width", M7_WIDTH), ("mesh_pitch", MESH_PITCH),
                            ("mesh_width", MESH_WIDTH), ("mesh_offset", MESH_OFFSET)):
             print(f"set outline({key}) {um(value)}")

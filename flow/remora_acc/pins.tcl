@@ -1,7 +1,8 @@
-# Each group of ports is spread evenly over its stretch of an edge. Ports that face a slice pin follow that
-# pin's order along the slice edge, so that their wires run side by side.
+# Each group of ports is spread evenly over its stretch of an edge, in the order of the slice pins that the ports
+# reach, so that the wires of a group turn as nested L shapes and do not cross.
 
 set pin_length 0.2
+set pitch 0.24
 
 proc ports_matching {patterns} {
   set names {}
@@ -29,8 +30,10 @@ proc chain_ends {chains} {
   return $names
 }
 
-# height of the slice pin that a port reaches directly or through one gate, else -1
-proc slice_pin_height {name} {
+# x in um of the slice pin that a port reaches directly or through one gate, else -1, at the slice's planned
+# position (the slices are placed after the pins)
+proc slice_pin_x {name} {
+  upvar outline outline
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $name] getNet]]
   foreach iterm [[lindex $nets 0] getITerms] {
@@ -43,11 +46,14 @@ proc slice_pin_height {name} {
   }
   foreach net $nets {
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] ne "remora_slice"} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "remora_slice"} {
         continue
       }
-      set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
-      return [expr {([$box yMin] + [$box yMax]) / 2}]
+      set box [$iterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set offset [expr {([$box xMin] + [$box xMax]) / 2.0 - [lindex [$inst getLocation] 0]}]
+      return [expr {[lindex $outline([$inst getName]) 0] + $offset / $dbu}]
     }
   }
   return -1
@@ -65,6 +71,7 @@ proc track_near {layer value vertical} {
 }
 
 # edge: west (x = 0), arm (the notch's west face), middle (the notch's south face), south (y = 0)
+# order: increasing or decreasing slice pin x along the stretch from 'from' to 'to'
 proc place_port_group {names edge from to {order increasing}} {
   upvar outline outline
   upvar pin_length length
@@ -73,9 +80,9 @@ proc place_port_group {names edge from to {order increasing}} {
   }
   set keyed {}
   foreach name $names {
-    lappend keyed [list $name [slice_pin_height $name]]
+    lappend keyed [list $name [slice_pin_x $name]]
   }
-  set sorted [lsort -integer -index 1 -$order $keyed]
+  set sorted [lsort -real -index 1 -$order $keyed]
   set step [expr {($to - $from) / double([llength $sorted])}]
   set position [expr {$from + $step / 2}]
   foreach entry $sorted {
@@ -90,67 +97,57 @@ proc place_port_group {names edge from to {order increasing}} {
         set location [list [expr {$outline(arm) - $length / 2}] [track_near M4 $position 0]]
       }
       middle {
-        set layer M3
-        set location [list [track_near M3 $position 1] [expr {$outline(middle) - $length / 2}]]
+        set layer M5
+        set location [list [track_near M5 $position 1] [expr {$outline(middle) - $length / 2}]]
       }
       south {
-        set layer M3
-        set location [list [track_near M3 $position 1] [expr {$length / 2}]]
+        set layer M5
+        set location [list [track_near M5 $position 1] [expr {$length / 2}]]
       }
     }
-    set size [expr {$layer eq "M4" ? [list $length 0.024] : [list 0.018 $length]}]
+    set size [expr {$layer eq "M4" ? [list $length 0.024] : [list 0.024 $length]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set position [expr {$position + $step}]
   }
 }
 
-# results, west edge
-# From south to north: slice 3, slice 2, slice 0, slice 1. The results of slices 1 and 3 come along the north and
-# south strips, where their long runs can be cut by repeaters (strip_repeaters.tcl), and meet the west edge at its
-# corners; those of slices 0 and 2 leave their slices' west edges straight into the west strip. With slices 3 and 1
-# on either side of the horizontal channel's mouth, their runs of 190 to 390 um had no row on the way (acc_21).
-set bottom $outline(strip_south)
-set quarter [expr {($outline(height) - $outline(strip_south) - $outline(strip_north)) / 4}]
-set index 0
-foreach slice {3 2 0 1} {
-  set from [expr {$bottom + $index * $quarter}]
-  place_port_group [ports_matching res${slice}_*] west $from [expr {$from + $quarter}]
-  incr index
-}
+# results, west edge near its corners
+# Slices 0 and 1 come west along the north strip and turn down the west strip, slices 2 and 3 along the south
+# strip and up. The port farthest from the corner takes the slice pin farthest east.
+set count [llength [ports_matching {res0_* res1_*}]]
+set top [expr {$outline(height) - 0.5}]
+place_port_group [ports_matching {res0_* res1_*}] west [expr {$top - $pitch * $count}] $top decreasing
+set count [llength [ports_matching {res2_* res3_*}]]
+place_port_group [ports_matching {res2_* res3_*}] west 0.5 [expr {0.5 + $pitch * $count}] increasing
 
-# descriptors of slices 0 and 1, the notch's west face
-set face_bottom [lindex $outline(channel_y) 1]
-set face_top [expr {$outline(height) - $outline(strip_north)}]
-set face_middle [expr {($face_bottom + $face_top) / 2}]
-place_port_group [ports_matching desc1_*] arm $face_bottom $face_middle
-place_port_group [ports_matching desc0_*] arm $face_middle $face_top
+# descriptors of slices 0 and 1, north end of the notch's west face
+set names [ports_matching {desc0_* desc1_*}]
+place_port_group $names arm [expr {$top - $pitch * [llength $names]}] $top increasing
 
 # descriptors of slices 2 and 3, the notch's south face
-# Slice 2's pins take the corner, where the horizontal channel starts. Each group runs east in falling order of
-# its slice pins, so that wires turning down and west stay apart.
-set pitch 0.24
-set from [expr {$outline(arm) + 0.5}]
-foreach slice {2 3} {
-  set names [ports_matching desc${slice}_*]
-  set to [expr {$from + $pitch * [llength $names]}]
-  place_port_group $names middle $from $to decreasing
-  set from $to
-}
+# They run down the quadrant under the notch beside the top region and west along the south strip.
+set names [ports_matching {desc2_* desc3_*}]
+set fence_box [lindex [[[ord::get_db_block] findRegion top_region] getBoundaries] 0]
+set from [expr {max($outline(arm), [$fence_box xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])) + 2.0}]
+place_port_group $names middle $from [expr {$from + $pitch * [llength $names]}] decreasing
 
-# chain ends of slices 0 and 2, south edge under the vertical channel
-set names [chain_ends {0 2}]
-set half [expr {$pitch * [llength $names] / 2}]
-place_port_group $names south [expr {$outline(column) - $half}] [expr {$outline(column) + $half}]
-
-# chain ends of slices 1 and 3, south edge under the strip at the notch's west face
-set names [chain_ends {1 3}]
-set centre [expr {$outline(arm) - $outline(strip_arm) / 2}]
+# chain ends of the slices, south edge
+# Slice 0's come down the west strip, slices 2 and 3 end under their own pins, and slice 1's come down the arm
+# strip and through the top region.
+set names [chain_ends 0]
+set centre [expr {$outline(strip_west) / 2}]
 set half [expr {$pitch * [llength $names] / 2}]
 place_port_group $names south [expr {$centre - $half}] [expr {$centre + $half}]
+foreach chain {2 3} {
+  set names [chain_ends $chain]
+  set centre [slice_pin_x [lindex $names 0]]
+  set half [expr {$pitch * [llength $names] / 2}]
+  place_port_group $names south [expr {$centre - $half}] [expr {$centre + $half}]
+}
 
-# clocks, resets, test controls, punt and register port, south edge under the top region
-set from [expr {$outline(arm) + 0.5}]
-foreach names [list [concat {clk rst_n scan_en test_mode} [chain_ends 4]] \
+# slice 1's chain ends, then clocks, resets, test controls, punt and register port, south edge under the top region
+set from [expr {$outline(fence_x) + 0.5}]
+foreach names [list [chain_ends 1] [concat {clk rst_n scan_en test_mode} [chain_ends 4]] \
   [ports_matching {punt_valid punt_ready punt_data*}] [ports_matching {reg_clk reg_rst_n rp_*}]] {
   set to [expr {$from + $pitch * [llength $names]}]
   place_port_group $names south $from $to

@@ -1,7 +1,12 @@
 # The quadrant under the notch gets its rows back for fill and decap, east of the top region and between the
 # strips, on the same sites and orientations as the rows that end at the fence.
 set block [ord::get_db_block]
-set fence [lindex [[$block findRegion top_region] getBoundaries] 0]
+
+# top region back from the box that cts_pre.tcl kept
+set region [odb::dbRegion_create $block top_region]
+odb::dbBox_create $region {*}[[odb::dbStringProperty_find $block top_region_box] getValue]
+odb::dbGroup_create $region top_region
+set fence [lindex [$region getBoundaries] 0]
 set core_right [[$block getCoreArea] xMax]
 set ends {}
 foreach row [$block getRows] {

@@ -98,7 +98,7 @@ acc-check-floorplan-bad: | $(ACC)/results/3_place.odb
 	mkdir -p $(ACC)/objects
 	echo 'read_db $(ACC)/results/3_place.odb; set inst [[ord::get_db_block] findInst u_slice1];\
 	  $$inst setPlacementStatus PLACED; lassign [$$inst getLocation] x y; $$inst setLocation [expr {$$x + 4000}] $$y;\
-	  $$inst setPlacementStatus FIRM; [[ord::get_db_block] findInst {u_gate_slice0/open$$_DFF_P_}] setLocation 360000 70000;\
+	  $$inst setPlacementStatus FIRM; [[ord::get_db_block] findInst {u_gate_res0/open$$_DFF_P_}] setLocation 380000 90000;\
 	  write_db $(ACC)/objects/slice1_moved.odb' > $(ACC)/objects/slice1_moved.tcl
 	openroad -exit -no_splash $(ACC)/objects/slice1_moved.tcl
 	@if openroad -exit -no_splash -python scripts/check_top_floorplan.py -- --odb $(ACC)/objects/slice1_moved.odb; then \
@@ -107,3 +107,10 @@ acc-check-floorplan-bad: | $(ACC)/results/3_place.odb
 
 clean-acc:
 	rm -rf $(ACC)
+
+# slew and timing from the global route, the wires' capacitance scaled for a full strip's coupling
+GRT_CAP_ALLOWANCE ?= 1.35
+.PHONY: acc-grt-estimate
+acc-grt-estimate: | $(ACC)/results/5_1_grt.odb
+	$(ACC_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/remora_acc/grt_estimate.tcl RUN_LOG_NAME_STEM=5_1_grt_estimate \
+	  GRT_CAP_ALLOWANCE=$(GRT_CAP_ALLOWANCE)

@@ -1,0 +1,94 @@
+Both levels on the second floorplan revision (run 30 and acc_30)
+================================================================
+
+The slice and the top were laid out again on the revised floorplan
+(specification, Floorplan): every slice pin on the slice's north edge, the
+lower row mirrored, strips of 25.92 um with repeater rows, plain channels that
+take no top signal, nine port gates beside their ports, and a repeater script
+that cuts every slice run along its planned way. The RTL change behind the nine
+gates (one gate flip-flop for each slice's descriptor ports and one for its
+result ports) comes from review row R20. The flow files are those of the
+commit that adds this record; each step below names what changed between the
+attempts. The top was laid out on views written from the slice's placement
+(``make acc-slice-views``), so its timing is an estimate until the top is laid
+out again on the routed slice's views.
+
+Slice (run 30)
+--------------
+
+Synthesis is that of the frozen RTL, unchanged. The pins took their groups on
+the north edge (results 10.5 to 46.3 um, clock, reset and test 52.4 to
+54.3 um, side buses 54.3 to 102.3 um, descriptors 105.5 to 124.7 um), and the
+floorplan check passes 54 of 54 on the routed slice.
+
+=============  ===========  ==========  ======================================
+stage          setup (ps)   hold (ps)   note
+=============  ===========  ==========  ======================================
+placement      +76.6 (SS)   +11.0 (SS)  ideal clocks, 50.4% utilization
+clock tree     +56.2        +7.5        after repair, placement parasitics
+global route   +13.5        +9.9        no overflow
+detailed       -            -           0 violations after the sixth pass
+=============  ===========  ==========  ======================================
+
+Top (acc_30)
+------------
+
+Placement put 1,441 port buffers and 18 gate cells beside their ports and
+split the top's broadcasts to the slices with 149 branch buffers. Of 1,780
+slice runs, 1,295 were cut by 3,214 BUFx12f repeaters; the longest planned way
+is 626.5 um. The top floorplan check passes 56 of 56 on the placement (fence
+51.2%, channels 11.66 and 11.92 um, strips 25.88 and 25.92 um, every gate
+within 2.8 um of its nearest port). Setup with ideal clocks is +108.5 ps at
+SS.
+
+Three attempts stopped in the detailed placer (DPL-0036) before the clock
+tree stood, each for one cause:
+
+- An inverter that drives the slices' reset stood over slice 3, at the centre
+  of its four loads, 39 um from the nearest row. Top cells more than 10 um from
+  rows now go beside their driver (``repeaters.tcl``).
+- The tree builder's branches to the port gates and to the slices crossed the
+  slices and left 45 buffers there. The slices' and gates' clock pins now come
+  off the clock net for the tree, and each gets a chain of BUFx16f along its
+  planned way (``cts_pre.tcl``, ``cts_post.tcl``).
+- The register tree's buffers could not be legalized in the fence: the
+  detailed placer keeps every cell that is not in a region's group out of the
+  region, and the fence lies between slice 3 and the punt queue with no free
+  rows beside it. The region comes off before the tree and is put back,
+  exclusive, before fill (``quadrant_rows.tcl``).
+
+Global route and its estimate
+-----------------------------
+
+Every global route ended without overflow. The estimate is
+``make acc-grt-estimate`` at SS, with the layers' capacitance scaled by 1.35
+for the coupling of a full strip.
+
+=====================================  ==========  =========  =========
+global route                           pins over   setup SS   hold FF
+                                       the limit   (ps)       (ps)
+=====================================  ==========  =========  =========
+first                                  100         -70.9      +15.4
+M2 and M3 at 30% in the strips, the    13          +8.3       +15.0
+allowance in every flow estimate,
+a BUFx24 clock root
+boxes apart (second row's M2           11          +9.6       +15.0
+capacity had wrapped round)
+strong drivers on every piece          1           +2.2       +15.0
+=====================================  ==========  =========  =========
+
+In the first route M2 and M3 carried 58% of the runs' length, and a 110 um
+piece on them took 80 to 115 ps a stage at SS against about 55 ps on M4 to M7.
+The table engine's read-back multiplexer, in weak AO22x1 cells, drove 30 fF
+with 393 ps of slew, because the flow's estimates had the platform's quiet
+capacitance and the resizer saw nothing to mend. The clock port's own driver
+fed fourteen loads with 362 ps of slew. With M2 and M3 kept to 30% of their
+tracks in the strips, the runs' M2 and M3 share fell to 33%. In the second
+route the router's M2 capacity read about 20 million, eight times the die's,
+where the strip and channel boxes overlapped and their reductions added up;
+the boxes now stand 2 um apart. The last misses came from drivers that the
+resizer leaves alone on dont_touch nets, a NOR2x1 and port BUFx2 cells among
+them, which now become or get a BUFx12f. The one pin left, 331.5 ps at
+``repeater_1380/A``, is the end of a 110 um first piece from slice 1's
+``res_desc[1]``, whose output drives less than a BUFx12f; slice outputs now
+start with a piece 40 um shorter.
