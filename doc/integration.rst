@@ -92,7 +92,50 @@ fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
 Hand-off views
 --------------
 
-The Makefile builds the views for chip integration from a clean checkout: the
-GDS, the LEF abstract, the Liberty timing model, the netlist, the SPEF
-parasitics and the SDC constraints of the func and shift modes. The block is
-built without the withdrawn fakeregfile_128x64, and no view refers to it.
+``make handoff`` writes the views for chip integration from the final routed
+databases of both levels into ``build/handoff``, one folder for
+``remora_acc`` and one for ``remora_slice``, whose views are the ones the top
+reads. Each folder holds:
+
+=============================  ================================================
+file                           view
+=============================  ================================================
+``DESIGN.gds``                 the final merged GDS
+``DESIGN.lef``                 LEF abstract; the slice's supply pins are cut
+                               into 10.8 um segments, as the top reads them
+``DESIGN_CORNER.lib``          Liberty timing model at the slow, typical and
+                               fast corner
+``DESIGN.v``                   netlist without supply pins or physical-only
+                               cells, for timing
+``DESIGN.pg.v``                netlist with supply pins and every cell, for
+                               comparison with the layout
+``DESIGN_CORNER.spef``         parasitics at each corner
+``DESIGN_MODE.sdc``            constraints of the func and shift modes
+``MANIFEST.txt``               each view's sha256, commit and source
+=============================  ================================================
+
+Every view but the GDS begins with a comment that names its source database
+and the commit. The slow and fast Liberty views of both levels are marked as
+estimates, in that comment and in ``MANIFEST.txt``: the SRAM macros have a
+typical Liberty view only, so the arcs through them carry typical delays at
+those corners. The parasitics are sign-off's where all three corners are newer
+than the database, and are otherwise extracted with the platform's rules.
+
+The Liberty views are written one corner a session and with ideal input
+drive, as ``make views`` writes the slice's. A session with several corners
+gives the fast view slow delays, and the clock port's driving cell would add
+about 25 ps to every arc.
+
+``make handoff-check``, the last step of ``make handoff``, loads each view
+back: the GDS in KLayout, the LEF and the supply netlist in OpenROAD, and the
+Liberty view, netlist, SPEF and SDC in OpenSTA at each corner and mode. It
+fails on any error or warning, on output that it does not expect, on a driver
+with loads but no parasitics, on views that disagree with each other (pins,
+outline, the slice's layout inside the top) and on a view that
+``MANIFEST.txt`` does not match. Slack is reported, not judged: sign-off
+judges it. The sources can be given as ``HANDOFF_SLICE_RESULTS``,
+``HANDOFF_ACC_RESULTS``, ``HANDOFF_SLICE_PARASITICS`` and
+``HANDOFF_ACC_PARASITICS``, and the output folder as ``HANDOFF_OUT``.
+
+The block is built without the withdrawn fakeregfile_128x64, and no view refers
+to it.

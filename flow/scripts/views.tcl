@@ -2,6 +2,7 @@ set ::script_dir [file dirname [file normalize [info script]]]
 set corner $::env(SLICE_CORNER)
 set results $::env(SLICE_RESULTS)
 set views $::env(SLICE_VIEWS)
+set spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : "$results/6_final.spef"}]
 set suffix [dict get {slow SS typical TT fast FF} $corner]
 
 # libraries of the one corner
@@ -17,14 +18,14 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 
 # routed slice
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $spef
 
 # constraints
 # The view keeps every arc, scan ones too, so the SDC is read without case analysis. The SPEF is read again
 # after it, because the SDC sets the output loads after the first read.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
-read_spef $results/6_final.spef
+read_spef $spef
 
 # Inputs get an ideal drive, because write_timing_model counts the driving cell of the clock port into every arc
 # and would show the top about 25 ps more hold than it has.
