@@ -144,6 +144,7 @@ include flow/remora_acc/targets.mk
 include scripts/own_checks.mk
 include scripts/flat_timing.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
 
 # global placement alone, for CI
 .PHONY: place-gp
@@ -154,20 +155,41 @@ $(SLICE)/results/3_3_place_gp.odb:
 	$(MAKE) place-gp
 
 # The counter wrap run takes 530,000 cycles, too long for the sign-off bench, whose netlist and mutant runs repeat
-# every listed run.
-BENCH_WORK ?= build/bench-wrap
+# every listed run. The reset runs of bench-reset stay out of that list as well, because it holds the twelve runs
+# that sign-off allows.
+BENCH_WORK ?= build/bench
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: bench-wrap
-bench-wrap:
+.PHONY: bench-build bench-wrap bench-reset
+bench-build:
 	mkdir -p $(BENCH_WORK)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module remora_acc_tb \
 	  --Mdir $(BENCH_WORK)/obj -o bench tb/icg_model.sv models/*.sv $(BENCH_RTL) tb/remora_acc_tb.sv \
 	  > $(BENCH_WORK)/build.log 2>&1 || { tail -20 $(BENCH_WORK)/build.log; exit 1; }
+
+bench-wrap: bench-build
 	$(BENCH_WORK)/obj/bench +test=wrap +period_ns=1.12 > $(BENCH_WORK)/wrap.log 2>&1; status=$$?; \
 	  grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -5; \
 	  [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_WORK)/wrap.log && \
 	  [ "$$(grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -1)" = "BENCH PASS" ]
+
+# each run is named after its plusargs, with commas between them. reset_power starts from random flip-flop contents,
+# which Verilator gives only with its own plusargs.
+BENCH_RESET_RUNS := test=reset_first test=reset_sweep test=reset_port \
+  test=reset_power,minimum=both,verilator+rand+reset+2,verilator+seed+1 \
+  test=reset_power,minimum=core,verilator+rand+reset+2,verilator+seed+2 \
+  test=reset_power,minimum=port,verilator+rand+reset+2,verilator+seed+3
+
+bench-reset: bench-build
+	@failed=0; for run in $(BENCH_RESET_RUNS); do \
+	  log=$(BENCH_WORK)/$$run.log; \
+	  $(BENCH_WORK)/obj/bench $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1.12 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run ($$log)"; grep '^error' $$log | head -3; failed=1; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
 
 # continuous integration: sources, bench and mutants, then the slice through global placement
 SIGNOFF_CORES ?= 8
@@ -183,7 +205,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat tests/cases
 
-ci-function: ci-model bench-wrap
+ci-function: ci-model bench-wrap bench-reset
 	signoff run signoff/remora_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	signoff run signoff/remora_acc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_acc
 
@@ -202,6 +224,15 @@ ci-floorplan:
 	openroad -exit -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py -- \
 	  --odb $(SLICE)/results/3_3_place_gp.odb --config flow/remora_slice/config.mk
 	$(MAKE) check-floorplan-bad
+	openroad -exit -no_splash -python scripts/check_top_floorplan.py -- --plan-only
+	$(MAKE) check-top-plan-bad
+
+# the top's plan check must fail on the first revision's 6 um strips
+.PHONY: check-top-plan-bad
+check-top-plan-bad:
+	@if openroad -exit -no_splash -python scripts/check_top_floorplan.py -- --plan-only --strip 6; then \
+	  echo "FAIL check_top_floorplan.py passed a plan with 6 um strips"; exit 1; \
+	else echo "PASS check_top_floorplan.py fails on a plan with 6 um strips"; fi
 
 # the floorplan check must fail on a configuration that routes on M7
 .PHONY: check-floorplan-bad

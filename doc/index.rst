@@ -8,3 +8,4 @@ Remora-ACC
    interface
    integration
    design_review
+   reset_tests

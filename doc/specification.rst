@@ -282,6 +282,12 @@ its own data. The ``reg_clk`` side copies it into ``rp_rdata`` at the edge at
 which ``rp_ack`` rises, and ``rp_rdata`` is therefore stable while ``rp_ack``
 is high.
 
+A request that falls before its access has completed was dropped by the host at
+a register port reset. The core side marks that access as abandoned, lets it
+complete without an acknowledge, and only then starts the next request, so that
+the completion of a long access (a table clear takes 256 row slots) cannot
+answer a later request with its own read data.
+
 All paths between the two clock domains are constrained to a maximum delay of
 one core period (1.120 ns). Held data then settles before the synchronized
 qualifier that goes with it, which takes at least one full period of the

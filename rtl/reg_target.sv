@@ -26,6 +26,7 @@ module reg_target (
   logic [31:0] write_data_in;
   logic        request;
   logic        waiting;
+  logic        abandoned;
   logic        core_acknowledge;
   logic        start;
   logic [31:0] read_data;
@@ -52,10 +53,13 @@ module reg_target (
   // a request still high when either reset ends is served again from the start
   assign start = request & ~waiting & ~core_acknowledge & ~reg_reset_core;
 
+  // A request that falls before its access is done was dropped by a register port reset. That access still
+  // finishes, unacknowledged, so that its completion cannot answer the host's next request.
   always_ff @(posedge clk) begin
     if (reset) begin
       access_valid <= 1'b0;
       waiting <= 1'b0;
+      abandoned <= 1'b0;
       core_acknowledge <= 1'b0;
     end else begin
       access_valid <= start;
@@ -64,7 +68,12 @@ module reg_target (
       end else if (access_done) begin
         waiting <= 1'b0;
       end
-      if (waiting & access_done) begin
+      if (start) begin
+        abandoned <= 1'b0;
+      end else if (waiting & ~request) begin
+        abandoned <= 1'b1;
+      end
+      if (waiting & access_done & request & ~abandoned) begin
         core_acknowledge <= 1'b1;
       end else if (~request) begin
         core_acknowledge <= 1'b0;

@@ -11,6 +11,8 @@ module remora_acc_tb;
   localparam int ACK_GRACE_EDGES = 3;
   localparam int ACK_RELEASE_EDGES = 2;
   localparam int PORT_CLEAR_EDGES = 4;
+  localparam int PORT_CLOSE_EDGES = 3;
+  localparam int CLK_COPY_EDGES = 3;
   localparam int REFRESH_PERIOD = 256;
   localparam int COUNTER_AT_START = 64;
   localparam int START_TIMEOUT = 2000;
@@ -248,9 +250,12 @@ module remora_acc_tb;
   int reg_reset_edges = 0;
   int reg_release_edges = 0;
   bit ack_before = 1'b0;
+  int port_clear_edges = PORT_CLEAR_EDGES;
+  real last_fall = 0.0;
 
   // register port owner and random streams
   bit port_busy = 1'b0;
+  bit host_holds = 1'b0;
   logic [31:0] traffic_state = 32'h1;
   logic [31:0] scenario_state = 32'h2;
 
@@ -539,6 +544,7 @@ module remora_acc_tb;
   task automatic pulse_resets(real delay, bit core, bit port, int next_mode);
     real fall = clear_of_edges($realtime + delay, reset_length);
     #(fall - $realtime);
+    last_fall = fall;
     if (core) begin
       rst_n = 1'b0;
       core_in_reset = 1'b1;
@@ -940,7 +946,7 @@ module remora_acc_tb;
     bit core_window = core_fall_seen && (core_in_reset || core_release_edge <= ACK_RELEASE_EDGES);
     bit port_window = reg_in_reset || port_release_edge <= ACK_RELEASE_EDGES;
     bit core_forbidden = core_window && core_edge > ACK_GRACE_EDGES;
-    bit port_forbidden = port_window && port_edge > PORT_CLEAR_EDGES;
+    bit port_forbidden = port_window && port_edge > port_clear_edges;
     bit quiet = !port_window && !core_window;
     if (rp_ack && core_forbidden)
       report_error($sformatf("rp_ack is high at reg_clk edge %0d after rst_n fell", core_edge));
@@ -972,7 +978,7 @@ module remora_acc_tb;
   endtask
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output int outcome);
+                            output logic [31:0] rdata, output int outcome, input bit at_once = 1'b0);
     int falls;
     int waited = 0;
     rdata = '0;
@@ -982,12 +988,14 @@ module remora_acc_tb;
     rp_addr = addr;
     rp_write = write;
     rp_wdata = wdata;
-    reg_edge();
+    // at_once raises rp_req in the caller's time step, which the callers place on a reset release, clear of every edge
+    if (!at_once)
+      reg_edge();
     rp_req = 1'b1;
     request_cycle = cycle;
     forever begin
       reg_edge();
-      if (!reg_rst_n) begin
+      if (!reg_rst_n && !host_holds) begin
         rp_req = 1'b0;
         outcome = ACCESS_ABORTED;
         return;
@@ -1008,7 +1016,7 @@ module remora_acc_tb;
     waited = 0;
     forever begin
       reg_edge();
-      if (!reg_rst_n) begin
+      if (!reg_rst_n && !host_holds) begin
         outcome = ACCESS_ABORTED;
         return;
       end
@@ -1747,7 +1755,7 @@ module remora_acc_tb;
                     circuit_entry(circuit_vid[t][0], 2'd0, service)};
       new_row[t] = {circuit_entry(circuit_vid[t][2], 2'd3, 13'(scenario_draw(8192))),
                     circuit_entry(circuit_vid[t][0], 2'd1, service ^ 13'(1 + scenario_draw(8191)))};
-      $display("reset_cmd table %0d row %0d: old %h, new %h", t, circuit_index[t], old_row[t], new_row[t]);
+      $display("%s table %0d row %0d: old %h, new %h", test_name, t, circuit_index[t], old_row[t], new_row[t]);
     end
   endfunction
 
@@ -1811,8 +1819,6 @@ module remora_acc_tb;
 
   // lookups on every circuit of both rows, expected from the rows as last read back
   task automatic check_lookups(string where);
-    int waited = 0;
-    bit done = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       probe_word[s].delete();
       probe_result[s].delete();
@@ -1824,12 +1830,42 @@ module remora_acc_tb;
       next_index[s] = 0;
       offer_from[s] = 0;
     end
+    wait_probes(where);
+  endtask
+
+  // lookups offered back to back on the circuits that the old rows hold. A miss would be punted, and so many punts
+  // would overflow the punt queue. The counts start again, so every earlier lookup must have delivered its result.
+  task automatic start_probe_stream(int count);
+    int t;
+    int k;
+    for (int s = 0; s < SLICES; s++) begin
+      probe_word[s].delete();
+      probe_result[s].delete();
+      for (int i = 0; i < count; i++) begin
+        t = scenario_draw(2);
+        k = scenario_draw(2);
+        probe_word[s].push_back(circuit_descriptor(circuit_vid[t][k]));
+        probe_result[s].push_back(lookup_result(row_now[t][s], circuit_vid[t][k]));
+      end
+      next_index[s] = 0;
+      offer_from[s] = 0;
+      accepted[s] = 0;
+      results[s] = 0;
+      accepted_data[s].delete();
+      accept_at[s].delete();
+    end
+    episode_mode = MODE_PROBE;
+  endtask
+
+  task automatic wait_probes(string where);
+    int waited = 0;
+    bit done = 1'b0;
     probe_where = where;
     episode_mode = MODE_PROBE;
 
     while (!finished && !done) begin
       @(posedge clk);
-      done = 1'b1;
+      done = running;
       for (int s = 0; s < SLICES; s++)
         if (results[s] < probe_word[s].size() || punts_seen[s] < punts_owed[s])
           done = 1'b0;
@@ -1902,31 +1938,28 @@ module remora_acc_tb;
     check_lookups(where);
   endtask
 
+  // empty tables, the circuits' port in single-tag mode and the old rows
+  task automatic load_old_rows();
+    reg_write(ADDR_MASK, 32'hF, {test_name, " clear"});
+    reg_write(ADDR_CMD, CMD_CLEAR, {test_name, " clear"});
+    reg_write(ADDR_ADDR, table_address(TABLE_PORT_MODE, CIRCUIT_PORT), {test_name, " port mode"});
+    reg_write(ADDR_ROW0, 32'h1, {test_name, " port mode"});
+    reg_write(ADDR_CMD, CMD_WRITE, {test_name, " port mode"});
+    for (int t = 0; t < 2; t++) begin
+      write_row_registers(t, old_row[t], 6'b111111, {test_name, " old rows"});
+      reg_write(ADDR_CMD, CMD_WRITE, {test_name, " old rows"});
+      read_back_rows(t, {test_name, " old rows"});
+      for (int s = 0; s < SLICES; s++)
+        check_row(t, s, 1'b1, 1'b0, {test_name, " old rows"});
+    end
+    reg_check(ADDR_STATUS, 32'h0, 32'h7, {test_name, " old rows"});
+    check_lookups({test_name, " old rows"});
+  endtask
+
   task automatic run_reset_cmd();
     string names [6] = '{"ADDR", "MASK", "ROW0", "ROW1", "ROW2", "ROW3"};
     int length;
     string where;
-
-    choose_circuits();
-    core_reset(MODE_IDLE);
-    wait (running || finished);
-    acquire_port();
-
-    // empty tables, the circuits' port in single-tag mode and the old rows
-    reg_write(ADDR_MASK, 32'hF, "reset_cmd clear");
-    reg_write(ADDR_CMD, CMD_CLEAR, "reset_cmd clear");
-    reg_write(ADDR_ADDR, table_address(TABLE_PORT_MODE, CIRCUIT_PORT), "reset_cmd port mode");
-    reg_write(ADDR_ROW0, 32'h1, "reset_cmd port mode");
-    reg_write(ADDR_CMD, CMD_WRITE, "reset_cmd port mode");
-    for (int t = 0; t < 2; t++) begin
-      write_row_registers(t, old_row[t], 6'b111111, "reset_cmd old rows");
-      reg_write(ADDR_CMD, CMD_WRITE, "reset_cmd old rows");
-      read_back_rows(t, "reset_cmd old rows");
-      for (int s = 0; s < SLICES; s++)
-        check_row(t, s, 1'b1, 1'b0, "reset_cmd old rows");
-    end
-    reg_check(ADDR_STATUS, 32'h0, 32'h7, "reset_cmd old rows");
-    check_lookups("reset_cmd old rows");
 
     // write command held over a core reset in every quarter of every reg_clk cycle, the two tables taking turns
     crossing_outcomes = '{0, 0, 0};
@@ -1945,6 +1978,394 @@ module remora_acc_tb;
     for (int r = 0; r < 6 && !finished; r++)
       reset_between_writes(r % 2, 6'b111111, ~(6'b1 << r), $sformatf("reset_cmd %s written only before the core reset", names[r]));
     reset_between_writes(0, 6'b001111, 6'b110000, "reset_cmd core reset after ROW1, before ROW2");
+  endtask
+
+  // access in the first cycle after a reset
+  localparam int PROBE_STREAM = 300;
+
+  // raised after the first reg_clk edge of a reset and dropped after the third, so the request lies wholly inside it
+  task automatic offer_during_reset(logic [15:0] addr, logic [31:0] value);
+    reg_edge();
+    rp_addr = addr;
+    rp_write = 1'b1;
+    rp_wdata = value;
+    rp_req = 1'b1;
+    repeat (2)
+      reg_edge();
+    rp_req = 1'b0;
+  endtask
+
+  string access_names [2] = '{"read", "write"};
+
+  task automatic first_access_after(bit core, bit port, int part, int parts, bit write, string where);
+    logic [15:0] addresses [6] = '{ADDR_ADDR, ADDR_MASK, ADDR_ROW0, ADDR_ROW0 + 16'd1, ADDR_ROW0 + 16'd2,
+                                   ADDR_ROW0 + 16'd3};
+    logic [31:0] kept [6];
+    logic [31:0] value = next_random(scenario_state) | 32'h1;
+    logic [31:0] offered = next_random(scenario_state) | 32'h1;
+    logic [31:0] data;
+    int outcome;
+
+    // known register contents, and read data other than ID
+    write_row_registers(0, old_row[0], 6'b111111, where);
+    reg_check(ADDR_ROW0, old_row[0][31:0], '1, where);
+    kept = '{table_address(0, circuit_index[0]), 32'hF, old_row[0][31:0], old_row[0][63:32], old_row[0][95:64],
+             old_row[0][127:96]};
+    start_probe_stream(PROBE_STREAM);
+    wait_clk(10 + scenario_draw(200));
+
+    // the release falls in the given part of a reg_clk period, and the access is raised with it
+    @(posedge reg_clk);
+    fork
+      pulse_resets(random_offset(part, parts), core, port, MODE_PROBE);
+      begin
+        wait (!rst_n || !reg_rst_n);
+        offer_during_reset(ADDR_ROW0 + 16'd2, offered);
+        wait (rst_n && reg_rst_n);
+        reg_access(write, write ? ADDR_ROW0 + 16'd1 : ADDR_ID, value, data, outcome, 1'b1);
+      end
+    join
+    if (outcome != ACCESS_DONE)
+      report_error($sformatf("%s: the %s raised with the release did not complete", where, access_names[write]));
+    else if (!write && data != ID_VALUE)
+      report_error($sformatf("%s: the ID read raised with the release gave %h", where, data));
+
+    // a core reset clears the register map, a register port reset alone keeps it
+    for (int i = 0; i < 6; i++) begin
+      if (addresses[i] == ADDR_ROW0 + 16'd1 && write)
+        reg_check(addresses[i], value, '1, {where, ", written with the release"});
+      else
+        reg_check(addresses[i], core ? 32'h0 : kept[i], '1, {where, core ? ", cleared" : ", kept"});
+    end
+    reg_check(ADDR_STATUS, 32'h0, 32'h7, where);
+
+    // the written flags survive a register port reset, so the command needs no register written again
+    if (!core) begin
+      if (write)
+        reg_write(ADDR_ROW0 + 16'd1, old_row[0][63:32], where);
+      reg_write(ADDR_CMD, CMD_WRITE, where);
+      reg_check(ADDR_STATUS, 32'h0, 32'h7, {where, ", command after the reset"});
+    end
+
+    wait_probes(where);
+    if (core)
+      check_first_cycle(where);
+  endtask
+
+  task automatic run_reset_first();
+    string names [3] = '{"core reset", "register port reset", "both resets"};
+    int parts = int'($ceil(reg_period / clk_period));
+
+    for (int kind = 0; kind < 3 && !finished; kind++)
+      for (int part = 0; part < parts && !finished; part++)
+        for (int write = 0; write < 2 && !finished; write++)
+          first_access_after(kind != 1, kind != 0, part, parts, write != 0,
+                             $sformatf("reset_first %s, release in part %0d of %0d of reg_clk, %s", names[kind], part,
+                                       parts, access_names[write]));
+  endtask
+
+  // register transfers crossed by a reset in each clk cycle
+  localparam int TRANSFER_READ = 0;
+  localparam int TRANSFER_WRITE = 1;
+  localparam int TRANSFER_COMMAND = 2;
+
+  logic [31:0] row0_now = '0;
+  logic [31:0] rdata0_now = '0;
+  int sweep_outcomes [5];
+  int sweep_performed = 0;
+
+  function automatic real next_reg_edge(real t);
+    real first = reg_origin + reg_half;
+    return first + 2.0 * reg_half * $ceil((t - first) / (2.0 * reg_half));
+  endfunction
+
+  function automatic void check_value(logic [31:0] value, logic [31:0] allowed, logic [31:0] other, bit other_allowed,
+                                      string what, string where);
+    if (value == allowed || (other_allowed && value == other))
+      return;
+    report_error($sformatf("%s: %s is %h, expected %h%s", where, what, value, allowed,
+                           other_allowed ? $sformatf(" or %h", other) : ""));
+  endfunction
+
+  task automatic cross_transfer(int kind, bit core, bit port, real offset, string where);
+    logic [15:0] addr = ADDR_ROW0;
+    logic [31:0] value = '0;
+    logic [31:0] old_value;
+    logic [31:0] new_value = '0;
+    logic [31:0] data;
+    logic [31:0] id_data = ID_VALUE;
+    logic [31:0] status;
+    int outcome = ACCESS_TIMEOUT;
+    int id_outcome = ACCESS_DONE;
+    bit crossed_done = 1'b0;
+    bit unperformed;
+    realtime raised = 0;
+
+    case (kind)
+      TRANSFER_READ: begin
+        if (row0_now == 0) begin
+          row0_now = next_random(scenario_state) | 32'h1;
+          reg_write(ADDR_ROW0, row0_now, where);
+        end
+        old_value = row0_now;
+      end
+      TRANSFER_WRITE: begin
+        old_value = row0_now;
+        value = next_random(scenario_state) | 32'h1;
+        if (value == old_value)
+          value ^= 32'h2;
+      end
+      default: begin
+        // the row read differs from RDATA0 as it stands, so the read data shows whether the command was performed
+        int t = rdata0_now == old_row[0][31:0] ? 1 : 0;
+        reg_write(ADDR_ADDR, table_address(t, circuit_index[t]), where);
+        reg_write(ADDR_MASK, 32'(1 << scenario_draw(SLICES)), where);
+        addr = ADDR_CMD;
+        value = CMD_READ;
+        old_value = rdata0_now;
+        new_value = old_row[t][31:0];
+      end
+    endcase
+
+    fork
+      begin
+        reg_access(kind != TRANSFER_READ, addr, value, data, outcome);
+        crossed_done = 1'b1;
+      end
+      begin
+        wait (rp_req);
+        raised = $realtime;
+        pulse_resets(offset, core, port, MODE_IDLE);
+        if (crossed_done)
+          reg_access(1'b0, ADDR_ID, '0, id_data, id_outcome, 1'b1);
+      end
+    join
+    if (outcome == ACCESS_TIMEOUT)
+      return;
+    sweep_outcomes[outcome]++;
+    if (outcome == ACCESS_ABORTED && (!port || host_holds))
+      report_error($sformatf("%s: the transfer was dropped without a register port reset", where));
+    if (id_outcome != ACCESS_DONE || id_data != ID_VALUE)
+      report_error($sformatf("%s: the ID read raised with the release gave %h", where, id_data));
+
+    // a transfer that reaches the core only after the clk copy of reg_rst_n has asserted must not be performed
+    unperformed = outcome == ACCESS_ABORTED && last_fall + CLK_COPY_EDGES * clk_period < next_reg_edge(raised);
+
+    case (kind)
+      TRANSFER_READ: begin
+        if (outcome == ACCESS_REPEATED)
+          check_value(data, 32'h0, '0, 1'b0, "ROW0 read again after the core reset", where);
+        else if (outcome != ACCESS_ABORTED)
+          check_value(data, old_value, '0, 1'b0, "ROW0 read across the reset", where);
+        row0_now = core ? 32'h0 : old_value;
+        reg_check(ADDR_ROW0, row0_now, '1, {where, ", read back"});
+      end
+      TRANSFER_WRITE: begin
+        reg_read(ADDR_ROW0, data, {where, ", read back"});
+        if (core)
+          check_value(data, outcome == ACCESS_REPEATED ? value : 32'h0, '0, 1'b0, "ROW0", where);
+        else if (outcome != ACCESS_ABORTED)
+          check_value(data, value, '0, 1'b0, "ROW0", where);
+        else
+          check_value(data, old_value, value, !unperformed, "ROW0 after the dropped write", where);
+        if (outcome == ACCESS_ABORTED && data == value)
+          sweep_performed++;
+        row0_now = data;
+      end
+      default: begin
+        reg_read(ADDR_RDATA0, data, {where, ", read back"});
+        reg_read(ADDR_STATUS, status, {where, ", read back"});
+        if (core) begin
+          check_value(data, 32'h0, '0, 1'b0, "RDATA0", where);
+          check_value(status & 32'h7, outcome == ACCESS_REPEATED ? 32'h3 : 32'h0, '0, 1'b0, "STATUS", where);
+        end else begin
+          check_value(status & 32'h7, 32'h0, '0, 1'b0, "STATUS", where);
+          if (outcome != ACCESS_ABORTED)
+            check_value(data, new_value, '0, 1'b0, "RDATA0", where);
+          else
+            check_value(data, old_value, new_value, !unperformed, "RDATA0 after the dropped command", where);
+        end
+        if (outcome == ACCESS_ABORTED && data == new_value)
+          sweep_performed++;
+        if ((status & 32'h7) != 0)
+          reg_write(ADDR_STATUS, status, where);
+        rdata0_now = data;
+      end
+    endcase
+    if (core)
+      wait (running || finished);
+  endtask
+
+  task automatic sweep_transfers(bit core, bit port, bit hold, string name);
+    string kinds [3] = '{"read", "write", "command"};
+    int length;
+    int steps;
+    int t;
+    real offset;
+
+    host_holds = hold;
+    for (int kind = 0; kind < 3 && !finished; kind++) begin
+      sweep_outcomes = '{0, 0, 0, 0, 0};
+      sweep_performed = 0;
+      if (kind == TRANSFER_COMMAND) begin
+        t = rdata0_now == old_row[0][31:0] ? 1 : 0;
+        reg_write(ADDR_ADDR, table_address(t, circuit_index[t]), name);
+        reg_write(ADDR_MASK, 32'h1, name);
+        transfer_length(1'b1, ADDR_CMD, CMD_READ, length);
+        rdata0_now = old_row[t][31:0];
+      end else begin
+        transfer_length(kind == TRANSFER_WRITE, ADDR_ROW0, row0_now, length);
+      end
+
+      // from the rise of rp_req to one reg_clk period after the acknowledge has fallen
+      steps = int'($ceil((length + 1) * reg_period / clk_period));
+      for (int k = 0; k < steps && !finished; k++) begin
+        offset = k * clk_period + whole_ps((100 + scenario_draw(int'(clk_period * 1000) - 200)) / 1000.0);
+        cross_transfer(kind, core, port, offset, $sformatf("%s, %s, reset in clk cycle %0d", name, kinds[kind], k));
+      end
+      $display("%s, %s: %0d resets, %0d completed, %0d acknowledged in the core reset, %0d performed again after it, %s",
+               name, kinds[kind], steps, sweep_outcomes[ACCESS_DONE], sweep_outcomes[ACCESS_EARLY],
+               sweep_outcomes[ACCESS_REPEATED], kind == TRANSFER_READ ?
+               $sformatf("%0d dropped", sweep_outcomes[ACCESS_ABORTED]) :
+               $sformatf("%0d dropped (%0d of them performed)", sweep_outcomes[ACCESS_ABORTED], sweep_performed));
+    end
+    host_holds = 1'b0;
+  endtask
+
+  // a clear lasts longer than a register port reset, so the core may still be busy with it when the next access arrives
+  task automatic clear_across_port_reset(string where);
+    logic [31:0] unused;
+    logic [31:0] data = ID_VALUE;
+    int outcome;
+    int id_outcome = ACCESS_DONE;
+    bit crossed_done = 1'b0;
+
+    reg_write(ADDR_MASK, 32'hF, where);
+    fork
+      begin
+        reg_access(1'b1, ADDR_CMD, CMD_CLEAR, unused, outcome);
+        crossed_done = 1'b1;
+      end
+      begin
+        wait (rp_req);
+        pulse_resets(whole_ps(scenario_draw(int'(30.0 * reg_period * 1000)) / 1000.0), 1'b0, 1'b1, MODE_IDLE);
+        wait (crossed_done);
+        reg_access(1'b0, ADDR_ID, '0, data, id_outcome, 1'b1);
+      end
+    join
+    if (id_outcome != ACCESS_DONE || data != ID_VALUE)
+      report_error($sformatf("%s: the ID read raised with the release gave %h", where, data));
+    reg_check(ADDR_STATUS, 32'h0, 32'h7, where);
+
+    // the tables go back to the old rows, whether or not the clear was performed
+    for (int t = 0; t < 2; t++) begin
+      write_row_registers(t, old_row[t], 6'b111111, where);
+      reg_write(ADDR_CMD, CMD_WRITE, where);
+    end
+  endtask
+
+  // reset_sweep takes a core reset and then both resets, reset_port a register port reset with rp_req dropped and
+  // then held
+  task automatic run_sweeps();
+    string names [2][2] = '{'{"core reset", "both resets"}, '{"rp_req dropped", "rp_req held"}};
+    bit port_alone = test_name == "reset_port";
+
+    for (int round = 0; round < 2 && !finished; round++)
+      sweep_transfers(!port_alone, port_alone || round == 1, port_alone && round == 1,
+                      {test_name, " ", names[port_alone][round]});
+    if (port_alone)
+      for (int i = 0; i < 8 && !finished; i++)
+        clear_across_port_reset($sformatf("reset_port clear %0d", i));
+  endtask
+
+  // power-up from random flip-flop and memory contents, each reset at its minimum length
+  task automatic power_up();
+    string minimum = "both";
+    real core_release;
+    real port_release;
+
+    port_clear_edges = PORT_CLOSE_EDGES;
+    void'($value$plusargs("minimum=%s", minimum));
+    if (minimum != "both" && minimum != "core" && minimum != "port")
+      report_error($sformatf("reset_power: +minimum=%s, expected both, core or port", minimum));
+    core_release = clear_of_edges(minimum == "port" ? 3.0 * reset_length : reset_length, 0.0);
+    port_release = clear_of_edges(minimum == "core" ? 3.0 * reset_length : reset_length, 0.0);
+    $display("reset_power: rst_n released at %0.3f ns, reg_rst_n at %0.3f ns", core_release, port_release);
+
+    // a start of zeros would hide a flip-flop without reset, so the run needs Verilator's random start
+    #(SETTLE);
+    if (rp_rdata == '0 && punt_data == '0 && res_desc[0] == '0 && res_result[0] == '0)
+      report_error("reset_power: the outputs read 0 before the first clock edge, run with +verilator+rand+reset+2");
+
+    fork
+      begin
+        #(core_release - $realtime);
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        release_edges = 0;
+        begin_episode(MODE_IDLE);
+      end
+      begin
+        logic [31:0] data;
+        int outcome;
+        #(port_release - $realtime);
+        reg_rst_n = 1'b1;
+        reg_in_reset = 1'b0;
+        reg_release_edges = 0;
+        acquire_port();
+        reg_access(1'b0, ADDR_ID, '0, data, outcome, 1'b1);
+        release_port();
+        if (outcome != ACCESS_DONE || data != ID_VALUE)
+          report_error($sformatf("reset_power: the ID read raised with the release of reg_rst_n gave %h", data));
+      end
+    join
+  endtask
+
+  task automatic check_power_up();
+    logic [15:0] cleared [$] = '{ADDR_STATUS, ADDR_ADDR, ADDR_MASK, ADDR_CMD, ADDR_ROW0, ADDR_ROW0 + 16'd1,
+                                 ADDR_ROW0 + 16'd2, ADDR_ROW0 + 16'd3, ADDR_RDATA0, ADDR_RDATA0 + 16'd1,
+                                 ADDR_RDATA0 + 16'd2, ADDR_RDATA0 + 16'd3, ADDR_DROP0, ADDR_DROP0 + 16'd1,
+                                 ADDR_DROP0 + 16'd2, ADDR_DROP0 + 16'd3};
+
+    foreach (cleared[i])
+      reg_check(cleared[i], 32'h0, '1, $sformatf("reset_power register %h after the power-up", cleared[i]));
+
+    // the written flags start cleared, and MASK reads as empty
+    reg_write(ADDR_CMD, CMD_WRITE, "reset_power command after the power-up");
+    reg_check(ADDR_STATUS, 32'h3, 32'h7, "reset_power command after the power-up");
+    reg_write(ADDR_STATUS, 32'h7, "reset_power command after the power-up");
+  endtask
+
+  // the runs on the bucket rows of table 0 and table 1 share their start and end. Verilator inlines every task at
+  // each call, into one coroutine for each process, and the build time grows much faster than the coroutine. So each
+  // task here is called from one place only, and these runs have a process of their own.
+  bit rows_start = 1'b0;
+  bit rows_done = 1'b0;
+
+  initial begin
+    wait (rows_start);
+    run_with_rows();
+    rows_done = 1'b1;
+  end
+
+  task automatic run_with_rows();
+    choose_circuits();
+    if (test_name != "reset_power")
+      core_reset(MODE_IDLE);
+    wait (running || finished);
+    acquire_port();
+    if (test_name == "reset_power")
+      check_power_up();
+    load_old_rows();
+    if (test_name != "reset_cmd")
+      port_clear_edges = PORT_CLOSE_EDGES;
+
+    case (test_name)
+      "reset_cmd": run_reset_cmd();
+      "reset_first": run_reset_first();
+      "reset_sweep", "reset_port": run_sweeps();
+      default: ;
+    endcase
     release_port();
     run_program(PROGRAM_FINAL, -1);
   endtask
@@ -1997,13 +2418,17 @@ module remora_acc_tb;
 
     // both resets from time 0
     clocks_on = 1'b1;
-    #(clear_of_edges(reset_length + 10.0, 0.0));
-    rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    reg_rst_n = 1'b1;
-    reg_in_reset = 1'b0;
-    release_edges = 0;
-    reg_release_edges = 0;
+    if (test_name == "reset_power") begin
+      power_up();
+    end else begin
+      #(clear_of_edges(reset_length + 10.0, 0.0));
+      rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      reg_rst_n = 1'b1;
+      reg_in_reset = 1'b0;
+      release_edges = 0;
+      reg_release_edges = 0;
+    end
     wait_clk(8);
 
     run_program(PROGRAM_SETUP, -1);
@@ -2012,7 +2437,10 @@ module remora_acc_tb;
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
       "reset_desc": run_reset_desc();
-      "reset_cmd": run_reset_cmd();
+      "reset_cmd", "reset_first", "reset_sweep", "reset_port", "reset_power": begin
+        rows_start = 1'b1;
+        wait (rows_done || finished);
+      end
       default: begin
         core_reset(MODE_STREAM);
         wait_descriptor_phase();
