@@ -319,10 +319,11 @@ R9      The top floorplan check: the fenced region 34.72 x 130.95 um against
         ``u_slice3`` at 49.8% utilization (acc_22), fill and decap only in the
         rest of the quadrant; 36.0% of the region's rows outside the queue
         macros' keep-outs after routing.
-R10     Global route of acc_19 and acc_22 without overflow, with M2 and M3
-        kept to a tenth of their tracks in the channels. Slew is not clean:
-        444 pins (acc_19) and 361 (acc_22) over the limit at the slow corner;
-        see R18.
+R10     First floorplan: global route of acc_19 and acc_22 without overflow, but
+        444 and 361 pins over the slew limit (R18). Second floorplan: acc_30 and
+        acc_31 route globally without overflow with the channels closed to top
+        signals, and acc_31's estimate with the coupling of a full strip has no
+        pin over the slew limit (``runs/acc_30_revision.rst``).
 R11     ``reset_mid``: policed results after each reset as the model gives them
         with full buckets.
 R12     ``reset_cmd``: 48 resets across a table write command and resets between
@@ -344,4 +345,18 @@ R18     acc_22, with slice 2's side buses cut in the south strip: 361 pins
         and south strips and cut there: 144 pins over, but slice 1's results
         miss setup by up to 149.9 ps, one piece having been routed round the
         congested top of the vertical channel in 460 um. Open.
+R19     acc_31's global route: no overflow. Read from its guides, the north
+        strip over the east end of ``u_slice1`` uses 52% of its M4 and 45% of its
+        M6 tracks, the south strip beside the top region 46% and 48%, the north
+        strip's middle 42% and 38%.
+R20     acc_31's placement: the nine gates stand 1 to 3 um from the nearest port
+        of their group (top floorplan check, 56 of 56). The budgets at SS are
+        in the top's sign-off.
+R21     acc_31: 1,503 of 1,780 slice runs cut by 3,733 repeaters (acc_30 first:
+        1,295 by 3,214), longest planned way 626.5 um; no pin over the slew
+        limit in the global-route estimate with the coupling allowance.
+R22     The global-route adjustments close M7 over the slices for every acc_30
+        and acc_31 route; no top signal wire crosses a slice.
+R23     Sign-off die-area goals: the slice at 20,974 um² and the top's bounding
+        box at 212,761 um².
 ======  ==============================================================================

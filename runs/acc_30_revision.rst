@@ -30,6 +30,22 @@ global route   +13.5        +9.9        no overflow
 detailed       -            -           0 violations after the sixth pass
 =============  ===========  ==========  ======================================
 
+A full sign-off run of this slice as routed, with no ECO round (its layout
+copied into the ECO's folder, where the configuration reads it), passed every
+check but ``record``, whose figures were those of the earlier slice: setup
++24.7 ps at SS, hold +1.9 ps at FF, cell area 4,895.2 um², 73.18 mW, 0 DRC
+markers, LVS clean. This slice and its views are the ones that the top of
+acc_31 was laid out and signed off with.
+
+The ECO round stopped three times before it reached routing. Its incremental
+global route stopped at the first resized cell with GRT-0703 (no route
+segment at a pin's position), with gate cloning and pin swaps allowed or not
+and with every port cell kept as it was; holding the port cells also left the
+hold repair no load to buffer at ``scan_in[3]`` (RSZ-3009). The round now
+sizes the port buffers first, makes its edits with the placement estimate and
+the SPEF, and lays the global route again for the whole slice before the
+detailed router takes the nets without wires.
+
 Top (acc_30)
 ------------
 
@@ -92,3 +108,21 @@ them, which now become or get a BUFx12f. The one pin left, 331.5 ps at
 ``repeater_1380/A``, is the end of a 110 um first piece from slice 1's
 ``res_desc[1]``, whose output drives less than a BUFx12f; slice outputs now
 start with a piece 40 um shorter.
+
+Routed with the placed slice's views
+------------------------------------
+
+acc_30 went on to GDS from its fourth global route (before the shorter first
+piece from slice outputs was added). Detailed routing ended with 0 violations.
+The flow's own final report (its SPEF, slow and fast corners, not a sign-off
+run, and on the placed slice's views, which carry no insertion delay) reads
+setup +54.4 ps at SS, hold +25.5 ps at SS and +3.3 ps at FF, 696 hold cells,
+and one pin over the slew limit, ``wire1585/A`` at 336.8 ps, behind a buffer
+that the repair at global route added. The slices' clock pins arrive 296 to
+393 ps after the clock port at SS, against 317 ps for the top's registers.
+
+Against the first floorplan's top of ``make signoff`` at ``8034467`` (445 pins
+over the slew limit at SS in sign-off, setup -42.3 ps and output setup
+-152.9 ps), the revision takes the long runs out of the channels and cuts them
+where rows are.
+

@@ -16,15 +16,15 @@ remora_acc,timed_endpoints,7602
 remora_acc,wire_length_um,366116
 remora_slice,bench_latency_max_cycles,12
 remora_slice,bench_lookups_per_kcycle,1000
-remora_slice,cell_area_um2,5143.63
+remora_slice,cell_area_um2,4895.16
 remora_slice,core_area_um2,20661
 remora_slice,die_area_um2,20974.2
 remora_slice,excepted_endpoints,0
 remora_slice,exceptions,2
-remora_slice,hold_slack_ns,0.006506
+remora_slice,hold_slack_ns,0.001936
 remora_slice,period_ns,1.12
-remora_slice,power_mw,73.3473
-remora_slice,setup_slack_ns,0.009812
+remora_slice,power_mw,73.1803
+remora_slice,setup_slack_ns,0.024733
 remora_slice,synth_cells,27050
 remora_slice,timed_endpoints,26606
-remora_slice,wire_length_um,276072
+remora_slice,wire_length_um,249268

@@ -59,10 +59,13 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # asynchronous inputs
-# The zero delays only satisfy check_setup. What these ports may take on chip is set by the bounds below.
+# The zero delays only satisfy check_setup. What these ports may take on chip is set by the bounds below. They
+# name the clock alone, without the registers' mean arrival as reference pin, because the bound ignores clock
+# latency and an arrival at the reference pin would count the register tree's insertion delay (about 790 ps on
+# acc_31, where it is padded to the slices') against the reset's wire to the port gates.
 set resets [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # rst_n and reg_rst_n are asynchronous to both clocks and enter only two-stage reset synchronizers (or, with
 # test_mode high, the bypass behind them). One core period bounds their wire to every stage in either domain.
