@@ -31,8 +31,8 @@ $root_input connect $split
 
 # clock of the slices and the port gates
 # Each slice's clock pin faces its strip, and each port gate stands beside its ports. Each pin gets a chain of its
-# own along the planned way (ways.tcl) from the register tree's root, a BUFx16f every 80 um, fed from the clock
-# port's net.
+# own along the planned way (ways.tcl) from the register tree's root, a BUFx16f every 80 um. The slices' chains
+# are fed from the clock root's net, the gates' behind the register tree's delay buffers (below).
 source $::env(ACC_DIR)/ways.tcl
 proc clock_buffer {name feed x y} {
   set block [ord::get_db_block]
@@ -48,23 +48,20 @@ proc clock_buffer {name feed x y} {
 }
 set clock_piece 80.0
 lassign [centre_of [$register_root findITerm A]] root_x root_y
-set clock_sinks {}
-foreach {name pin_name} $::far_clock_pins {
-  lappend clock_sinks [lindex [split $name /] 0] [[$block findInst $name] findITerm $pin_name]
-}
-foreach {sink pin} $clock_sinks {
+proc clock_chain {sink pin feed root_x root_y piece} {
+  upvar outline outline
   lassign [centre_of $pin] pin_x pin_y
   set strip [expr {$pin_y > $outline(middle) ? "north" : "south"}]
   set points [lreverse_points [plan_way $pin_x $pin_y $root_x $root_y $strip]]
   set length [way_length $points]
-  set count [expr {max(1, int(ceil($length / $clock_piece)))}]
-  set net $split
+  set count [expr {max(1, int(ceil($length / $piece)))}]
+  set net $feed
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
   }
   for {set stage 0} {$stage < $count} {incr stage} {
     set distance [expr {$length * $stage / $count}]
-    set found [row_point $points $distance [expr {$clock_piece / 3}]]
+    set found [row_point $points $distance [expr {$piece / 3}]]
     if {$found eq ""} {
       set found [nearest_row_point {*}[way_point $points $distance] 20.0]
     }
@@ -76,6 +73,17 @@ foreach {sink pin} $clock_sinks {
   $pin connect $net
   puts [format "cts: %s clock by a way of %.1f um, %d buffers" $sink $length $count]
 }
+
+set gate_pins {}
+foreach {name pin_name} $::far_clock_pins {
+  set pin [[$block findInst $name] findITerm $pin_name]
+  if {[string match u_gate_* $name]} {
+    lappend gate_pins [lindex [split $name /] 0] $pin
+  } else {
+    clock_chain $name $pin $split $root_x $root_y $clock_piece
+  }
+}
+
 proc is_register_clock {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   return [expr {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"}]
@@ -158,7 +166,11 @@ proc mean_register_arrival {} {
   set total 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] ne "reg_clk"} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_gate_* [$inst getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [$clock getName] ne "reg_clk"} {
       set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
       incr count
     }
@@ -207,6 +219,16 @@ while {[mean_register_arrival] < $slice_mean - 15 && $register_delay < 40} {
   estimate_parasitics -placement
   incr register_delay
 }
+
+# port gates
+# The gates are registers of the top, so their chains start behind the register tree's delay buffers, where the
+# registers' own clock starts. Fed ahead of them, the gates were clocked 370 ps before the reset control that
+# drives them (acc_31's first clock tree, with the routed slice's views).
+set gate_feed [$root_input getNet]
+foreach {sink pin} $gate_pins {
+  clock_chain $sink $pin $gate_feed $root_x $root_y $clock_piece
+}
+estimate_parasitics -placement
 set registers [mean_register_arrival]
 set padding 0
 foreach slice $slices {
