@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "CONFIG", "RESULTS"),
                         help="a level, its config.mk and its results folder; default: remora_slice and remora_acc")
     parser.add_argument("--work", type=pathlib.Path,
-                        default=pathlib.Path("/var/cache/remora-build/own-checks/withdrawn"))
+                        default=pathlib.Path("build/own-checks/withdrawn"))
     args = parser.parse_args()
 
     levels = args.level or DEFAULT_LEVELS

@@ -8,7 +8,7 @@ odb=${1:-}
 level=${2:-}
 spef_slow=${3:-}
 spef_fast=${4:-}
-work=${WORK:-/var/cache/remora-build/own-checks/clock_slew}/$level
+work=${WORK:-build/own-checks/clock_slew}/$level
 label="clock_slew $level $odb"
 
 fail() {

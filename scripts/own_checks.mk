@@ -1,6 +1,6 @@
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 PYTHON ?= python3
-OWN_WORK ?= /var/cache/remora-build/own-checks
+OWN_WORK ?= build/own-checks
 OWN_CASES := tests/cases/own_checks
 
 # results of each level

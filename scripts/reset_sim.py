@@ -184,7 +184,7 @@ def main():
                         help="netlist or RTL file whose modules stand in for the RTL modules of the same name")
     parser.add_argument("--cycles", type=int, default=600, help="clk cycles after the resets are released")
     parser.add_argument("--work", type=pathlib.Path,
-                        default=pathlib.Path("/var/cache/remora-build/own-checks/reset_sim"))
+                        default=pathlib.Path("build/own-checks/reset_sim"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     args = parser.parse_args()
 

@@ -280,7 +280,7 @@ def main():
                         help="the stitch record (scan_chains.txt); default: the one beside the input, if any")
     parser.add_argument("--bits", help="scan bits to shift, such as 32-35; default: every scan_out bit")
     parser.add_argument("--work", type=pathlib.Path,
-                        default=pathlib.Path("/var/cache/remora-build/own-checks/scan_shift"))
+                        default=pathlib.Path("build/own-checks/scan_shift"))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
 

@@ -221,12 +221,55 @@ while {[mean_register_arrival] < $slice_mean - 15 && $register_delay < 40} {
 }
 
 # port gates
-# The gates are registers of the top, so their chains start behind the register tree's delay buffers, where the
-# registers' own clock starts. Fed ahead of them, the gates were clocked 370 ps before the reset control that
-# drives them (acc_31's first clock tree, with the routed slice's views).
-set gate_feed [$root_input getNet]
+# The gates are port registers, so each must be clocked within the port skew limit of the registers' mean. Fed
+# ahead of the register tree's delay buffers they were clocked 370 ps early (acc_31's first tree), and fed behind
+# them, 238 ps late at u_gate_res1, by the latency of their own chains (acc_31's sign-off). Each chain is built from
+# the clock root's net and then moved to the tap of the delay chain that brings its pin nearest the registers' mean.
+set taps [list $split]
+set tap_net $split
+while 1 {
+  set next ""
+  foreach iterm [$tap_net getITerms] {
+    if {[string match clkbuf_delay_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend taps $next
+  set tap_net $next
+}
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
 foreach {sink pin} $gate_pins {
-  clock_chain $sink $pin $gate_feed $root_x $root_y $clock_piece
+  clock_chain $sink $pin $split $root_x $root_y $clock_piece
+}
+estimate_parasitics -placement
+set registers [mean_register_arrival]
+foreach {sink pin} $gate_pins {
+  set first [$block findInst clkbuf_${sink}_0]
+  set gate_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  set latency [expr {[get_property $gate_pin arrival_max_rise] - [net_arrival $split]}]
+  set best $split
+  foreach tap $taps {
+    if {abs([net_arrival $tap] + $latency - $registers) < abs([net_arrival $best] + $latency - $registers)} {
+      set best $tap
+    }
+  }
+  if {$best ne $split} {
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect $best
+  }
+  puts [format "cts: %s fed from %s, about %.1f ps against the registers' %.1f ps" $sink [$best getName] \
+    [expr {[net_arrival $best] + $latency}] $registers]
 }
 estimate_parasitics -placement
 set registers [mean_register_arrival]

@@ -19,4 +19,5 @@ foreach {control visible} [list \
   {Misc/Scale bar} true] {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 5000 {*}$options $::env(ACC_IMAGE)
+set width [expr {[info exists ::env(ACC_IMAGE_WIDTH)] ? $::env(ACC_IMAGE_WIDTH) : 5000}]
+save_image -width $width {*}$options $::env(ACC_IMAGE)

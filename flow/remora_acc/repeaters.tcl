@@ -37,9 +37,16 @@ proc is_driver {term} {
   return [$term isOutputSignal]
 }
 
+# A port keeps a net of its own name, which the netlist writer gives the port's wire: the net that it leaves is
+# renamed, and the one that it joins takes the port's name.
 proc connect_term {term net} {
+  set from [$term getNet]
   $term disconnect
   $term connect $net
+  if {[string match *dbBTerm* $term] && $from ne "NULL" && [$from getName] eq [$term getName]} {
+    $from rename "[$term getName]_run"
+    $net rename [$term getName]
+  }
 }
 
 # Cut a two-ended run along its way. The way runs from the near end (a slice pin or a branch start) to the far
@@ -190,6 +197,7 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     dict lappend seen [$net getName] $iterm
   }
 }
+set tied 0
 dict for {name slice_pins} $seen {
   set net [$block findNet $name]
   set driver [net_driver $net]
@@ -198,6 +206,15 @@ dict for {name slice_pins} $seen {
   }
   set terms [net_terms $net]
   if {[is_slice_pin $driver]} {
+    # A slice output that its view gives no arc is tied inside the slice (result bits 31:29, punt beat bits
+    # 63:55), and needs no repeater. The sign-off's activity netlist turned such a buffered constant run into a
+    # wire driving itself (acc_31), and its power run did not build.
+    set sta_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$sta_pin ne "" && [llength [get_timing_edges -to $sta_pin]] == 0} {
+      $net setDoNotTouch 1
+      incr tied
+      continue
+    }
     set far {}
     foreach term $terms {
       if {$term ne $driver} {
@@ -332,5 +349,6 @@ puts "repeaters: $strengthened buffers made BUFx12f and $driver_buffers BUFx12f 
 if {$::cuts + $branches > 0} {
   global_connect
 }
+puts "repeaters: $tied tied slice outputs left without repeaters"
 puts [format "repeaters: %d slice runs, %d branch buffers, %d runs cut by %d %s, longest way %.1f um,\
   %d port gate branches" [llength $runs] $branches $cut_runs $repeaters $repeater_master_name $longest $gate_runs]

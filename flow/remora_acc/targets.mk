@@ -85,7 +85,7 @@ acc-image: | $(ACC)/results/3_place.odb
 	  openroad -exit -no_splash -threads $(ACC_CORES) flow/remora_acc/image.tcl
 
 acc-image-routed: | $(ACC)/results/6_final.odb
-	ACC_IMAGE_ODB=$(ACC)/results/6_final.odb ACC_IMAGE=doc/images/remora_acc_routed.png ACC_IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	ACC_IMAGE_ODB=$(ACC)/results/6_final.odb ACC_IMAGE=doc/images/remora_acc_routed.png ACC_IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" ACC_IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(ACC_CORES) flow/remora_acc/image.tcl
 
 acc-power-sources: | $(ACC)/results/2_floorplan.odb
@@ -114,3 +114,8 @@ GRT_CAP_ALLOWANCE ?= 1.35
 acc-grt-estimate: | $(ACC)/results/5_1_grt.odb
 	$(ACC_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/remora_acc/grt_estimate.tcl RUN_LOG_NAME_STEM=5_1_grt_estimate \
 	  GRT_CAP_ALLOWANCE=$(GRT_CAP_ALLOWANCE)
+
+# port nets named after their ports on the routed top (acc_31; the repeater script now keeps the names)
+.PHONY: acc-port-names
+acc-port-names: | $(ACC)/results/6_final.odb
+	ACC_ODB=$(ACC)/results/6_final.odb openroad -exit -no_splash flow/remora_acc/port_net_names.tcl
