@@ -126,3 +126,55 @@ over the slew limit at SS in sign-off, setup -42.3 ps and output setup
 -152.9 ps), the revision takes the long runs out of the channels and cuts them
 where rows are.
 
+
+Top on the routed slice's views (acc_31)
+----------------------------------------
+
+acc_31 is the top laid out from synthesis (with the register target's fix)
+on the views of run 30's routed slice, whose GDS it merges, with the shorter
+first piece from slice outputs (1,503 runs cut by 3,733 repeaters). The
+routed slice's views carry about 350 ps of insertion delay, so the register
+tree took 19 delay buffers to meet the slices' registers (706 ps at SS).
+Fed ahead of those buffers, the port gates were clocked 370 ps before the
+reset control that drives them, and the tree's repair read -118.6 ps at
+``u_gate_res1``; their chains were moved behind the buffers and the tree built
+again. The global-route estimate with the coupling allowance and the signed
+SDC had no pin over the slew limit and -13.3 ps at SS on slice 2's
+descriptors (the flow's own SDC copy still counted the registers' latency into
+the reset bound, fixed in the SDC since). Detailed routing ended with 0
+violations.
+
+Its first sign-off run failed ``structure``, ``equiv``, ``rtl``, ``power`` and
+``ir`` on six result bits (31:29 of slices 1 and 3), which each slice ties: the
+repeaters had moved the port to the last piece and left the port's name on
+the first, so the netlist had two drivers and a loop on each. The six nets were
+renamed on the routed database by ``flow/remora_acc/port_net_names.tcl``
+(``make acc-port-names``; no wire moved) and the run started again, with the
+pending list of this record's commit. The repeater script now leaves such tied
+outputs uncut and keeps a moved port's name.
+
+=====================  ==========================================================
+sign-off item          acc_31
+=====================  ==========================================================
+setup, every budget    passes at SS, TT and FF, func and shift
+hold                   -15.6 ps at FF (-9.3 TT, -0.2 SS), ``u_gate_punt`` to the
+                       scan input of ``u_gate_res2``, 2 endpoints
+slew                   13 pins at SS (worst 479.4 ps at ``wire1623/A``, a scan
+                       link from the port gates), 1 at TT and FF
+port skew              the port gates up to 238 ps from the registers' mean at SS
+IR drop                1.43% VDD, 0.63% VSS
+LVS, routing, crossings, mutants, coverage, equivalence: pass
+=====================  ==========================================================
+
+Flat timing (``make flat-timing``, both modes, the top's and run 30's
+sign-off netlists and SPEF): func SS setup -23.0 ps at one endpoint inside
+slice 1 (its output enable from ``res1_ready``) and hold -0.2 ps at the same
+scan link; FF hold -19.6 ps at ``desc3_ready`` and three other handshake
+outputs; shift shows the same hold misses and passes setup. The first
+floorplan's top missed flat setup by 259.2 ps.
+
+The port skew is fixed in the flow after this run: each gate's chain now
+starts at the tap of the register tree's delay chain that brings its clock
+pin nearest the registers' mean, which acc_32 (acc_31's synthesis and floorplan
+placed and clocked again with the later repeater script) brought within 8 ps
+at its clock tree. acc_32 was not routed.

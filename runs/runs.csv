@@ -51,3 +51,11 @@ acc_27_long_nets,2026-12-25,b0dbe56,remora_acc,grt,-1079.5,-28527,,0,,,,740 nets
 eco_b0dbe56,2026-12-25,b0dbe56,remora_slice,signoff,9.2,0,1.0,0,0,5130.3,,ECO with estimates corrected to the SPEF on make signoff's 8034467 slice: 86 clock pins corrected; 6 long wires buffered; setup met; 3 slew pins left (397.0 ps); SIGNOFF FAIL (slack row obsolete; record)
 eco_b0dbe56_top,2026-12-25,b0dbe56,remora_acc,signoff,-152.5,,0.6,0,0,1273.1,,make signoff's 8034467 top with GDS merged again with that slice and its views: SIGNOFF FAIL (levels: slice run not PASS; record); setup -42.2 ps; 446 slew pins
 eco_9c97fa3,2026-12-25,9c97fa3,remora_slice,signoff,9.8,0,6.5,0,0,5143.6,,second ECO round on eco_b0dbe56: long wires over the slew limit buffered halfway (2); SIGNOFF PASS with --record; 27 checks
+30_place,2026-12-26,bdf16bb,remora_slice,place,76.6,0,11.0,0,,4328,,second floorplan: every pin on the north edge; ideal clocks; 50.4%
+30_route,2026-12-26,bdf16bb,remora_slice,route,13.5,0,9.9,0,0,,,global route estimate; detailed route 0 violations
+30_signoff,2026-12-26,1f14e1c,remora_slice,signoff,24.7,0,1.9,0,0,4895.2,,as routed with no ECO round: SIGNOFF PASS with --record; 28 checks; 73.18 mW
+acc_30_place,2026-12-26,bdf16bb,remora_acc,place,108.5,0,,0,,1832.2,10605,second floorplan on placed slice views; 1295 runs cut by 3214 repeaters; floorplan check 56 of 56
+acc_30_grt1,2026-12-26,bdf16bb,remora_acc,grt,-70.9,,15.4,0,,,,estimate with 1.35 coupling allowance: 100 slew pins; M2 and M3 carry 58% of the runs
+acc_30_grt4,2026-12-26,bdf16bb,remora_acc,grt,2.2,,15.0,0,,,,M2 and M3 at 30% in strips; allowance in flow estimates; strong drivers; 1 slew pin (331.5 ps)
+acc_30_route,2026-12-26,bdf16bb,remora_acc,route,54.4,0,3.3,0,0,2104.0,11783,flow SPEF on placed slice views; DRT 0 violations; 1 slew pin (336.8 ps)
+acc_31_grt,2026-12-26,eebad07,remora_acc,grt,-13.3,,15.0,0,,,,on run 30's routed views; estimate with allowance and the signed SDC: 0 slew pins; slice 2 desc_data worst
