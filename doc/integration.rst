@@ -9,21 +9,32 @@ construction in Remora-ACC specification.
 Outline and pins
 ----------------
 
-The block is an L inside a W × H rectangle with W = 2H, H being 286.74 um
-(573.48 × 286.74 um). The header parser is placed in the north-east notch of
-0.4W × 0.5H, next to the descriptor pins.
+The block is an L inside a W × H rectangle with W = 2H, H being 326.16 um
+(652.32 × 326.16 um, 212,761 um² for the box). The header parser is placed in
+the north-east notch, east of x = 391.39 um and north of y = 163.08 um, next to
+the descriptor pins. Ports stand 0.24 um apart.
 
-=============================================  =================================
-interface                                      block edge
-=============================================  =================================
-descriptors of slices 0 and 1                  west face of the notch
-descriptors of slices 2 and 3                  south face of the notch
-results                                        west edge
-punt, register port, clocks, resets, test      south edge, below the notch
-=============================================  =================================
+====================================  ===================  ==========================================
+interface                             block edge, layer    place
+====================================  ===================  ==========================================
+results of slices 0 and 1             west edge, M4        y = 247.9 to 325.7 um, from the north-west
+                                                           corner down
+results of slices 2 and 3             west edge, M4        y = 0.5 to 78.3 um, from the south-west
+                                                           corner up
+descriptors of slices 0 and 1         notch's west face,   y = 263.3 to 325.7 um, at its north end
+                                      M4
+descriptors of slices 2 and 3         notch's south face,  x = 398.3 to 460.7 um
+                                      M5
+scan chain ends of slices 0, 2, 3     south edge, M5       under the west strip and under slices 2
+                                                           and 3
+slice 1's chain ends, ``clk``,        south edge, M5       from x = 362.2 um east, in that order
+``rst_n``, ``scan_en``,
+``test_mode``, the top's chain ends,
+punt, register port
+====================================  ===================  ==========================================
 
-Along the west edge, from south to north, stand the results of slices 3, 2, 0
-and 1, each in a quarter of the edge.
+Each group is ordered by the slice pins that it reaches, so that the block's
+wires of a group do not cross. The supply pins of the block are its M9 straps.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power mesh, a strap
 of each supply every 5.4 um on both layers, which the chip feeds from bumps

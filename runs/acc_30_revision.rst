@@ -166,6 +166,14 @@ IR drop                1.43% VDD, 0.63% VSS
 LVS, routing, crossings, mutants, coverage, equivalence: pass
 =====================  ==========================================================
 
+The run itself, with ``--record``, ended SIGNOFF FAIL: 26 checks passed (DRC,
+LVS, IR drop, levels, goals and power among them), slack and electrical were
+open under the pending list, and ``clocks`` failed on the port skew, whose
+pending row was written while the run went on. A second full run with that
+row ended SIGNOFF OPEN: 27 passed (``record`` among them), slack, clocks and
+electrical open. ``make handoff`` on run 30 and acc_31 wrote 12 views a level,
+and its check passed 22 of 22.
+
 Flat timing (``make flat-timing``, both modes, the top's and run 30's
 sign-off netlists and SPEF): func SS setup -23.0 ps at one endpoint inside
 slice 1 (its output enable from ``res1_ready``) and hold -0.2 ps at the same

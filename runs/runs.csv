@@ -59,3 +59,4 @@ acc_30_grt1,2026-12-26,bdf16bb,remora_acc,grt,-70.9,,15.4,0,,,,estimate with 1.3
 acc_30_grt4,2026-12-26,bdf16bb,remora_acc,grt,2.2,,15.0,0,,,,M2 and M3 at 30% in strips; allowance in flow estimates; strong drivers; 1 slew pin (331.5 ps)
 acc_30_route,2026-12-26,bdf16bb,remora_acc,route,54.4,0,3.3,0,0,2104.0,11783,flow SPEF on placed slice views; DRT 0 violations; 1 slew pin (336.8 ps)
 acc_31_grt,2026-12-26,eebad07,remora_acc,grt,-13.3,,15.0,0,,,,on run 30's routed views; estimate with allowance and the signed SDC: 0 slew pins; slice 2 desc_data worst
+acc_31_signoff,2026-12-26,1db33b5,remora_acc,signoff,29.9,0,-15.6,0,0,2221.9,5596,on run 30's views; --record run SIGNOFF FAIL (clocks: port skew row added during the run); second run SIGNOFF OPEN 27 passed; 13 slew pins SS; hold -15.6 ps FF on a port-gate scan link; port skew 238 ps; 305.5 mW

@@ -1,19 +1,19 @@
 name,figure,value
 remora_acc,bench_latency_max_cycles,12
 remora_acc,bench_lookups_per_kcycle,1000
-remora_acc,cell_area_um2,1273.14
-remora_acc,core_area_um2,163512
-remora_acc,die_area_um2,164440
-remora_acc,excepted_endpoints,622
+remora_acc,cell_area_um2,2221.86
+remora_acc,core_area_um2,211705
+remora_acc,die_area_um2,212761
+remora_acc,excepted_endpoints,632
 remora_acc,exceptions,14
-remora_acc,hold_slack_ns,0.000772
+remora_acc,hold_slack_ns,-0.015601
 remora_acc,max_delays_ns,1.12
 remora_acc,period_ns,1.12
-remora_acc,power_mw,305.286
-remora_acc,setup_slack_ns,-0.151686
-remora_acc,synth_cells,5734
-remora_acc,timed_endpoints,7602
-remora_acc,wire_length_um,366116
+remora_acc,power_mw,305.525
+remora_acc,setup_slack_ns,0.029903
+remora_acc,synth_cells,5596
+remora_acc,timed_endpoints,7622
+remora_acc,wire_length_um,558365
 remora_slice,bench_latency_max_cycles,12
 remora_slice,bench_lookups_per_kcycle,1000
 remora_slice,cell_area_um2,4895.16
