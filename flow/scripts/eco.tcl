@@ -24,9 +24,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# output port drivers
+# The top's channel wires load a slice output with up to 70 fF and 10 kOhm over about 300 um (top run acc_17), where
+# the SDC's 5 fF had left a BUFx2 on every output; its own resistance then added some 150 ps to the far end's delay
+# and its slew reached the top's port buffers at over 1 ns. Every buffer that drives an output port becomes
+# ECO_PORT_BUFFER.
+proc stronger_master {master} {
+  # the next drive of the same cell family and threshold voltage, or "" at the strongest
+  if {![regexp {^([A-Z0-9]+x)([0-9]+)([a-z]*)(_ASAP7_75t_\w+)$} $master -> family drive suffix vt]} {
+    return ""
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 24} {incr next} {
+    foreach candidate [list $family$next$suffix$vt $family$next$vt ${family}${next}f$vt] {
+      if {[llength [get_lib_cells -quiet */$candidate]] > 0} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+set port_buffer $::env(ECO_PORT_BUFFER)
+set port_sized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set inst [get_cells [[$driver getInst] getName]]
+  set master [get_property $inst ref_name]
+  if {[string match BUF* $master] && $master ne $port_buffer} {
+    replace_cell $inst [lindex [get_lib_cells */$port_buffer] 0]
+    incr port_sized
+  }
+}
+puts "eco: $port_sized output port buffers made $port_buffer"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 # clock slew
 # Every clock pin over ECO_CLOCK_SLEW is mended at its driver. A buffer, inverter or clock gate first takes the
@@ -63,42 +98,6 @@ dict for {net_name pins} [clock_pins_over $clock_slew_limit] {
     }
   }
 }
-
-# output port drivers
-# The top's channel wires load a slice output with up to 70 fF and 10 kOhm over about 300 um (top run acc_17), where
-# the SDC's 5 fF had left a BUFx2 on every output; its own resistance then added some 150 ps to the far end's delay
-# and its slew reached the top's port buffers at over 1 ns. Every buffer that drives an output port becomes
-# ECO_PORT_BUFFER.
-proc stronger_master {master} {
-  # the next drive of the same cell family and threshold voltage, or "" at the strongest
-  if {![regexp {^([A-Z0-9]+x)([0-9]+)([a-z]*)(_ASAP7_75t_\w+)$} $master -> family drive suffix vt]} {
-    return ""
-  }
-  for {set next [expr {$drive + 1}]} {$next <= 24} {incr next} {
-    foreach candidate [list $family$next$suffix$vt $family$next$vt ${family}${next}f$vt] {
-      if {[llength [get_lib_cells -quiet */$candidate]] > 0} {
-        return $candidate
-      }
-    }
-  }
-  return ""
-}
-
-set port_buffer $::env(ECO_PORT_BUFFER)
-set port_sized 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-    continue
-  }
-  set inst [get_cells [[$driver getInst] getName]]
-  set master [get_property $inst ref_name]
-  if {[string match BUF* $master] && $master ne $port_buffer} {
-    replace_cell $inst [lindex [get_lib_cells */$port_buffer] 0]
-    incr port_sized
-  }
-}
-puts "eco: $port_sized output port buffers made $port_buffer"
 
 # data slew
 # Sign-off's extraction read a few data pins up to 8% slower than the flow's SPEF, and repair_design does not count
@@ -203,7 +202,7 @@ puts "eco: clock slew, $clock_sized drivers sized up, $clock_buffers buffers add
 repair_design -slew_margin 10 -verbose
 # The setup margin allows for the routes that the round lays again: in the third round a path at +8 ps came out of
 # routing at -1.1 ps in the flow's SPEF and at -7.6 ps in sign-off (run 19).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max
 foreach pin $corrected_pins {
@@ -295,7 +294,10 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells changed, [expr {[dict size $freed] - [llength $changed]}] beside them,\
   [dict size $touched] nets to route again"
-global_route -end_incremental
+# The global route is laid again for the whole slice once the edits are done, and the detailed router takes only
+# the nets without wires. An incremental global route stopped on run 30's slice at the first resized cell with
+# GRT-0703 (no route segment at a pin's position), whatever the repair's moves.
+global_route -congestion_iterations 30
 
 # detailed routing
 # DRT-1231 (a pin without access point) can still stop the router on a net that the ECO left alone. Routing again
