@@ -53,8 +53,9 @@ longer answers the next request (`7cb0d97`, found by the `reset_port` run).
 
 ## What is closed and what is open
 
-The block is not signed off. The slice is (SIGNOFF PASS), the top is not,
-and `make signoff` has not been run on the second floorplan.
+The block is not signed off. The slice's sign-off run passes, though its own
+clock-slew check does not; the top's sign-off is open; and `make signoff` has
+not been run on the second floorplan.
 
 Closed:
 
@@ -75,7 +76,8 @@ Closed:
   that one of them found, fixed in the RTL (`doc/reset_tests.rst`).
 - `make handoff` and its load-back check, run on run 30 and acc_31 (22 of 22).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open (the first five stand in `signoff/pending` with their figures and
+causes):
 
 - Top slew: 13 pins at SS, the worst on a scan link to the port gates that the
   repeater script leaves to the resizer.
