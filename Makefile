@@ -98,8 +98,11 @@ eco: | $(ECO_SOURCE)/results/6_final.odb
 SLICE_SIGNED = $(if $(wildcard $(SLICE_ECO)/results/6_final.gds),$(SLICE_ECO),$(SLICE))
 SLICE_VIEWS := $(SLICE)/views
 SLICE_VIEWS_SDC := $(SLICE)/objects/views.sdc
+# The layout that the views come from is the slice's signed layout, which build/remora_slice/signed names for the
+# sign-off runs of both levels.
 views: | $(SLICE)/results/6_final.odb
 	mkdir -p $(SLICE_VIEWS) $(SLICE)/objects
+	ln -sfn $(notdir $(SLICE_SIGNED)) build/remora_slice/signed
 	sed '/set_driving_cell/d' flow/sdc/remora_slice.sdc > $(SLICE_VIEWS_SDC)
 	for corner in fast typical slow; do \
 	  SLICE_CORNER=$$corner SLICE_RESULTS=$(SLICE_SIGNED)/results SLICE_VIEWS=$(SLICE_VIEWS) \

@@ -494,6 +494,38 @@ count it, so at 52% a slice needs 20,612 um². Its outline is 159.84 × 131.22 u
 (20,974 um², under the ceiling of 21,600 um²), with the core 0.54 um inside,
 so that the M1 and M2 rails stop short of the edge.
 
+Top size
+~~~~~~~~
+
+The plan estimated the top at about 13,000 cells. Synthesis gave 5,602 cells
+(1,085 flip-flops) and 43,438 um² including the two queue macros (acc_31's
+synthesis, ``build/remora_acc/reports/synth_stat.txt``), by unit:
+
+=====================  =====  ============  ==========================================
+unit                   cells  flip-flops    what the flip-flops hold
+=====================  =====  ============  ==========================================
+``u_registers``        1,712  285           ADDR, MASK, ROW0 to ROW3, STATUS, the
+                                            written flags, DROP0 to DROP3
+``u_punt_fifo``        1,281  285           two output beats, pointers and count; the
+                                            256 records are in the two macros
+``u_table_engine``     1,135  185           RDATA0 to RDATA3 (the row read back), the
+                                            beat count and each slice's answer state
+``u_punt_merge``         785  136           one record from the selected slice and the
+                                            round-robin state
+``u_reg_target``         588  168           the registered request on ``reg_clk``, its
+                                            two synchronizers and the read data
+resets, gates, glue       101   26           four reset synchronizers, nine port gates
+=====================  =====  ============  ==========================================
+
+The function needs no more. The 256-record punt queue, the only large store of
+the top, is held in the two macros, so only its pointers and output beats are
+flip-flops. The register map holds 17 words, the table-write engine handles one
+operation at a time over 32-bit buses, and the merge moves one record in two
+cycles, so none of them keeps more than one transfer in flight. The estimate of
+13,000 matched a queue of flip-flops or a wider table bus, which this design
+does not use. Placement adds the repeaters of the slices' runs (about 3,700
+BUFx12f in acc_31), which serve wiring, not function, and are counted apart.
+
 The top's own logic came to about 5,700 cells and 2,225 um² with its two
 fakeram_256x64. At 52% the fenced region is 34.6 um wide beside ``u_slice3``
 and as tall as a slice. The rest of the quadrant under the notch holds no logic

@@ -3,17 +3,32 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
   signoff-own-checks signoff-flat-timing
+# ECO rounds on the routed slice before its views are written. The slice of the second floorplan passes its
+# sign-off as routed (run 30), and its clock tree mends its long clock wires itself (cts_post.tcl), so none is
+# run by default; ECO_ROUNDS=1 or 2 runs them as before.
+ECO_ROUNDS ?= 0
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-# Every step runs even when one before it failed, unless it needs that step's layout. The summary names each
-# step with its result and time, and the target fails if any step did.
+# Every step runs even when one before it failed, unless it needs that step's layout. The slice's sign-off runs
+# beside the top's layout, which needs only the slice's views. The summary names each step with its result and
+# time, and the target fails if any step did.
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/summary.txt; start=$$(date +%s); status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/summary.txt; start=$$(date +%s); \
+	step() { \
 	  begin=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$result $$step $$(( $$(date +%s) - begin )) s" | tee -a $(SIGNOFF_LOG)/summary.txt; \
+	  if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOG)/$$1.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$1 $$(( $$(date +%s) - begin )) s" | tee -a $(SIGNOFF_LOG)/summary.txt; \
+	  [ $$result = PASS ]; \
+	}; \
+	status=0; \
+	step bench-wrap || status=1; \
+	step signoff-slice-layout || status=1; \
+	step signoff-slice & slice=$$!; \
+	step signoff-acc-layout || status=1; \
+	wait $$slice || status=1; \
+	for name in signoff-acc signoff-floorplans signoff-own-checks signoff-flat-timing; do \
+	  step $$name || status=1; \
 	done; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s in all, commit $$(git rev-parse --short HEAD 2>/dev/null)" \
 	  | tee -a $(SIGNOFF_LOG)/summary.txt; \
@@ -21,13 +36,13 @@ signoff:
 	  | tee -a $(SIGNOFF_LOG)/summary.txt; \
 	exit $$status
 
-# slice to GDS, its ECO and its views
-# The second ECO round starts on the first one's layout: the first round's routing raised three long wires over the
-# slew limit by coupling alone, which only the SPEF after it shows (runs/eco_b0dbe56.rst).
+# slice to GDS, its ECO rounds (ECO_ROUNDS) and its views
+# A second ECO round starts on the first one's layout: on the first floorplan, the first round's routing raised three
+# long wires over the slew limit by coupling alone, which only the SPEF after it shows (runs/eco_b0dbe56.rst).
 signoff-slice-layout:
 	$(MAKE) $(SLICE)/results/6_final.odb
-	$(MAKE) eco
-	$(MAKE) eco ECO_SOURCE=$(SLICE_ECO)
+	$(if $(filter 1 2,$(ECO_ROUNDS)),$(MAKE) eco)
+	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) eco ECO_SOURCE=$(SLICE_ECO))
 	$(MAKE) views
 
 # A level is signed off only by its own PASS line, whatever the exit code.

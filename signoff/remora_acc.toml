@@ -7,7 +7,7 @@ patience = 4
 # top is the top's flow folder (make's ACC); -D top=FOLDER judges another.
 [vars]
 slice_views = "build/remora_slice/base/views"
-slice_layout = "build/remora_slice/base_eco/results/6_final.gds"
+slice_layout = "build/remora_slice/signed/results/6_final.gds"
 top = "build/remora_acc"
 
 [files]

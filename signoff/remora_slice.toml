@@ -3,8 +3,8 @@ design = "designs/remora_slice.json"
 
 [files]
 synth = "build/remora_slice/base/results/1_2_yosys.v"
-odb = "build/remora_slice/base_eco/results/6_final.odb"
-gds = "build/remora_slice/base_eco/results/6_final.gds"
+odb = "build/remora_slice/signed/results/6_final.odb"
+gds = "build/remora_slice/signed/results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

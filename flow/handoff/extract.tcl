@@ -1,4 +1,6 @@
 read_db $::env(HANDOFF_ODB)
+# the cut layers' resistance, as the flow's extraction and sign-off count it
+source [file join [file dirname [file normalize [info script]]] .. scripts via_resistance.tcl]
 set spef [file normalize $::env(HANDOFF_SPEF)]
 
 # The platform's rules hold one process corner, so one extraction serves all three. The extractor leaves a

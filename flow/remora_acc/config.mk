@@ -75,6 +75,9 @@ export CAP_ALLOWANCE ?= 1.35
 # The fence's cells fill about 35% of its free area. At 0.60 the placer packed them to 55 to 60% in the bins
 # nearest their pins and left the north end of the fence empty, and at 0.45 they spread evenly at about 40%.
 export PLACE_DENSITY = 0.45
+# The repair keeps slew 15% under the limit: sign-off's extraction read twelve nets of the fenced region 1 to 11%
+# over the flow's global-route estimate (acc_31: 323 to 355 ps at SS against 320).
+export SLEW_MARGIN ?= 15
 # The timing mode buffers long runs in the channels, where no row is, before the port cells are placed.
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(ACC_DIR)/fence_members.tcl

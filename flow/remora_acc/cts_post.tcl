@@ -151,15 +151,34 @@ foreach {inst_name pin_name} $::queue_clock_pins {
 global_connect
 
 # slices against the registers
-# A slice's registers are clocked at its pin's arrival plus the insertion delay of its view. The chains differ by
-# up to 300 um, so the slices' registers spread over about 200 ps. The register tree gets BUFx4 delay buffers ahead
-# of its root until its mean arrival is within 15 ps of the slices' mean (slow corner), and a slice that is still
-# more than 10 ps ahead of the registers gets buffers in front of its clock pin.
-set view [open [lindex $::env(SLICE_LIBS) 0]]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $text -> insertion]} {
-  error "cts: no clock tree arc in [lindex $::env(SLICE_LIBS) 0]"
+# A slice's registers are clocked at its pin's arrival plus their mean latency inside the slice, which the slice's
+# views give (views.tcl; the placed slice's views give only the earliest and latest register, and their midpoint
+# stands in). The port budgets count from the mean over every register of the block, the slices' too, so the
+# register tree gets BUFx4 delay buffers ahead of its root until its mean arrival is within 12 ps of the slices'
+# mean (slow corner), and a slice that is more than 10 ps ahead of the registers gets buffers in front of its clock
+# pin. Balanced against the view's latest register instead, acc_31's registers were 62 ps ahead of the block's
+# mean at SS and 65 ps at FF in flat timing, which missed hold at FF on the port gates' outputs.
+set slice_lib [lindex $::env(SLICE_LIBS) 0]
+set latency_file [file rootname $slice_lib].latency
+if {[file exists $latency_file]} {
+  set channel [open $latency_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean_register_clock_latency_ps ([-0-9.]+)} $text -> insertion]} {
+    error "cts: no mean register clock latency in $latency_file"
+  }
+  puts "cts: slice registers' mean clock latency $insertion ps ($latency_file)"
+} else {
+  set view [open $slice_lib]
+  set text [read $view]
+  close $view
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $text -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $text -> latest]} {
+    error "cts: no clock tree arc in $slice_lib"
+  }
+  set insertion [expr {($earliest + $latest) / 2.0}]
+  puts "cts: note: no $latency_file, the slice registers' latency taken as $insertion ps, midway between\
+    the view's earliest and latest"
 }
 
 proc mean_register_arrival {} {
@@ -182,6 +201,15 @@ proc slice_arrival {slice insertion} {
   return [expr {[get_property [get_pins $slice/clk] arrival_max_rise] + $insertion}]
 }
 
+# After an edit the arrivals are searched again with a path search at the slow corner. Read from the pin
+# properties after estimate_parasitics alone, or after a full timing update, the slices' arrivals stayed up to
+# 153 ps short of what a path search, or the saved tree loaded afresh, then gave (acc_33's first trees).
+proc refresh_arrivals {} {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  find_timing_paths -path_delay max -corner slow -group_path_count 1
+}
+
 # one buffer more in front of a slice's clock pin
 proc pad_clock {pin index} {
   set block [ord::get_db_block]
@@ -196,18 +224,31 @@ proc pad_clock {pin index} {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   estimate_parasitics -placement
+  refresh_arrivals
 }
 
+# The SDC is read again before the balancing, so that the arrivals are measured with its drivers and derates, and
+# the port budgets count from the registers' mean clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ACC_SDC)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+refresh_arrivals
 set register_delay 0
 set root_input [$register_root findITerm A]
-set slice_arrivals [lmap slice $slices {slice_arrival $slice $insertion}]
-set slice_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$slice_arrivals]] / [llength $slice_arrivals]}]
-while {[mean_register_arrival] < $slice_mean - 15 && $register_delay < 40} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_delay_$register_delay]
-  $buffer setLocation {*}[$register_root getLocation]
+proc add_register_delay {} {
+  # the hook's own variables, since ORFS sources it inside a procedure
+  upvar 1 register_delay register_delay register_root register_root root_input root_input block block
+  # The buffers stand in a block of eight rows beside the root, one row apart: stacked on the root, legalization
+  # spread them and moved the registers 34 ps later than the tree had measured (acc_34).
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_delay_$register_delay]
+  lassign [$register_root getLocation] root_x root_y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $buffer setLocation [expr {$root_x - (1 + $register_delay / 8) * [$master getWidth]}] \
+    [expr {$root_y + ($register_delay % 8 - 4) * $row_height}]
   $buffer setPlacementStatus PLACED
   set feed [$root_input getNet]
   $root_input disconnect
@@ -217,8 +258,78 @@ while {[mean_register_arrival] < $slice_mean - 15 && $register_delay < 40} {
   [$buffer findITerm Y] connect $net
   $root_input connect $net
   estimate_parasitics -placement
+  refresh_arrivals
   incr register_delay
 }
+proc slice_mean {slices insertion} {
+  set arrivals [lmap slice $slices {slice_arrival $slice $insertion}]
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+}
+# The slices first: each is padded to within 10 ps of the latest, so that every slice's ports count from about
+# the same arrival (acc_33's first tree left them over 96 ps, and slice 2's descriptors missed setup at global
+# route by 158 ps against registers balanced to their mean). Then the registers follow the slices' mean.
+set padding 0
+set latest [tcl::mathfunc::max {*}[lmap slice $slices {slice_arrival $slice $insertion}]]
+foreach slice $slices {
+  set pin [[$block findInst $slice] findITerm clk]
+  while {[slice_arrival $slice $insertion] < $latest - 10 && $padding < 40} {
+    pad_clock $pin $padding
+    incr padding
+  }
+}
+while {[mean_register_arrival] < [slice_mean $slices $insertion] - 12 && $register_delay < 60} {
+  add_register_delay
+}
+puts [format "cts: slices padded by %d buffers, %d delay buffers, registers at %.1f ps, slices' mean %.1f ps (%s)" \
+  $padding $register_delay [mean_register_arrival] [slice_mean $slices $insertion] \
+  [join [lmap slice $slices {format %.1f [slice_arrival $slice $insertion]}] " "]]
+set slice_mean [slice_mean $slices $insertion]
+
+# timing repair with the tree in place
+
+# Each slice's worst input and output slack, for the log. A slice whose inputs were worse off than its outputs
+# was once clocked later still (acc_22 to acc_31). Flat timing counts the port budgets from the mean over every
+# register, the slices' too, which follows the slices, so such padding bought the ports nothing there, and
+# balanced against it the top's registers stood 62 ps ahead of the block's mean (acc_31).
+proc worst_slack {args} {
+  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+foreach slice $slices {
+  puts [format "cts: %s worst input slack %.1f ps, worst output slack %.1f ps" $slice \
+    [worst_slack -to [get_cells $slice]] [worst_slack -from [get_cells $slice]]]
+}
+
+# A delay buffer moves the registers by about 30 ps at SS, so the last one stays only if it brings them nearer the
+# slices' mean: acc_33's first tree overshot by 41 ps.
+puts [format "cts: before the final balance, registers at %.1f ps, slices' mean %.1f ps" [mean_register_arrival] \
+  [slice_mean $slices $insertion]]
+proc remove_register_delay {} {
+  upvar 1 register_delay register_delay root_input root_input block block
+  incr register_delay -1
+  set buffer [$block findInst clkbuf_delay_$register_delay]
+  set feed [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  $root_input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $root_input connect $feed
+  refresh_arrivals
+}
+while {$register_delay < 60} {
+  set target [slice_mean $slices $insertion]
+  set before [mean_register_arrival]
+  if {$before >= $target - 12} {
+    break
+  }
+  add_register_delay
+  if {abs([mean_register_arrival] - $target) > abs($before - $target)} {
+    remove_register_delay
+    break
+  }
+}
+puts [format "cts: %d delay buffers, registers at %.1f ps, slices' mean %.1f ps" $register_delay \
+  [mean_register_arrival] [slice_mean $slices $insertion]]
 
 # port gates
 # The gates are port registers, so each must be clocked within the port skew limit of the registers' mean. Fed
@@ -248,73 +359,64 @@ proc net_arrival {net} {
   }
   return 0.0
 }
+set registers [mean_register_arrival]
 foreach {sink pin} $gate_pins {
   clock_chain $sink $pin $split $root_x $root_y $clock_piece
 }
 estimate_parasitics -placement
-set registers [mean_register_arrival]
+refresh_arrivals
+# While the nine chains hang on the root's net, they slow it and everything behind it (by 38 ps in acc_34's tree),
+# which they no longer do once at their taps, so the taps' arrivals are taken less that shift.
+set shift [expr {[mean_register_arrival] - $registers}]
+# A gate's chain starts with a BUFx16f, whose input loaded the delay buffer at its tap so much that the nine taps
+# moved the registers by 50 ps (acc_34's tree). Each tap that a chain takes therefore gets one BUFx4 of its own,
+# which the chains there share, and whose delay, one step of the delay chain, the choice of the tap counts in.
+set step [expr {([net_arrival [lindex $taps end]] - [net_arrival [lindex $taps 0]]) / max(1, [llength $taps] - 1)}]
+set tap_buffers [dict create]
 foreach {sink pin} $gate_pins {
   set first [$block findInst clkbuf_${sink}_0]
   set gate_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
   set latency [expr {[get_property $gate_pin arrival_max_rise] - [net_arrival $split]}]
   set best $split
-  foreach tap $taps {
-    if {abs([net_arrival $tap] + $latency - $registers) < abs([net_arrival $best] + $latency - $registers)} {
+  set best_arrival [expr {[net_arrival $split] - $shift + $latency}]
+  foreach tap [lrange $taps 1 end] {
+    set arrival [expr {[net_arrival $tap] - $shift + $step + $latency}]
+    if {abs($arrival - $registers) < abs($best_arrival - $registers)} {
       set best $tap
+      set best_arrival $arrival
     }
   }
   if {$best ne $split} {
+    set name [$best getName]
+    if {![dict exists $tap_buffers $name]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_tap_[dict size $tap_buffers]]
+      $buffer setLocation {*}[$register_root getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      set net [odb::dbNet_create $block clknet_tap_[dict size $tap_buffers]]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      dict set tap_buffers $name $net
+    }
     set input [$first findITerm A]
     $input disconnect
-    $input connect $best
+    $input connect [dict get $tap_buffers $name]
+    refresh_arrivals
   }
   puts [format "cts: %s fed from %s, about %.1f ps against the registers' %.1f ps" $sink [$best getName] \
-    [expr {[net_arrival $best] + $latency}] $registers]
+    $best_arrival $registers]
+}
+foreach {sink pin} $gate_pins {
+  puts [format "cts: %s clocked at %.1f ps" $sink \
+    [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]]
 }
 estimate_parasitics -placement
+refresh_arrivals
 set registers [mean_register_arrival]
-set padding 0
-foreach slice $slices {
-  set pin [[$block findInst $slice] findITerm clk]
-  while {[slice_arrival $slice $insertion] < $registers - 10 && $padding < 40} {
-    pad_clock $pin $padding
-    incr padding
-  }
-}
-
 puts [format "cts: %d delay buffers ahead of the register tree, %d added at slice pins, registers at %.1f ps" \
   $register_delay $padding $registers]
 foreach slice $slices {
   puts [format "cts: %s registers at %.1f ps" $slice [slice_arrival $slice $insertion]]
-}
-
-# timing repair with the tree in place
-# The SDC is read again, so that the port budgets count from the registers' mean clock arrival.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(ACC_SDC)
-estimate_parasitics -placement
-
-# A slice whose inputs are worse off than its outputs is clocked later still, by up to half the difference. The
-# inputs that cross the channels unbuffered (res_ready above all) get no other help.
-proc worst_slack {args} {
-  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-}
-foreach slice $slices {
-  set pin [[$block findInst $slice] findITerm clk]
-  set first $padding
-  while {$padding < $first + 6} {
-    set inputs [worst_slack -to [get_cells $slice]]
-    set outputs [worst_slack -from [get_cells $slice]]
-    if {$inputs > $outputs - 40} {
-      break
-    }
-    pad_clock $pin $padding
-    incr padding
-  }
-  puts [format "cts: %s worst input slack %.1f ps, worst output slack %.1f ps" $slice \
-    [worst_slack -to [get_cells $slice]] [worst_slack -from [get_cells $slice]]]
 }
 
 report_clock_skew -setup

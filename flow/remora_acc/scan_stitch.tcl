@@ -179,8 +179,9 @@ proc pin_buffer {master name bterm input output} {
   [$buffer findITerm Y] connect $output
 }
 
-# A hop of more than 20 um starts at a buffer beside its flop, so that the long wire does not load the flop's own
-# output. This serves the port gates, which lie far apart.
+# A hop of more than 20 um starts at a BUFx12f beside its flop, so that the long wire does not load the flop's own
+# output. This serves the port gates, which lie far apart; the hops between them are cut along their ways at the
+# end (below).
 proc hop_net {driver net target} {
   global scan_hops
   set block [ord::get_db_block]
@@ -190,7 +191,7 @@ proc hop_net {driver net target} {
     return $net
   }
   set name scan_hop_[incr scan_hops]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block $::repeater_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -340,3 +341,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan: chain $bit has [llength $order] cells, [llength [lsearch -all -glob [lmap inst $order {$inst getName}] u_gate_*]] port gates"
 }
 close $report
+
+# hops along their ways
+# The chain visits the nine port gates at the die's edges, and its hops between them run up to 600 um. Left to the
+# resizer, one of them reached 479 ps of slew at SS in acc_31's sign-off (a BUFx24 that global route's repair put on
+# about 300 um a side). Each hop is cut like a slice run, every repeater_piece um of its planned way through the
+# strips (repeaters.tcl). Its pieces stay open to the resizer, so that hold repair can still add delay on them.
+set hop_repeaters 0
+set hop_pieces 0
+for {set hop 1} {$hop <= $::scan_hops} {incr hop} {
+  set buffer [$block findInst scan_hop_$hop]
+  set output [$buffer findITerm Y]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "scan: hop scan_hop_$hop has [llength $loads] loads"
+  }
+  lassign [centre_of $buffer] x0 y0
+  lassign [centre_of [lindex $loads 0]] x1 y1
+  set strip [expr {($y0 + $y1) / 2.0 > $outline(middle) ? "north" : "south"}]
+  set first [llength $::all_pieces]
+  incr hop_repeaters [cut_run $net $output $loads [plan_way $x0 $y0 $x1 $y1 $strip]]
+  foreach piece [lrange $::all_pieces $first end] {
+    $piece setDoNotTouch 0
+    incr hop_pieces
+  }
+  set ::all_pieces [lrange $::all_pieces 0 [expr {$first - 1}]]
+}
+if {$hop_repeaters > 0} {
+  global_connect
+}
+puts "scan: $::scan_hops hops, cut into $hop_pieces pieces by $hop_repeaters repeaters"

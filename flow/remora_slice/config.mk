@@ -75,7 +75,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(REMORA_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(REMORA_FLOW)/scripts/grt_repair.tcl
 
 # finishing
+export PRE_FINAL_REPORT_TCL = $(REMORA_FLOW)/scripts/via_resistance.tcl
 export POST_FINAL_REPORT_TCL = $(REMORA_FLOW)/scripts/final_report.tcl

@@ -83,10 +83,16 @@ if {[llength $leaves] == 0} {
 
 # macro clock pins on the register tree
 # Each macro gets a buffer of its own, fed from the net that feeds the nearest ungated leaf buffer, so that the
-# macro is clocked at about its neighbours' latency and no leaf carries the macro's load. The buffer stands midway
-# between that leaf and the clock pins, and a BUFx24 drives their 25 fF each (50 fF at a state bank).
+# macro is clocked at about its neighbours' latency and no leaf carries the macro's load. A BUFx24 drives the
+# clock pins' 25 fF each (50 fF at a state bank). Standing midway to a leaf 51 and 53 um away, it left 25 um of
+# low-layer wire to state banks 3 and 7, whose clocks then read 96 and 91 ps at SS in run 30's sign-off
+# extraction: so it stands at most macro_reach um from the pins, and a farther leaf feeds it through a BUFx12
+# midway.
 set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set feed_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_reach [expr {8 * $dbu}]
 set added 0
+set fed 0
 set by_macro [dict create]
 foreach {inst_name pin_name} $::macro_clock_pins {
   dict lappend by_macro $inst_name $pin_name
@@ -117,11 +123,25 @@ dict for {inst_name pin_names} $by_macro {
     }
   }
   set feed [[$nearest findITerm A] getNet]
-
-  set name "clkbuf_macro_$added"
   lassign [$nearest getLocation] leaf_x leaf_y
+
+  # the macro's buffer: midway, or macro_reach from the pins towards the leaf
+  set name "clkbuf_macro_$added"
+  set fraction [expr {$best > 0 ? min(0.5, double($macro_reach) / $best) : 0.5}]
+  set buffer_x [expr {round($pin_x + $fraction * ($leaf_x - $pin_x))}]
+  set buffer_y [expr {round($pin_y + $fraction * ($leaf_y - $pin_y))}]
+  if {$fraction < 0.5} {
+    set feeder [odb::dbInst_create $block $feed_buffer "${name}_feed"]
+    $feeder setLocation [expr {($buffer_x + $leaf_x) / 2}] [expr {($buffer_y + $leaf_y) / 2}]
+    $feeder setPlacementStatus PLACED
+    [$feeder findITerm A] connect $feed
+    set feed [odb::dbNet_create $block "clknet_macro_${added}_feed"]
+    $feed setSigType CLOCK
+    [$feeder findITerm Y] connect $feed
+    incr fed
+  }
   set buffer [odb::dbInst_create $block $macro_buffer $name]
-  $buffer setLocation [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block "clknet_macro_$added"]
@@ -130,10 +150,12 @@ dict for {inst_name pin_names} $by_macro {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
-  puts [format "cts: %s (%s) on %s, fed like %s, %.1f um away" $inst_name [join $pin_names " "] $name \
-    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  puts [format "cts: %s (%s) on %s, fed like %s, %.1f um away%s" $inst_name [join $pin_names " "] $name \
+    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}] \
+    [expr {$fraction < 0.5 ? ", through ${name}_feed" : ""}]]
   incr added
 }
+puts "cts: $added macro clock buffers, $fed of them behind a feed buffer"
 global_connect
 
 # clock slew
@@ -171,7 +193,7 @@ report_clock_skew -hold
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -31,6 +31,33 @@ read_spef $spef
 # and would show the top about 25 ps more hold than it has.
 set_drive 0 [all_inputs]
 
+# The mean clock arrival at the slice's registers, from its clock pin, which the top's tree balances its own
+# registers against (the top's port budgets count from the mean over every register of the block). The view's
+# clock tree arcs give only the earliest and latest register, and balancing against the latest left the top's
+# registers 62 ps ahead of the block's mean at SS in acc_31's flat timing.
+set_propagated_clock [all_clocks]
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e20} {
+    continue
+  }
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  error "views: no register clock pin has an arrival"
+}
+set channel [open $views/remora_slice_$corner.latency w]
+puts $channel "# written by flow/scripts/views.tcl from [file normalize $results/6_final.odb]"
+puts $channel [format "mean_register_clock_latency_ps %.1f registers %d" [expr {$total / $count}] $count]
+close $channel
+puts [format "views: %s mean register clock latency %.1f ps over %d registers" $corner [expr {$total / $count}] $count]
+
 write_timing_model -library_name remora_slice_$corner -cell_name remora_slice $views/remora_slice_$corner.lib
 # The view gets the kit's slew limit of its corner, which write_timing_model leaves out (view_limits.py).
 exec python3 [file join $::script_dir view_limits.py] \

@@ -61,9 +61,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $data_inputs
 
   # res_ready and punt_ready act in the cycle in which they arrive, so the top gets its 450 ps result budget
-  # plus about 150 ps of wire, and the slice keeps 485 ps for the load enables and read pointers behind them
+  # plus 200 ps for its port gate and the run along the north strip, and the slice keeps 435 ps for the load
+  # enables and read pointers behind them. The top of acc_31 took 176 ps from the res1_ready port to slice 1's
+  # pin at SS, and with 150 ps allowed here flat timing missed by 23.0 ps inside slice 1.
   set ready_inputs [get_ports {res_ready punt_ready}]
-  set_input_delay {*}$outside -max 600 $ready_inputs
+  set_input_delay {*}$outside -max 650 $ready_inputs
   set_input_delay {*}$outside -min 0 $ready_inputs
 
   # result, punt, readback and descriptor ready outputs
