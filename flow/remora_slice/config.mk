@@ -60,6 +60,11 @@ export PDN_TCL = $(REMORA_FLOW)/scripts/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# The repair keeps slew 15% under the limit: in the clean-checkout run of 0324ad1 a 63-load net that placement's
+# repair had given a BUFx10 read 344 ps at SS in sign-off's extraction (23 pins over 320 ps), under the limit in the
+# flow's global-route estimate. With the margin, global route's repair mended three nets more (run 32, from that
+# run's clock tree), and the routed slice's own final report, on the same parasitics as sign-off, read no pin over.
+export SLEW_MARGIN ?= 15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REMORA_FLOW)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
