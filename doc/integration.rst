@@ -61,12 +61,31 @@ registered reset of the slices.
 chains are reached through ``scan_in`` and ``scan_out``, and ``test_mode``
 bypasses the reset synchronizers so that the tester controls the resets.
 
+The shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at
+10 ns. Chains 0 to 31 are the slices' (bits 8N to 8N+7 in slice N), 747 flip-flops
+each (746 in the eighth of each slice), on ``clk``. Chains 32 to 35 are the
+top's, 271 or 272 cells each (acc_33's stitching); chain 35 ends on the
+``reg_clk`` flip-flops behind a lockup latch, so ``scan_out[35]`` counts from
+``reg_clk`` and every other chain from ``clk``. The scan flip-flops have only
+an inverted output, so every stage inverts the shifted bit: a pattern comes out
+inverted after an odd number of stages. ``make scan-shift`` (own checks) flushes
+every chain of both levels' netlists.
+
 Port budgets
 ------------
 
 The budgets assume that the parser, forwarding, the host queue manager and the
 host drive and sample these ports from flip-flops next to the boundary. A
-budget applies to every port of its interface in both directions.
+budget applies to every port of its interface in both directions. Each budget
+counts from the mean clock arrival at the block's registers, the slices' among
+them, which the block's clock tree puts about 0.73 ns after ``clk`` at the port
+at SS (725 ps in the top's sign-off of the clean-checkout ``make signoff`` run
+of ``0324ad1``): a chip clock tree that delivers ``clk`` to the block's port
+that much ahead of its own flip-flops next to the boundary meets the budgets as
+stated. The tree step balances the top's registers and the four slices to
+within about 12 ps of that mean in its placement estimate; after routing, the
+slices and the port gates of that run are clocked up to about 90 to 120 ps
+ahead of the top's registers, which is open (the block is not signed off).
 
 =====================  ================================  =====================
 interface              delay outside the block           reference clock
@@ -98,7 +117,10 @@ The static IR drop limit of 3% of each rail is shared as 1% inside each slice
 and 2% in the top's grid, since the drops add. The mesh is sized with these SRAM
 power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
-4.0 mW in the top and 82.4 mW in all.
+4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
+sign-off puts the block at 305.6 mW at TT, each slice at 73.2 mW of it (the
+clean-checkout ``make signoff`` run of ``0324ad1``); the SRAM macros' share
+rests on their typical-only Liberty views and is an estimate.
 
 Hand-off views
 --------------

@@ -577,10 +577,18 @@ pieces are short enough that no leg down the arm strip needs a layer rule.
 The tree builder builds the register tree of the top region alone. Each
 slice's clock pin and each port gate's clock pin gets a chain of its own along
 the same way, a BUFx16f every 80 um, fed from the clock port's net, so that no
-clock wire passes over a slice. The register tree then gets delay buffers ahead
-of its root until its mean arrival is within 15 ps of the mean of the slices'
-registers (each slice pin's arrival plus the insertion delay of its view), and
-a slice still more than 10 ps ahead gets buffers in front of its clock pin.
+clock wire passes over a slice. The port budgets count from the mean clock
+arrival over every register of the block, and the slices hold 96% of them, so
+the tree balances to the slices. A slice's registers are clocked at its pin's
+arrival plus their mean latency inside the slice, which its views give (302 ps
+at SS for run 30). The slices are first padded with BUFx4 at their clock pins
+to within 10 ps of the latest, so that every slice's ports count from the same
+arrival; then the register tree gets BUFx4 delay buffers ahead of its root
+until its mean is within 12 ps of the slices' mean, the last one only if it
+brings the registers nearer. Each port gate's chain starts at the delay
+buffer's net whose arrival brings the gate nearest that mean, through a BUFx4
+of its own at that tap, so that the gates do not slow the delay buffers
+(run record "Clock balance of the top against the slices").
 
 Pins
 ~~~~

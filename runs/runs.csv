@@ -60,3 +60,8 @@ acc_30_grt4,2026-12-26,bdf16bb,remora_acc,grt,2.2,,15.0,0,,,,M2 and M3 at 30% in
 acc_30_route,2026-12-26,bdf16bb,remora_acc,route,54.4,0,3.3,0,0,2104.0,11783,flow SPEF on placed slice views; DRT 0 violations; 1 slew pin (336.8 ps)
 acc_31_grt,2026-12-26,eebad07,remora_acc,grt,-13.3,,15.0,0,,,,on run 30's routed views; estimate with allowance and the signed SDC: 0 slew pins; slice 2 desc_data worst
 acc_31_signoff,2026-12-26,1db33b5,remora_acc,signoff,29.9,0,-15.6,0,0,2221.9,5596,on run 30's views; --record run SIGNOFF FAIL (clocks: port skew row added during the run); second run SIGNOFF OPEN 27 passed; 13 slew pins SS; hold -15.6 ps FF on a port-gate scan link; port skew 238 ps; 305.5 mW
+31_grt,2026-12-26,0324ad1,remora_slice,grt,0.6,,9.9,0,,,,run 30's placement; macro clock buffers beside their pins; 24 clock drivers upsized ahead of global route (halfway buffers first: hold -7.9 ps); not routed to the end
+acc_34_cts,2026-12-26,0324ad1,remora_acc,cts,,,,,,,,balance trials on acc_31's placement: registers 724 ps against slices 713 to 733 ps at placement parasitics; global route -71.8 ps at slice 2 descriptors in the flow's estimate
+make_signoff_0324ad1_slice,2026-12-26,0324ad1,remora_slice,signoff,16.2,0,2.3,0,0,4889,27050,clean-checkout make signoff; SIGNOFF FAIL on slew alone (23 pins SS worst 344.1 ps); own clock slew passes (52.3 ps)
+make_signoff_0324ad1_acc,2026-12-26,0324ad1,remora_acc,signoff,-12.1,-28.7,2.6,0,0,2175.5,5596,clean-checkout make signoff; SIGNOFF FAIL: setup -12.1 ps res1_ready; 79 slew pins; port skew 92.2 ps; flat hold -10.6 ps func SS and -25.6 ps shift SS; 305.6 mW; IR 1.42%
+32_signoff,2026-12-26,04dd671,remora_slice,signoff,23.7,0,2.9,0,0,4890.1,27050,clean run's clock tree with a 15% slew margin from global route; SIGNOFF PASS 28 checks (scratch clone without the locked limits)

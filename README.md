@@ -8,93 +8,76 @@ buckets, and an RFC 4115 color-aware two-rate three-color policer for each of
 512 circuits. The top level (`remora_acc`) holds the register port target on
 its own 100 MHz clock, a table-write engine that broadcasts entries to the
 slices and reads them back, and the punt merge with its 256-record queue
-toward the host. The block is an L-shaped partition in ASAP7, closed with
+toward the host. The block is an L-shaped partition in ASAP7, laid out with
 OpenROAD-flow-scripts on the second revision of its floorplan.
 
 ![Routed top with its four slices](doc/images/remora_acc_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given; each run's record is
-in `runs/` and the table of runs in `runs/runs.csv`. The slice is that of
-run 30 (the flow of `bdf16bb`) and the top that of acc_31 (the flow of
-`eebad07`, on run 30's views, its six port net names corrected on the routed
-database by `make acc-port-names`), both on the second floorplan, judged by
-`signoff` with the configuration and pending list of `1db33b5`
-(`runs/acc_30_revision.rst`). The RTL
-changed after its freeze at `8fb2bed` in two places, each for a reason of its
-own: one port gate for each slice's descriptor ports and one for its result
-ports (`bdf16bb`, review row R20), and an abandoned register access that no
-longer answers the next request (`7cb0d97`, found by the `reset_port` run).
+Every figure below comes from one run: `make signoff` from a clean checkout of
+commit `0324ad1`, with `build/` empty, `NUM_CORES=8 ACC_CORES=8
+SIGNOFF_JOBS=6`, which built both levels to GDS, judged each with `signoff`,
+and ran the floorplan checks, the own checks and flat timing (3 h 53 min;
+`runs/make_signoff_0324ad1.rst`). The slice's sign-off ran with no ECO round.
+Later commits add the slice's slew margin (`04dd671`, not yet in a
+`make signoff` run), the pending list and records.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput | 1000 lookups per 1000 cycles | 1000 | bench `+test=workload` |
 | latency, accepted to presented | at most 16 cycles | 12 | bench `+test=workload` |
-| testbench | every run passes | the twelve sign-off runs, `+test=wrap` and the four reset runs of `make bench-reset` | `make ci` in a clean clone at `1db33b5` |
-| coverage and mutants | sign-off bars | pass at both levels | acc_31's and run 30's sign-off |
-| slice outline | at most 21,600 um2, 52% | 159.84 x 131.22 um (20,974 um2), 53.7% after routing | run 30 |
-| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) | acc_31, `make acc-check-floorplan` |
-| channels, strips | channels at most 12 um and plain | channels 11.66 and 11.92 um with no row or cell; north and south strips 25.88 and 25.92 um | acc_31 |
-| slice pins, orientations | north edge; upper row R0, lower row MX | 446 pins on the north edge in four groups; floorplan checks 54 of 54 (slice) and 56 of 56 (top) | run 30, acc_31 |
-| slice setup and hold, extracted | no negative slack | setup +24.7 ps at SS, hold +1.9 ps at FF | run 30's sign-off (`1f14e1c`) |
-| slice slew, capacitance, IR drop | Liberty; at most 1% | no pin over; 0.95% VDD, 0.91% VSS | run 30's sign-off |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, `--record`, with no ECO round | run 30's sign-off |
-| top setup, extracted, every port budget | no negative slack | passes at SS, TT and FF in func and shift | acc_31's sign-off |
-| top hold, extracted | no negative slack | -15.6 ps at FF, -9.3 ps at TT, -0.2 ps at SS, on the scan link between two port gates (2 endpoints) | acc_31's sign-off |
-| top slew, capacitance | Liberty | 13 pins over 320 ps at SS (worst 479.4 ps, a scan link to the port gates), 1 at TT and FF; no capacitance pin (first floorplan: 445 pins, 2 capacitance pins) | acc_31's sign-off |
-| top port skew | 56 ps | port gates up to 238 ps from the registers' mean at SS | acc_31's sign-off |
-| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC passes (markers only in the rules that stock blocks break), LVS clean, 1.43% VDD and 0.63% VSS, 305.5 mW at TT on the workload | acc_31's sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the run itself: 26 checks pass (DRC, LVS, IR drop, levels, goals, power and crossings among them), slack and electrical open under the pending list, `clocks` failed on the port skew, whose pending row was written while the run went on. A second run with that row: SIGNOFF OPEN, 27 checks pass (`record` among them), slack, clocks and electrical open | acc_31's sign-off (`--record`) |
-| flat timing across the levels | no negative slack | func SS setup -23.0 ps at one endpoint (slice 1's output enable from `res1_ready`), hold -0.2 ps; FF hold -19.6 ps at four handshake outputs; shift: the same hold misses (first floorplan: -259.2 ps at SS) | `make flat-timing` on acc_31 and run 30 |
-| own checks | pass | scan shift, four-state reset simulation (RTL and netlists), SLVT share (5.2% and 12.6%), withdrawn macro pass; clock slew fails at the slice (10 pins, worst 95.9 ps, no ECO round) | `make signoff-own-checks` |
-| hand-off views | every view loads back | 12 views at each level, 22 of 22 checks pass; the top's SPEF from the flow's own extraction, since its database's net names were corrected after sign-off extracted it | `make handoff` on run 30 and acc_31 |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | not run on the second floorplan | - |
+| testbench, coverage, mutants | every run passes; sign-off bars | pass at both levels; top mutants 30/30 and 19/20, slice 29/30 and 19/20 | both sign-off runs |
+| slice outline | at most 21,600 um2, 52% | 159.84 x 131.22 um (20,974 um2), 53.1% routed | `make signoff` |
+| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) | `make signoff` |
+| floorplans (pins, orientations, strips, channels) | plan | both checks pass | `signoff-floorplans` |
+| slice setup and hold, extracted | no negative slack | setup +16.2 ps at SS, hold +2.3 ps at FF | slice sign-off |
+| slice slew, capacitance | Liberty | 23 pins over 320 ps at SS (worst 344.1 ps) and 31 at FF, on one 63-load net; no capacitance pin | slice sign-off |
+| slice IR drop, power | at most 1% | 0.95% VDD, 0.91% VSS; 73.2 mW | slice sign-off |
+| slice clock slew (own check) | 60 ps | worst 52.3 ps at SS, 45.2 ps at FF | own checks |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on the slew above | slice sign-off |
+| top setup, extracted, port budgets | no negative slack | -12.1 ps at SS from `res1_ready` to slice 1 (3 endpoints); every other budget passes | top sign-off |
+| top hold, extracted | no negative slack | +2.6 ps (passes) | top sign-off |
+| top slew, capacitance | Liberty | 79 pins over at SS: 25 on the constant punt bits of the slices (up to 1.33 ns), 54 scan-enable pins of one 111-load net (up to 385 ps); no capacitance pin | top sign-off |
+| top clock slew, port skew | 60 ps; 56 ps | slew passes; port skew 92.2 ps at SS (`u_gate_res2`), passes at TT | top sign-off |
+| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass, 1.42% VDD and 0.60% VSS, 305.6 mW at TT on the workload | top sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; `slack` fails on the setup above and on the hold row that it no longer needs; `levels` on the slice's verdict; `record` on the figures that moved; `clocks` and `electrical` open | top sign-off |
+| flat timing across the levels | no negative slack | setup passes in both modes (+18.6 ps func SS); hold -10.6 ps func SS (4 endpoints into the top's registers), -25.6 ps shift SS and -4.0 ps shift FF (one scan link); func FF passes | `signoff-flat-timing` |
+| own checks | pass | all pass: reset simulation, scan shift (8 and 36 chains), SLVT share 5.3% and 17.4%, clock slew, withdrawn macro | `signoff-own-checks` |
 
 ## What is closed and what is open
 
-The block is not signed off. The slice's sign-off run passes, though its own
-clock-slew check does not; the top's sign-off is open; and `make signoff` has
-not been run on the second floorplan.
+The block is not signed off: neither level reaches SIGNOFF PASS in the
+clean-checkout run of `0324ad1`.
 
 Closed:
 
-- The second floorplan revision at both levels, in the committed flow: every
-  slice pin on its north edge, the lower row mirrored, 26 um strips with
-  repeater rows, channels and the slices closed to top signals, repeaters
-  every 110 um along planned ways, the port gates beside their ports, the
-  slices' and gates' clocks on chains of their own, and an outline derived in
-  the specification (Floorplan). The CI floorplan step checks the slice's pin
-  groups and the top's plan (strips, channels, orientations, box) and shows
-  the plan check failing on the first revision's 6 um strips.
-- The slice of run 30, routed by the committed flow with no ECO round:
-  SIGNOFF PASS, 28 checks, recorded.
-- The top of acc_31 on run 30's views: every setup and port budget passes at
-  every corner and mode; LVS, routing, IR drop, crossings, coverage, mutants
-  and equivalence pass; the slew misses fell from 445 pins to 13.
-- The reset runs that the requirements list, and the register target fault
-  that one of them found, fixed in the RTL (`doc/reset_tests.rst`).
-- `make handoff` and its load-back check, run on run 30 and acc_31 (22 of 22).
+- The second floorplan revision at both levels, built by the committed flow
+  from a clean checkout; the floorplan checks of both levels pass.
+- The slice: every check but slew passes, the own clock-slew check among them
+  (run 30 had ten clock pins over; macro clock buffers now stand beside their
+  pins and slow clock drivers are upsized ahead of global route).
+- The top: hold passes (acc_31: -15.6 ps on the port gates' scan link, whose
+  hops are now cut along their ways), DRC, LVS, IR drop, power, crossings,
+  equivalence, coverage and mutants pass.
+- The top's registers are balanced against the slices' mean register latency,
+  which the slice views now carry, and the flow's extraction counts via
+  resistance as sign-off does (`runs/acc_34_balance.rst`).
+- `make handoff` and its load-back check on the layouts of this run.
 
-Open (the first five stand in `signoff/pending` with their figures and
-causes):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- Top slew: 13 pins at SS, the worst on a scan link to the port gates that the
-  repeater script leaves to the resizer.
-- Top hold: 15.6 ps at FF on the scan link between two port gates.
-- Top port skew: the port gates' clocks up to 238 ps from the registers'
-  mean. The flow now taps the register tree's delay chain for each gate
-  (acc_32's clock tree: within 8 ps), but the top was not laid out again.
-- Flat timing: -23.0 ps at SS on one endpoint and -19.6 ps of hold at FF on
-  four handshake outputs.
-- The slice's clock slew (own check, 10 pins, worst 95.9 ps), which its ECO
-  round mends. The round now lays the global route again instead of the
-  incremental route that stopped at GRT-0703 on the north-edge slice; it
-  reached detailed routing, stopped once on DRT-1231, and its retry was not
-  run to the end.
-- `make signoff` from a clean checkout on the second floorplan, hand-off views
-  of signed-off databases, the rest of the integration notes, and release
-  1.0.
+- Slice slew: a 63-load net over the limit by 24 ps at SS. The flow's repair
+  now keeps a 15% margin (`04dd671`); run 32 shows it routed with no pin over,
+  but no `make signoff` has run with it.
+- Top slew: the runs of the slices' constant punt bits, which the punt merge
+  should take as constants, and one 111-load scan-enable net.
+- Top setup (-12.1 ps) and port skew (92.2 ps): the chains to the slices and
+  the port gates, up to 645 um, ran faster after routing than the tree step's
+  estimate that balanced them. Next: balance at global route.
+- Flat timing: hold into the top's registers at SS (-10.6 ps func, -25.6 ps
+  shift), from the same cause.
+- The hand-off views are those of this run, which is not signed off.
 
 ## Building and testing
 
@@ -115,7 +98,8 @@ checks with their failing inputs.
 
     make signoff
 
-rebuilds both levels to GDS (the slice with its two ECO rounds and its views),
+rebuilds both levels to GDS (the slice with no ECO round unless
+`ECO_ROUNDS=1` or `2`, and its views),
 runs the full sign-off of each level, the floorplan checks, the own checks and
 flat timing, and writes each step's result and time to
 `build/signoff/make_signoff/summary.txt`. It takes several hours.
