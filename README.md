@@ -63,7 +63,10 @@ Closed:
 - The top's registers are balanced against the slices' mean register latency,
   which the slice views now carry, and the flow's extraction counts via
   resistance as sign-off does (`runs/acc_34_balance.rst`).
-- `make handoff` and its load-back check on the layouts of this run.
+- `make handoff` on the layouts of this run, its load-back check 22 of 22.
+  The views' headers name commit `0324ad1` marked `-dirty`, because the
+  flow's final steps write the layout pictures into `doc/images/` of the
+  checkout.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
