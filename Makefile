@@ -47,9 +47,15 @@ cts: | $(SLICE)/results/3_place.odb
 route: | $(SLICE)/results/4_cts.odb
 	$(SLICE_FLOW) do-route
 
+# The routed picture stays in the build's reports; make slice-image copies the signed slice's into doc/images, so
+# that a make signoff run leaves the checkout as it found it (the clean run of 0324ad1 wrote it there, and its
+# hand-off views named the commit -dirty).
 final: | $(SLICE)/results/5_route.odb
 	$(SLICE_FLOW) do-finish do-gds
-	cp $(SLICE)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
+
+.PHONY: slice-image
+slice-image:
+	cp build/remora_slice/signed/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
 
 # timing ECO on the routed slice, into a layout of its own
 # ECO_SOURCE=$(SLICE_ECO) takes a further round on the ECO's own layout and replaces it. ECO_REROUTE_NETS lists
@@ -90,7 +96,6 @@ eco: | $(ECO_SOURCE)/results/6_final.odb
 	done; [ $$done = 1 ]
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
-	cp $(SLICE_ECO)/reports/remora_slice_routed.png doc/images/remora_slice_routed.png
 
 # hand-off views for the top, one session a corner, from the ECO's layout where there is one
 # write_timing_model adds the clock port's driving cell to every arc, so the views read a copy of the SDC

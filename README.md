@@ -116,7 +116,10 @@ corners, netlists, SPEF and SDC of each mode) for both levels into
 Other targets: `make synth floorplan place cts route final eco views` (slice
 stages, results in `build/remora_slice/base/`), `make acc-synth acc-floorplan
 acc-place acc-cts acc-grt acc-grt-estimate acc-route acc-final` (top),
-`make own-checks`, `make own-checks-fail` and `make flat-timing`. `build/` is
+`make own-checks`, `make own-checks-fail`, `make flat-timing`, and `make
+slice-image acc-image-routed`, which copy the routed pictures into
+`doc/images/` (`make signoff` leaves the checkout unchanged). `build/` is
 meant to be a link to a folder outside the checkout. Earlier figures, those of
-the first floorplan, are in `runs/figures_first_floorplan.md`, and every run's
+the first floorplan, are in `runs/figures_first_floorplan.md`, those of run 30
+and acc_31 in `runs/figures_acc_31.md`, and every run's
 record is in `runs/`.
