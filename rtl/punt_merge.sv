@@ -74,12 +74,16 @@ module punt_merge (
   end
 
   // record assembly, slice index in bits 39:38
+  // Bits 63:55 of either beat are 0 on every slice's punt bus (the punt record's format: bit 55 is the reason's
+  // upper bit, which only takes 0 and 1, and bits 63:56 and 127:112 are 0), so the record takes them as constants
+  // and leaves those slice pins unread. Read from the pins, the constant nets ran from the slices to
+  // the merge without a repeater, and sign-off read up to 1.332 ns of slew on them.
   always_ff @(posedge clk) begin
     if (take & ~in_record) begin
-      record_data[63:0] <= {beat_data[63:40], grant_index, beat_data[37:0]};
+      record_data[63:0] <= {9'd0, beat_data[54:40], grant_index, beat_data[37:0]};
     end
     if (take & in_record) begin
-      record_data[127:64] <= beat_data;
+      record_data[127:64] <= {9'd0, beat_data[54:0]};
     end
   end
 

@@ -92,6 +92,10 @@ export ACC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 # Pin swaps in timing repair reconnect pins of the dont_touch channel nets, and the database refuses (ODB-0372).
 export SKIP_PIN_SWAP = 1
+# Buffer removal in timing repair took the scan-enable tree's buffers out to speed the flow's two-cycle scan_en
+# path (the clean-checkout run of 0324ad1, at the tree step), which left 111 pins of u_reg_target and u_punt_fifo on
+# one BUFx24; its route ran through every pin, and sign-off read 351 to 385 ps of slew at 54 of them.
+export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 # The channels and the slices take no top signal wire (grt_layers.tcl).

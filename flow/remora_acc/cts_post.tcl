@@ -419,6 +419,80 @@ foreach slice $slices {
   puts [format "cts: %s registers at %.1f ps" $slice [slice_arrival $slice $insertion]]
 }
 
+# final trim
+# The balance above is measured before legalization. In the saved tree of the clean-checkout run of 0324ad1 the
+# registers then read 21 ps later than this step had measured, the slices did not move, and the gates of the result
+# ports stood 31 to 44 ps ahead of the registers' mean (the tap step of about 30 ps, and the chains' loads), which
+# is where the routed layout kept them: sign-off then read 92 ps of port skew at u_gate_res2, and the slices 17 to
+# 45 ps ahead of the registers gave setup -12.1 ps at slice 1's inputs and hold -10.6 ps in flat timing. So the tree
+# is legalized here first, and then each slice and each gate that is clocked more than 5 ps ahead of the registers'
+# mean gets one BUFx2 at a time in front of its clock pin, kept only where it brings the pin nearer the mean.
+detailed_placement
+refresh_arrivals
+set registers [mean_register_arrival]
+proc sink_arrival {name pin insertion} {
+  set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+  if {![string match u_gate_* $name]} {
+    set arrival [expr {$arrival + $insertion}]
+  }
+  return $arrival
+}
+proc trim_insert {pin index} {
+  set block [ord::get_db_block]
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clkbuf_trim_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  set net [odb::dbNet_create $block clknet_trim_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  refresh_arrivals
+}
+proc trim_remove {pin index} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clkbuf_trim_$index]
+  set feed [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $pin connect $feed
+  refresh_arrivals
+}
+set trims 0
+set sinks {}
+foreach slice $slices {
+  lappend sinks $slice [[$block findInst $slice] findITerm clk]
+}
+lappend sinks {*}$gate_pins
+foreach {name pin} $sinks {
+  set before [sink_arrival $name $pin $insertion]
+  set added 0
+  while {$before < $registers - 5 && $added < 8} {
+    trim_insert $pin $trims
+    set after [sink_arrival $name $pin $insertion]
+    if {abs($after - $registers) >= abs($before - $registers)} {
+      trim_remove $pin $trims
+      break
+    }
+    incr trims
+    incr added
+    set before $after
+  }
+  puts [format "cts: %s trimmed by %d BUFx2, clocked at %.1f ps against the registers' %.1f ps" $name $added \
+    [sink_arrival $name $pin $insertion] $registers]
+}
+detailed_placement
+refresh_arrivals
+set registers [mean_register_arrival]
+foreach {name pin} $sinks {
+  puts [format "cts: after the trim, %s at %.1f ps (%+.1f ps against the registers' %.1f ps)" $name \
+    [sink_arrival $name $pin $insertion] [expr {[sink_arrival $name $pin $insertion] - $registers}] $registers]
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 repair_timing_helper -setup

@@ -206,8 +206,8 @@ dict for {name slice_pins} $seen {
   }
   set terms [net_terms $net]
   if {[is_slice_pin $driver]} {
-    # A slice output that its view gives no arc is tied inside the slice (result bits 31:29, punt beat bits
-    # 63:55), and needs no repeater. The sign-off's activity netlist turned such a buffered constant run into a
+    # A slice output that its view gives no arc is tied inside the slice (result bits 31:29; punt beat bits
+    # 63:55, which the punt merge no longer reads), and needs no repeater. The sign-off's activity netlist turned such a buffered constant run into a
     # wire driving itself (acc_31), and its power run did not build.
     set sta_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     if {$sta_pin ne "" && [llength [get_timing_edges -to $sta_pin]] == 0} {
