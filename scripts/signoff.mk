@@ -45,16 +45,18 @@ signoff-slice-layout:
 	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) eco ECO_SOURCE=$(SLICE_ECO))
 	$(MAKE) views
 
-# A level is signed off only by its own PASS line, whatever the exit code.
+# A level is signed off only by its own PASS line, whatever the exit code. SIGNOFF_RECORD=--record renews the
+# figures in runs/signoff.csv, which the check 'record' compares against, for the run of record.
+SIGNOFF_RECORD ?=
 signoff-slice:
-	signoff run signoff/remora_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/remora_slice | tee $(SIGNOFF_OUT)/remora_slice.log
+	signoff run signoff/remora_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/remora_slice | tee $(SIGNOFF_OUT)/remora_slice.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/remora_slice.log
 
 signoff-acc-layout:
 	$(MAKE) $(ACC)/results/6_final.odb
 
 signoff-acc:
-	signoff run signoff/remora_acc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/remora_acc | tee $(SIGNOFF_OUT)/remora_acc.log
+	signoff run signoff/remora_acc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/remora_acc | tee $(SIGNOFF_OUT)/remora_acc.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/remora_acc.log
 
 # utilization, keep-outs, pin sides, orientations, chains and layers of both levels, channels and the fence
