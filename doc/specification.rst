@@ -318,7 +318,9 @@ Punt merge and queue
 
 The punt merge is a round-robin arbiter over the punt buses of the four slices.
 It takes both beats of a record from one slice, fills in the slice index in
-bits 39:38 and writes the record into the top queue. The queue holds 256
+bits 39:38 and writes the record into the top queue. Bits 63:55 of either beat
+are 0 on every slice's bus (Remora-ACC interface, Punt record), so the merge
+writes them as constants and leaves those slice pins unread. The queue holds 256
 records in two fakeram_256x64 side by side, one for bits 63:0 and one for bits
 127:64, with a shared address. Both macros have a single port. The queue is
 written in even cycles and read in odd cycles, and the merge moves one record
@@ -588,7 +590,11 @@ until its mean is within 12 ps of the slices' mean, the last one only if it
 brings the registers nearer. Each port gate's chain starts at the delay
 buffer's net whose arrival brings the gate nearest that mean, through a BUFx4
 of its own at that tap, so that the gates do not slow the delay buffers
-(run record "Clock balance of the top against the slices").
+(run record "Clock balance of the top against the slices"). Last, the tree is
+legalized and measured again, and each slice or gate that is clocked more than
+5 ps ahead of the registers' mean gets a BUFx2 in front of its clock pin, one
+at a time, each kept only where it brings the pin nearer that mean (run record
+"Clock trim after legalization").
 
 Pins
 ~~~~

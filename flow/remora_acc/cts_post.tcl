@@ -425,8 +425,19 @@ foreach slice $slices {
 # ports stood 31 to 44 ps ahead of the registers' mean (the tap step of about 30 ps, and the chains' loads), which
 # is where the routed layout kept them: sign-off then read 92 ps of port skew at u_gate_res2, and the slices 17 to
 # 45 ps ahead of the registers gave setup -12.1 ps at slice 1's inputs and hold -10.6 ps in flat timing. So the tree
-# is legalized here first, and then each slice and each gate that is clocked more than 5 ps ahead of the registers'
-# mean gets one BUFx2 at a time in front of its clock pin, kept only where it brings the pin nearer the mean.
+# is legalized here first, and then each slice and each gate that is clocked ahead of its target gets one BUFx2 at a
+# time in front of its clock pin, kept only where it brings the pin nearer the target.
+# The target is the registers' mean, with two corrections that acc_36 (this trim on that run's placement, routed,
+# sign-off's parasitics) measured:
+# - A chain's 80 um pieces ran 2.3 ps each faster routed than this step's placement estimate (mean over the 13
+#   chains, from the trim to the routed layout; routed R about 14 ohm/um against M5's 19 in the estimate), so a
+#   sink's target is later by that much for each piece of its chain.
+# - Sign-off judges a port register's clock by its early arrival, 5% derated (res0's gate: 695 ps nominal, 652.9 ps
+#   judged, against a mean of 728.4 ps), so a port gate that stands at the mean is judged about 43 ps early against
+#   the 56 ps limit, and one 27 ps late about as far the other way. The gates aim 8 ps after the mean, the middle of
+#   that window.
+set chain_piece_gain 2.3
+set gate_offset 8.0
 detailed_placement
 refresh_arrivals
 set registers [mean_register_arrival]
@@ -436,6 +447,14 @@ proc sink_arrival {name pin insertion} {
     set arrival [expr {$arrival + $insertion}]
   }
   return $arrival
+}
+proc chain_pieces {name} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst clkbuf_${name}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
 }
 proc trim_insert {pin index} {
   set block [ord::get_db_block]
@@ -468,13 +487,19 @@ foreach slice $slices {
   lappend sinks $slice [[$block findInst $slice] findITerm clk]
 }
 lappend sinks {*}$gate_pins
+set targets [dict create]
 foreach {name pin} $sinks {
+  set target [expr {$registers + $chain_piece_gain * [chain_pieces $name]}]
+  if {[string match u_gate_* $name]} {
+    set target [expr {$target + $gate_offset}]
+  }
+  dict set targets $name $target
   set before [sink_arrival $name $pin $insertion]
   set added 0
-  while {$before < $registers - 5 && $added < 8} {
+  while {$before < $target - 5 && $added < 8} {
     trim_insert $pin $trims
     set after [sink_arrival $name $pin $insertion]
-    if {abs($after - $registers) >= abs($before - $registers)} {
+    if {abs($after - $target) >= abs($before - $target)} {
       trim_remove $pin $trims
       break
     }
@@ -482,15 +507,16 @@ foreach {name pin} $sinks {
     incr added
     set before $after
   }
-  puts [format "cts: %s trimmed by %d BUFx2, clocked at %.1f ps against the registers' %.1f ps" $name $added \
-    [sink_arrival $name $pin $insertion] $registers]
+  puts [format "cts: %s trimmed by %d BUFx2, clocked at %.1f ps against its target %.1f ps (registers %.1f ps, %d\
+    pieces)" $name $added [sink_arrival $name $pin $insertion] $target $registers [chain_pieces $name]]
 }
 detailed_placement
 refresh_arrivals
 set registers [mean_register_arrival]
 foreach {name pin} $sinks {
-  puts [format "cts: after the trim, %s at %.1f ps (%+.1f ps against the registers' %.1f ps)" $name \
-    [sink_arrival $name $pin $insertion] [expr {[sink_arrival $name $pin $insertion] - $registers}] $registers]
+  set arrival [sink_arrival $name $pin $insertion]
+  puts [format "cts: after the trim, %s at %.1f ps (%+.1f ps against the registers' %.1f ps, %+.1f ps against its\
+    target)" $name $arrival [expr {$arrival - $registers}] $registers [expr {$arrival - [dict get $targets $name]}]]
 }
 
 report_clock_skew -setup
