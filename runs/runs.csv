@@ -65,3 +65,5 @@ acc_34_cts,2026-12-26,0324ad1,remora_acc,cts,,,,,,,,balance trials on acc_31's p
 make_signoff_0324ad1_slice,2026-12-26,0324ad1,remora_slice,signoff,16.2,0,2.3,0,0,4889,27050,clean-checkout make signoff; SIGNOFF FAIL on slew alone (23 pins SS worst 344.1 ps); own clock slew passes (52.3 ps)
 make_signoff_0324ad1_acc,2026-12-26,0324ad1,remora_acc,signoff,-12.1,-28.7,2.6,0,0,2175.5,5596,clean-checkout make signoff; SIGNOFF FAIL: setup -12.1 ps res1_ready; 79 slew pins; port skew 92.2 ps; flat hold -10.6 ps func SS and -25.6 ps shift SS; 305.6 mW; IR 1.42%
 32_signoff,2026-12-26,04dd671,remora_slice,signoff,23.7,0,2.9,0,0,4890.1,27050,clean run's clock tree with a 15% slew margin from global route; SIGNOFF PASS 28 checks (scratch clone without the locked limits)
+acc_36,2026-12-26,57ff624,remora_acc,signoff-timing,4.2,0,3.8,0,,,,clean 0324ad1 placement + tree trim (57ff624); sign-off slack/clocks/electrical only: port skew 75.6 ps u_gate_res0; slew only the old merge's 25 punt pins; flat shift hold -8.2 SS -0.1 FF
+acc_37,2026-12-26,8dc8f8e,remora_acc,signoff-timing,9.0,0,5.0,0,,,,clean 0324ad1 placement + tree trim aimed for chain gain and gate window (8dc8f8e); port skew 54.8 ps passes; flat timing passes both modes and corners
