@@ -78,14 +78,16 @@ The budgets assume that the parser, forwarding, the host queue manager and the
 host drive and sample these ports from flip-flops next to the boundary. A
 budget applies to every port of its interface in both directions. Each budget
 counts from the mean clock arrival at the block's registers, the slices' among
-them, which the block's clock tree puts about 0.73 ns after ``clk`` at the port
-at SS (725 ps in the top's sign-off of the clean-checkout ``make signoff`` run
-of ``0324ad1``): a chip clock tree that delivers ``clk`` to the block's port
-that much ahead of its own flip-flops next to the boundary meets the budgets as
-stated. The tree step balances the top's registers and the four slices to
-within about 12 ps of that mean in its placement estimate; after routing, the
-slices and the port gates of that run are clocked up to about 90 to 120 ps
-ahead of the top's registers, which is open (the block is not signed off).
+them, which the block's clock tree puts about 0.72 ns after ``clk`` at the port
+at SS (719 ps in the top's sign-off of the clean-checkout ``make signoff`` run
+of ``8dc8f8e``; 542 ps at TT, 436 ps at FF): a chip clock tree that delivers
+``clk`` to the block's port that much ahead of its own flip-flops next to the
+boundary meets the budgets as stated. The tree step balances the top's
+registers and the four slices to that mean and trims each slice and port gate
+after legalization; in that run's routed layout the slices stood -1.4 to
++12.3 ps and the gates -12 to +23 ps from the registers' mean at SS. The block
+is not signed off: the input budget of ``res1_ready`` misses by 23.7 ps and
+one gate's port skew by 6.3 ps at SS.
 
 =====================  ================================  =====================
 interface              delay outside the block           reference clock
@@ -118,8 +120,8 @@ and 2% in the top's grid, since the drops add. The mesh is sized with these SRAM
 power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
 4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
-sign-off puts the block at 305.6 mW at TT, each slice at 73.2 mW of it (the
-clean-checkout ``make signoff`` run of ``0324ad1``); the SRAM macros' share
+sign-off puts the block at 305.4 mW at TT, each slice at 73.2 mW of it (the
+clean-checkout ``make signoff`` run of ``8dc8f8e``); the SRAM macros' share
 rests on their typical-only Liberty views and is an estimate.
 
 Hand-off views

@@ -499,9 +499,10 @@ so that the M1 and M2 rails stop short of the edge.
 Top size
 ~~~~~~~~
 
-The plan estimated the top at about 13,000 cells. Synthesis gave 5,602 cells
-(1,085 flip-flops) and 43,438 um² including the two queue macros (acc_31's
-synthesis, ``build/remora_acc/reports/synth_stat.txt``), by unit:
+The plan estimated the top at about 13,000 cells. Synthesis gave 5,519 cells
+(1,067 flip-flops) and 43,465 um² including the two queue macros (the
+synthesis of the clean-checkout ``make signoff`` run of ``8dc8f8e``, its
+``synth_stat.txt``; sign-off counts 5,513 cells), by unit:
 
 =====================  =====  ============  ==========================================
 unit                   cells  flip-flops    what the flip-flops hold
@@ -512,8 +513,8 @@ unit                   cells  flip-flops    what the flip-flops hold
                                             256 records are in the two macros
 ``u_table_engine``     1,135  185           RDATA0 to RDATA3 (the row read back), the
                                             beat count and each slice's answer state
-``u_punt_merge``         785  136           one record from the selected slice and the
-                                            round-robin state
+``u_punt_merge``         702  118           one record from the selected slice, less
+                                            the constant bits, and the round-robin state
 ``u_reg_target``         588  168           the registered request on ``reg_clk``, its
                                             two synchronizers and the read data
 resets, gates, glue       101   26           four reset synchronizers, nine port gates

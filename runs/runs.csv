@@ -67,3 +67,5 @@ make_signoff_0324ad1_acc,2026-12-26,0324ad1,remora_acc,signoff,-12.1,-28.7,2.6,0
 32_signoff,2026-12-26,04dd671,remora_slice,signoff,23.7,0,2.9,0,0,4890.1,27050,clean run's clock tree with a 15% slew margin from global route; SIGNOFF PASS 28 checks (scratch clone without the locked limits)
 acc_36,2026-12-26,57ff624,remora_acc,signoff-timing,4.2,0,3.8,0,,,,clean 0324ad1 placement + tree trim (57ff624); sign-off slack/clocks/electrical only: port skew 75.6 ps u_gate_res0; slew only the old merge's 25 punt pins; flat shift hold -8.2 SS -0.1 FF
 acc_37,2026-12-26,8dc8f8e,remora_acc,signoff-timing,9.0,0,5.0,0,,,,clean 0324ad1 placement + tree trim aimed for chain gain and gate window (8dc8f8e); port skew 54.8 ps passes; flat timing passes both modes and corners
+make_signoff_8dc8f8e_slice,2026-12-26,8dc8f8e,remora_slice,signoff,-2.4,-3.7,1.8,0,0,4901.9,27050,clean-checkout make signoff; SIGNOFF FAIL on setup alone (res_ready to the output store); no slew pin over; own clock slew fails (18 pins up to 83.2 ps SS)
+make_signoff_8dc8f8e_acc,2026-12-26,8dc8f8e,remora_acc,signoff,-23.7,-41.7,3.5,0,0,2157.2,5513,clean-checkout make signoff; SIGNOFF FAIL: setup -23.7 ps res1_ready; port skew 62.3 ps u_gate_desc1; levels; no slew pin over; 305.4 mW; IR 1.52%; flat setup -24.2 func SS and hold -2.5 shift SS
