@@ -19,7 +19,8 @@ Every figure below comes from one run: `make signoff` from a clean checkout of
 commit `8dc8f8e`, with `build/` empty, `NUM_CORES=8 ACC_CORES=8
 SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record`, which built both levels to GDS,
 judged each with `signoff`, and ran the floorplan checks, the own checks and
-flat timing (`runs/make_signoff_8dc8f8e.rst`). The slice's sign-off ran with
+flat timing (run record "make signoff from a clean checkout of commit
+8dc8f8e"). The slice's sign-off ran with
 no ECO round. Later commits add only records, documents and the pending list.
 
 | target | limit | measured | run |
@@ -57,11 +58,11 @@ Closed:
   of `0324ad1` had 23 in the slice and 79 in the top). The slice's repair
   keeps a 15% margin; the punt merge writes the slices' constant punt bits
   as constants; the top's timing repair no longer removes the scan-enable
-  tree's buffers (`runs/acc_36_trim.rst`).
+  tree's buffers (run record "Clock trim after legalization").
 - The top's hold (+3.5 ps), DRC, LVS, IR drop, power, crossings, equivalence,
   coverage and mutants; the slice's every check but setup.
 - The top's clock tree trims the slices and port gates to the registers'
-  mean after legalization (`runs/acc_36_trim.rst`): port skew passes at TT
+  mean after legalization (the same record): port skew passes at TT
   and FF, and misses at SS by 6.3 ps on one gate (92.2 ps on five before).
 - `make handoff` on the layouts of this run, its load-back check 22 of 22.
 
