@@ -63,9 +63,12 @@ slice-image:
 # that the stop names added to that list, up to four attempts in all.
 SLICE_ECO := build/remora_slice/$(SLICE_VARIANT)_eco
 ECO_SOURCE ?= $(SLICE)
-ECO_HOLD_MARGIN ?= 12
+# The round repairs hold with 3 ps in hand (it was 12, which took 305 hold buffers and, with the port buffers,
+# 14,769 nets to route again on the slice of the clean-checkout run of 8dc8f8e; detailed routing had not ended
+# after 1 h 55 min). ECO_PORT_BUFFER names a cell that every output port's driving buffer becomes; empty, they stay.
+ECO_HOLD_MARGIN ?= 3
 ECO_CLOCK_SLEW ?= 55
-ECO_PORT_BUFFER ?= BUFx12f_ASAP7_75t_L
+ECO_PORT_BUFFER ?=
 ECO_DATA_SLEW ?= 300
 ECO_SETUP_MARGIN ?= 12
 # endpoints within this many ps of the setup margin in the SPEF get their estimates corrected (eco_correction.tcl)

@@ -593,9 +593,15 @@ buffer's net whose arrival brings the gate nearest that mean, through a BUFx4
 of its own at that tap, so that the gates do not slow the delay buffers
 (run record "Clock balance of the top against the slices"). Last, the tree is
 legalized and measured again, and each slice or gate that is clocked more than
-5 ps ahead of the registers' mean gets a BUFx2 in front of its clock pin, one
-at a time, each kept only where it brings the pin nearer that mean (run record
-"Clock trim after legalization").
+2 ps ahead of its target gets buffers in front of its clock pin, one at a time:
+each step tries one of each size from BUFx2 to BUFx12f and keeps the one that
+brings the pin nearest the target, if any does (run record "Clock trim after
+legalization"). The target is the registers' mean plus 2.3 ps for each 80 um
+piece of the sink's chain (routing ran the chains faster than the estimate),
+plus 8 ps for a port gate (the middle of the port-skew window, which sign-off
+judges on the early, derated arrival) or 15 ps for a slice (in the clean run of
+``8dc8f8e`` the flat mean stood 37 ps ahead of the top's registers, and a
+slice at the mean missed its ready input's setup).
 
 Pins
 ~~~~

@@ -3,9 +3,14 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
   signoff-own-checks signoff-flat-timing
-# ECO rounds on the routed slice before its views are written. The slice of the second floorplan passes its
-# sign-off as routed (run 30), and its clock tree mends its long clock wires itself (cts_post.tcl), so none is
-# run by default; ECO_ROUNDS=1 or 2 runs them as before.
+# ECO rounds on the routed slice before its views are written; none by default. The slice of the clean-checkout
+# run of 8dc8f8e, routed without one, missed setup by 2.4 ps at SS at res_ready and the own clock-slew check on
+# the policer's stage-7 gated clock (83.2 ps). Both are now mended before routing: the ready inputs' budget in
+# the slice's constraints counts the top's clock derates, and the tree step splits clock nets whose wire sets the
+# slew (cts_post.tcl). ECO_ROUNDS=1 or 2 runs the rounds. Without the output port buffers (ECO_PORT_BUFFER empty)
+# a round changed 34 cells and routed 821 nets again on that slice. A round that stops (detailed routing left
+# with violations after its attempts) leaves the routed slice as it was: the step says so in its log and in the
+# summary, and the views and sign-off are then those of the slice without it.
 ECO_ROUNDS ?= 0
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -41,7 +46,9 @@ signoff:
 # long wires over the slew limit by coupling alone, which only the SPEF after it shows (runs/eco_b0dbe56.rst).
 signoff-slice-layout:
 	$(MAKE) $(SLICE)/results/6_final.odb
-	$(if $(filter 1 2,$(ECO_ROUNDS)),$(MAKE) eco)
+	$(if $(filter 1 2,$(ECO_ROUNDS)),$(MAKE) eco || { rm -f $(SLICE_ECO)/results/6_final.gds; \
+	  echo "make signoff: the ECO round stopped, so the slice stands as routed without it" \
+	  | tee -a $(SIGNOFF_LOG)/summary.txt; })
 	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) eco ECO_SOURCE=$(SLICE_ECO))
 	$(MAKE) views
 

@@ -425,7 +425,7 @@ foreach slice $slices {
 # ports stood 31 to 44 ps ahead of the registers' mean (the tap step of about 30 ps, and the chains' loads), which
 # is where the routed layout kept them: sign-off then read 92 ps of port skew at u_gate_res2, and the slices 17 to
 # 45 ps ahead of the registers gave setup -12.1 ps at slice 1's inputs and hold -10.6 ps in flat timing. So the tree
-# is legalized here first, and then each slice and each gate that is clocked ahead of its target gets one BUFx2 at a
+# is legalized here first, and then each slice and each gate that is clocked ahead of its target gets buffers, one at a
 # time in front of its clock pin, kept only where it brings the pin nearer the target.
 # The target is the registers' mean, with two corrections that acc_36 (this trim on that run's placement, routed,
 # sign-off's parasitics) measured:
@@ -436,8 +436,15 @@ foreach slice $slices {
 #   judged, against a mean of 728.4 ps), so a port gate that stands at the mean is judged about 43 ps early against
 #   the 56 ps limit, and one 27 ps late about as far the other way. The gates aim 8 ps after the mean, the middle of
 #   that window.
+# - The slices aim 15 ps after the registers' mean. In the clean-checkout run of 8dc8f8e, trimmed to the mean, the
+#   flat mean (every register of the block, the slices' 23,900 among them) stood 37 ps ahead of the top's
+#   registers' at SS, which took one scan input's hold in flat timing to -2.5 ps, and slice 1 at its target missed
+#   setup at res1_ready by 23.7 ps at the top; acc_37, whose slices stood 10 to 23 ps after the mean, passed both.
+#   The slices' outputs had 100 to 200 ps of setup in hand at the tree step, and the top's hold repair below sees
+#   the later slice clock on their inputs.
 set chain_piece_gain 2.3
 set gate_offset 8.0
+set slice_offset 15.0
 detailed_placement
 refresh_arrivals
 set registers [mean_register_arrival]
@@ -456,10 +463,38 @@ proc chain_pieces {name} {
   }
   return $count
 }
-proc trim_insert {pin index} {
+# Each step tries one buffer of each size in trim_masters and keeps the one that brings the pin nearest its target,
+# if any does. With BUFx2 alone the step was 20 to 27 ps, as coarse as the window: in the clean-checkout run of
+# 8dc8f8e the trim left u_gate_desc1 11.9 ps ahead of its target, routing moved it 15 ps earlier, and sign-off read
+# 62.3 ps of port skew there. The sizes' delays differ by a few ps (input load on the feeding net against drive).
+# Each try times the whole top again (about 4 s), so the lists are short.
+set trim_masters {BUFx2 BUFx4 BUFx6f}
+# A buffer in front of the pin adds 20 ps at least, so a sink less than about 10 ps ahead of its target takes
+# none (u_gate_desc1 stood 11.9 ps ahead in acc_38's tree). The finer step is the chain's last piece: a weaker
+# drive into its wire of up to 80 um adds a few ps at a time. Each size is kept only if every pin that the piece
+# drives, through a trim buffer or not, stays within 45 ps of slew at the slow corner (the clock-pin limit is
+# 60 ps at the typical corner).
+set chain_masters {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4}
+proc chain_slew_ok {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+        if {$slew eq "" || $slew > 45.0} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+proc trim_insert {pin index master} {
   set block [ord::get_db_block]
   lassign [$pin getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clkbuf_trim_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_L] clkbuf_trim_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [$pin getNet]
@@ -479,7 +514,6 @@ proc trim_remove {pin index} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   $pin connect $feed
-  refresh_arrivals
 }
 set trims 0
 set sinks {}
@@ -492,23 +526,61 @@ foreach {name pin} $sinks {
   set target [expr {$registers + $chain_piece_gain * [chain_pieces $name]}]
   if {[string match u_gate_* $name]} {
     set target [expr {$target + $gate_offset}]
+  } else {
+    set target [expr {$target + $slice_offset}]
   }
   dict set targets $name $target
   set before [sink_arrival $name $pin $insertion]
   set added 0
-  while {$before < $target - 5 && $added < 8} {
-    trim_insert $pin $trims
-    set after [sink_arrival $name $pin $insertion]
-    if {abs($after - $target) >= abs($before - $target)} {
+  set used {}
+  while {$before < $target - 2 && $added < 8} {
+    set best ""
+    set best_after $before
+    foreach master $trim_masters {
+      trim_insert $pin $trims $master
+      set after [sink_arrival $name $pin $insertion]
       trim_remove $pin $trims
+      if {abs($after - $target) < abs($best_after - $target)} {
+        set best $master
+        set best_after $after
+      }
+    }
+    if {$best eq ""} {
       break
     }
+    trim_insert $pin $trims $best
+    lappend used $best
     incr trims
     incr added
-    set before $after
+    set before [sink_arrival $name $pin $insertion]
   }
-  puts [format "cts: %s trimmed by %d BUFx2, clocked at %.1f ps against its target %.1f ps (registers %.1f ps, %d\
-    pieces)" $name $added [sink_arrival $name $pin $insertion] $target $registers [chain_pieces $name]]
+  refresh_arrivals
+  # The last piece of the chain is then resized where that brings the pin nearer still, within the slew bound.
+  set last [$block findInst clkbuf_${name}_[expr {[chain_pieces $name] - 1}]]
+  set resized ""
+  if {$last ne "NULL" && abs($before - $target) > 2} {
+    set original [[$last getMaster] getName]
+    set best $original
+    set best_after $before
+    foreach master $chain_masters {
+      $last swapMaster [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
+      refresh_arrivals
+      set after [sink_arrival $name $pin $insertion]
+      if {abs($after - $target) < abs($best_after - $target) && [chain_slew_ok $last]} {
+        set best ${master}_ASAP7_75t_L
+        set best_after $after
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    refresh_arrivals
+    set before [sink_arrival $name $pin $insertion]
+    if {$best ne $original} {
+      set resized ", [$last getName] from $original to $best"
+    }
+  }
+  puts [format "cts: %s trimmed by %d buffers (%s)%s, clocked at %.1f ps against its target %.1f ps (registers\
+    %.1f ps, %d pieces)" $name $added [join $used " "] $resized [sink_arrival $name $pin $insertion] $target \
+    $registers [chain_pieces $name]]
 }
 detailed_placement
 refresh_arrivals

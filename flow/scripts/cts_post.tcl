@@ -182,6 +182,56 @@ dict for {name inst} $upsized {
 }
 puts "cts: [dict size $upsized] clock buffers given the BUFx24 drive"
 
+# Where the driver is not a BUFx12, the wire sets the slew: the tree builder gave the policer's stage-7 gated clock
+# one net to 14 leaf buffers spread over the slice, which read 86 to 100 ps here and 83.2 ps at SS in the own
+# clock-slew check of the clean-checkout run of 8dc8f8e (an ECO round buffered the same net). Such a net's pins
+# over 50 ps get a BUFx24 of their own at their centre, as in the ECO round; a single far pin gets it halfway.
+estimate_parasitics -placement
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set split 0
+for {set round 1} {$round <= 2} {incr round} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > 50.0} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {[dict size $over] == 0} {
+    break
+  }
+  dict for {net_name pins} $over {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "cts: $net_name has no single driving cell, left as it is"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    if {[llength $pins] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set name clksplit_$split
+    puts "cts: $name for [llength $pins] of [llength [get_pins -of_objects $net -filter "direction==input"]] loads on\
+      $net_name"
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0] -net $net -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr split
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $split clock nets split for slew"
+
 # timing repair with the tree in place
 # The SDC is read again so that port budgets count from the registers' mean clock arrival.
 estimate_parasitics -placement

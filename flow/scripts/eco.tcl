@@ -44,9 +44,12 @@ proc stronger_master {master} {
   return ""
 }
 
+# On the second floorplan every slice bus enters a strip with repeater rows, and the top of the clean-checkout
+# make signoff of 8dc8f8e passed its electrical check with the slice's own port drivers; an empty
+# ECO_PORT_BUFFER (the default since) leaves them, so that a round does not reroute some 260 port nets.
 set port_buffer $::env(ECO_PORT_BUFFER)
 set port_sized 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$port_buffer eq "" ? {} : [$block getBTerms]}] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
     continue

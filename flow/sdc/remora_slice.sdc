@@ -61,11 +61,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $data_inputs
 
   # res_ready and punt_ready act in the cycle in which they arrive, so the top gets its 450 ps result budget
-  # plus 200 ps for its port gate and the run along the north strip, and the slice keeps 435 ps for the load
-  # enables and read pointers behind them. The top of acc_31 took 176 ps from the res1_ready port to slice 1's
-  # pin at SS, and with 150 ps allowed here flat timing missed by 23.0 ps inside slice 1.
+  # plus 250 ps, and the slice keeps 385 ps for the load enables and read pointers behind them. The 250 ps are
+  # the top's port gate and the run along the north strip (176 ps from the res1_ready port to slice 1's pin at SS
+  # in acc_31, 154.5 ps in the clean-checkout run of 8dc8f8e) and the derates of the clock paths that the top's
+  # reference register and the slice's registers do not share: 5% early and late on some 700 ps each at SS, of
+  # which the slice's own sign-off counts only the 300 ps inside it. With 650 ps here the slice of that run missed
+  # its res_ready path by 2.4 ps, and the top and flat timing by 23.7 and 24.2 ps.
   set ready_inputs [get_ports {res_ready punt_ready}]
-  set_input_delay {*}$outside -max 650 $ready_inputs
+  set_input_delay {*}$outside -max 700 $ready_inputs
   set_input_delay {*}$outside -min 0 $ready_inputs
 
   # result, punt, readback and descriptor ready outputs
