@@ -470,11 +470,14 @@ proc chain_pieces {name} {
 # Each try times the whole top again (about 4 s), so the lists are short.
 set trim_masters {BUFx2 BUFx4 BUFx6f}
 # A buffer in front of the pin adds 20 ps at least, so a sink less than about 10 ps ahead of its target takes
-# none (u_gate_desc1 stood 11.9 ps ahead in acc_38's tree). The finer step is the chain's last piece: a weaker
-# drive into its wire of up to 80 um adds a few ps at a time. Each size is kept only if every pin that the piece
-# drives, through a trim buffer or not, stays within 45 ps of slew at the slow corner (the clock-pin limit is
-# 60 ps at the typical corner).
-set chain_masters {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4}
+# none (u_gate_desc1 stood 11.9 ps ahead in acc_38's and acc_39's trees). The finer step is the chain's last
+# piece: a weaker drive into its wire of up to 80 um adds a few ps at a time. Each size is kept only if every pin
+# that the piece drives, through a trim buffer or not, stays within 55 ps of slew at the slow corner in this
+# estimate (the clock-pin limit is 60 ps at the typical corner, and the top's routed clock pins read 38.2 ps at
+# most in the clean run of 8dc8f8e). In acc_39's tree u_gate_desc1's last piece gave 743.0 ps and 40.0 ps of slew
+# as a BUFx16f, 740.6/41.9 as a BUFx12f, 747.3/45.5 as a BUFx10, 752.4/50.1 as a BUFx8, 745.9/54.3 as a BUFx6f and
+# 756.7/61.9 as a BUFx5, against a target of 754.9 ps: a bound of 45 ps had left it where it was.
+set chain_masters {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5}
 proc chain_slew_ok {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -483,7 +486,7 @@ proc chain_slew_ok {inst} {
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal]} {
         set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
-        if {$slew eq "" || $slew > 45.0} {
+        if {$slew eq "" || $slew > 55.0} {
           return 0
         }
       }
