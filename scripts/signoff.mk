@@ -46,9 +46,9 @@ signoff:
 # long wires over the slew limit by coupling alone, which only the SPEF after it shows (runs/eco_b0dbe56.rst).
 signoff-slice-layout:
 	$(MAKE) $(SLICE)/results/6_final.odb
-	$(if $(filter 1 2,$(ECO_ROUNDS)),$(MAKE) eco || { rm -f $(SLICE_ECO)/results/6_final.gds; \
-	  echo "make signoff: the ECO round stopped, so the slice stands as routed without it" \
-	  | tee -a $(SIGNOFF_LOG)/summary.txt; })
+	if [ -n "$(filter 1 2,$(ECO_ROUNDS))" ]; then $(MAKE) eco || { rm -f $(SLICE_ECO)/results/6_final.gds; \
+	  echo "make signoff: the ECO round stopped; the slice stands as routed without it" \
+	  | tee -a $(SIGNOFF_LOG)/summary.txt; }; fi
 	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) eco ECO_SOURCE=$(SLICE_ECO))
 	$(MAKE) views
 
