@@ -100,6 +100,19 @@ eco: | $(ECO_SOURCE)/results/6_final.odb
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
 
+# threshold-voltage ECO on the routed slice (flow/scripts/eco_vt.tcl): LVT cells on paths within ECO_VT_MARGIN ps
+# of setup at SS on the flow's SPEF become SLVT, with no wire changed; the layout gets a new report, SPEF and GDS
+# in the slice's ECO folder. ECO_SOURCE=$(SLICE_ECO) takes it on an ECO round's layout.
+ECO_VT_MARGIN ?= 8
+ECO_VT_HOLD_FLOOR ?= 3
+.PHONY: eco-vt
+eco-vt: | $(ECO_SOURCE)/results/6_final.odb
+	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs
+	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
+
 # hand-off views for the top, one session a corner, from the ECO's layout where there is one
 # write_timing_model adds the clock port's driving cell to every arc, so the views read a copy of the SDC
 # without set_driving_cell.

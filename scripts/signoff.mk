@@ -12,6 +12,10 @@ SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layou
 # with violations after its attempts) leaves the routed slice as it was: the step says so in its log and in the
 # summary, and the views and sign-off are then those of the slice without it.
 ECO_ROUNDS ?= 0
+# The threshold-voltage ECO (make eco-vt) runs last on the slice by default: it changes no wire, so it cannot
+# stop in routing. The clean-checkout run of 77834b0 left the slice 1.7 ps short of setup at SS on one policer
+# path, which it mends (run record "make signoff from a clean checkout of commit 77834b0"). ECO_VT=0 leaves it out.
+ECO_VT ?= 1
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -50,6 +54,9 @@ signoff-slice-layout:
 	  echo "make signoff: the ECO round stopped; the slice stands as routed without it" \
 	  | tee -a $(SIGNOFF_LOG)/summary.txt; }; fi
 	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) eco ECO_SOURCE=$(SLICE_ECO))
+	if [ "$(ECO_VT)" = 1 ]; then \
+	  if [ -f $(SLICE_ECO)/results/6_final.gds ]; then $(MAKE) eco-vt ECO_SOURCE=$(SLICE_ECO); \
+	  else $(MAKE) eco-vt; fi; fi
 	$(MAKE) views
 
 # A level is signed off only by its own PASS line, whatever the exit code. SIGNOFF_RECORD=--record renews the

@@ -1,0 +1,111 @@
+# Threshold-voltage ECO on the routed slice
+# Cells on the register-to-register paths that miss setup at the slow corner, or come within ECO_VT_MARGIN ps of
+# it, on the flow's SPEF, are swapped from LVT to their SLVT twins. A twin has the same footprint and pins, so no wire changes and
+# no routing is run: the layout gets a new report, SPEF and GDS only. A swap is kept only if the worst hold slack
+# at the fast corner stays at or above the lower of its value before the round and ECO_VT_HOLD_FLOOR ps.
+# The clean-checkout make signoff of 77834b0 left the slice 1.7 ps short of setup at SS on one policer path
+# (stage9_length to read_data[41]), with every other check passing; a full ECO round reroutes hundreds of nets and
+# stopped in detailed routing (run record "Ready-input budget, clock split and finer trim").
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set from $::env(ECO_FROM)
+read_db $from/6_final.odb
+read_sdc $from/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $from/6_final.spef
+}
+
+set margin $::env(ECO_VT_MARGIN)
+set hold_floor $::env(ECO_VT_HOLD_FLOOR)
+# worst slack over both corners, in seconds (setup is worst at slow, hold at fast)
+proc worst_setup {} {
+  return [sta::worst_slack_cmd max]
+}
+proc worst_hold {} {
+  return [sta::worst_slack_cmd min]
+}
+proc ps {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+set hold_before [worst_hold]
+set hold_limit [expr {min($hold_before, $hold_floor * 1e-12)}]
+puts "eco_vt: before, setup [ps [worst_setup]] ps at slow, hold [ps $hold_before] ps at fast (the worse corner of each); hold kept at or above\
+  [ps $hold_limit] ps"
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tried [dict create]
+set swapped {}
+set rejected 0
+for {set round 1} {$round <= 40} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set candidates {}
+  set internal 0
+  foreach end $ends {
+    # Only register-to-register paths: a path from an input port or to an output port would change the slice's
+    # views, which the top is laid out and signed off with.
+    if {![string match */* [get_full_name [get_property $end startpoint]]]
+        || ![string match */* [get_full_name [get_property $end endpoint]]]} {
+      continue
+    }
+    incr internal
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"
+          || [dict exists $tried [$inst getName]]} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        continue
+      }
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin ne "NULL"} {
+        lappend candidates $inst $master $twin
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal between registers), no LVT cell\
+      left on their paths"
+    break
+  }
+  set kept 0
+  foreach {inst master twin} $candidates {
+    $inst swapMaster $twin
+    if {[worst_hold] < $hold_limit} {
+      $inst swapMaster [$db findMaster $master]
+      incr rejected
+    } else {
+      lappend swapped "[$inst getName] $master"
+      incr kept
+    }
+  }
+  puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal between registers), $kept cells\
+    to SLVT, setup\
+    [ps [worst_setup]] ps, hold [ps [worst_hold]] ps"
+}
+puts "eco_vt: [llength $swapped] cells swapped to SLVT, $rejected left for hold; setup [ps [worst_setup]] ps at\
+  slow, hold [ps [worst_hold]] ps at fast"
+foreach entry $swapped {
+  puts "eco_vt: swapped $entry"
+}
+if {[worst_setup] < 0} {
+  puts "eco_vt: setup still misses on the flow's SPEF"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -107,7 +107,8 @@ checks with their failing inputs.
     make signoff
 
 rebuilds both levels to GDS (the slice with no ECO round unless
-`ECO_ROUNDS=1` or `2`, and its views),
+`ECO_ROUNDS=1` or `2`; a round that stops leaves the routed slice and says so
+in the summary; and its views),
 runs the full sign-off of each level, the floorplan checks, the own checks and
 flat timing (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` for a run of
 record), and writes each step's result and time to
