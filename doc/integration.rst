@@ -80,14 +80,17 @@ budget applies to every port of its interface in both directions. Each budget
 counts from the mean clock arrival at the block's registers, the slices' among
 them, which the block's clock tree puts about 0.72 ns after ``clk`` at the port
 at SS (719 ps in the top's sign-off of the clean-checkout ``make signoff`` run
-of ``8dc8f8e``; 542 ps at TT, 436 ps at FF): a chip clock tree that delivers
+of ``77834b0``; 541 ps at TT, 436 ps at FF): a chip clock tree that delivers
 ``clk`` to the block's port that much ahead of its own flip-flops next to the
 boundary meets the budgets as stated. The tree step balances the top's
 registers and the four slices to that mean and trims each slice and port gate
-after legalization; in that run's routed layout the slices stood -1.4 to
-+12.3 ps and the gates -12 to +23 ps from the registers' mean at SS. The block
-is not signed off: the input budget of ``res1_ready`` misses by 23.7 ps and
-one gate's port skew by 6.3 ps at SS.
+after legalization: the port gates to 8 ps after the registers' mean, the
+slices to 15 ps after it, each plus 2.3 ps for each 80 um piece of its clock
+chain. In that run every port budget passes (setup +35.4 ps, hold +5.5 ps) and
+the port registers stand within 55.9 ps of the mean at SS (limit 56 ps). The
+block is not signed off: the slice misses setup by 1.7 ps on one internal
+path in that run (the threshold-voltage ECO stage, not yet part of a
+clean-checkout run, mends it without changing the views).
 
 =====================  ================================  =====================
 interface              delay outside the block           reference clock
@@ -120,8 +123,8 @@ and 2% in the top's grid, since the drops add. The mesh is sized with these SRAM
 power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
 4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
-sign-off puts the block at 305.4 mW at TT, each slice at 73.2 mW of it (the
-clean-checkout ``make signoff`` run of ``8dc8f8e``); the SRAM macros' share
+sign-off puts the block at 305.7 mW at TT, each slice at 73.2 mW of it (the
+clean-checkout ``make signoff`` run of ``77834b0``); the SRAM macros' share
 rests on their typical-only Liberty views and is an estimate.
 
 Hand-off views

@@ -69,3 +69,9 @@ acc_36,2026-12-26,57ff624,remora_acc,signoff-timing,4.2,0,3.8,0,,,,clean 0324ad1
 acc_37,2026-12-26,8dc8f8e,remora_acc,signoff-timing,9.0,0,5.0,0,,,,clean 0324ad1 placement + tree trim aimed for chain gain and gate window (8dc8f8e); port skew 54.8 ps passes; flat timing passes both modes and corners
 make_signoff_8dc8f8e_slice,2026-12-26,8dc8f8e,remora_slice,signoff,-2.4,-3.7,1.8,0,0,4901.9,27050,clean-checkout make signoff; SIGNOFF FAIL on setup alone (res_ready to the output store); no slew pin over; own clock slew fails (18 pins up to 83.2 ps SS)
 make_signoff_8dc8f8e_acc,2026-12-26,8dc8f8e,remora_acc,signoff,-23.7,-41.7,3.5,0,0,2157.2,5513,clean-checkout make signoff; SIGNOFF FAIL: setup -23.7 ps res1_ready; port skew 62.3 ps u_gate_desc1; levels; no slew pin over; 305.4 mW; IR 1.52%; flat setup -24.2 func SS and hold -2.5 shift SS
+acc_38,2026-12-26,7b826fd,remora_acc,cts,,,,,,,,clean 8dc8f8e placement; trim with BUFx2-BUFx12f tried per step: slices within -1.5..+0.5 ps of target; u_gate_desc1 -11.9 and u_gate_desc3 -7.6 take no buffer; not routed
+acc_39,2026-12-26,7b826fd,remora_acc,signoff-timing,-4.9,-11.1,5.7,0,,,,clean 8dc8f8e placement and slice views; slices 15 ps after the mean, chain resize at 45 ps slew bound; GRT -41.4; routed sign-off timing: setup -4.9 res1_ready (old views), port skew 62.4 ps u_gate_desc1
+eco7_narrow,2026-12-26,7b826fd,remora_slice,eco,,,,,,,,ECO round without port buffers and hold margin 3 on the clean 8dc8f8e slice: 34 cells 821 nets; DRT 3323/557/493/0 then DRT-0206 after 44 min; no layout
+make_signoff_77834b0_slice,2026-12-26,77834b0,remora_slice,signoff,-1.7,-1.7,0.07,0,0,4908.6,27050,clean-checkout make signoff (slice layout built at 69940ff in the same clone); SIGNOFF FAIL on setup alone (one policer path); res_ready passes at the 700 ps budget; own clock slew fails (5 pins up to 69.3 ps SS)
+make_signoff_77834b0_acc,2026-12-26,77834b0,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff; SIGNOFF FAIL on levels alone; port skew 55.9 ps; 305.7 mW; IR 1.52%; flat func SS setup -1.7 (slice path) others pass
+eco_vt_77834b0,2026-12-26,3612640,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,scratch: make eco-vt on the clean 77834b0 slice (11 cells to SLVT, views unchanged): slice SIGNOFF PASS; top re-merged and signed SIGNOFF PASS (28); flat passes all four
