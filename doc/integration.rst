@@ -80,7 +80,7 @@ budget applies to every port of its interface in both directions. Each budget
 counts from the mean clock arrival at the block's registers, the slices' among
 them, which the block's clock tree puts about 0.72 ns after ``clk`` at the port
 at SS (719 ps in the top's sign-off of the clean-checkout ``make signoff`` run
-of ``77834b0``; 541 ps at TT, 436 ps at FF): a chip clock tree that delivers
+of ``67e134c``; 541 ps at TT, 436 ps at FF): a chip clock tree that delivers
 ``clk`` to the block's port that much ahead of its own flip-flops next to the
 boundary meets the budgets as stated. The tree step balances the top's
 registers and the four slices to that mean and trims each slice and port gate
@@ -124,7 +124,7 @@ power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
 4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
 sign-off puts the block at 305.7 mW at TT, each slice at 73.2 mW of it (the
-clean-checkout ``make signoff`` run of ``77834b0``); the SRAM macros' share
+clean-checkout ``make signoff`` run of ``67e134c``); the SRAM macros' share
 rests on their typical-only Liberty views and is an estimate.
 
 Hand-off views

@@ -75,3 +75,6 @@ eco7_narrow,2026-12-26,7b826fd,remora_slice,eco,,,,,,,,ECO round without port bu
 make_signoff_77834b0_slice,2026-12-26,77834b0,remora_slice,signoff,-1.7,-1.7,0.07,0,0,4908.6,27050,clean-checkout make signoff (slice layout built at 69940ff in the same clone); SIGNOFF FAIL on setup alone (one policer path); res_ready passes at the 700 ps budget; own clock slew fails (5 pins up to 69.3 ps SS)
 make_signoff_77834b0_acc,2026-12-26,77834b0,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff; SIGNOFF FAIL on levels alone; port skew 55.9 ps; 305.7 mW; IR 1.52%; flat func SS setup -1.7 (slice path) others pass
 eco_vt_77834b0,2026-12-26,3612640,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,scratch: make eco-vt on the clean 77834b0 slice (11 cells to SLVT, views unchanged): slice SIGNOFF PASS; top re-merged and signed SIGNOFF PASS (28); flat passes all four
+make_signoff_67e134c_slice,2026-12-27,67e134c,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,clean-checkout make signoff with the threshold-voltage ECO stage (11 cells to SLVT): SIGNOFF PASS (28); own clock slew fails (5 pins up to 69.3 ps SS on clknet_2_1_0 of the stage-8 gated clock)
+make_signoff_67e134c_acc,2026-12-27,67e134c,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 55.9 ps SS; 305.7 mW; IR 1.52%; flat timing passes func and shift at SS and FF; handoff 22/22
+clone_trial,2026-12-27,67e134c,remora_slice,signoff,4.5,0,0.07,0,0,4901.8,27050,scratch: tree step copies the driver of clock nets with 8+ buffer loads over 44 ps (3 nets) on the 77834b0 placement; routed at 4 threads; no ECO stage; SIGNOFF PASS (28 less lock); own clock slew passes (worst 48.1 ps SS)

@@ -9,7 +9,7 @@ remora_acc,exceptions,14
 remora_acc,hold_slack_ns,0.005479
 remora_acc,max_delays_ns,1.12
 remora_acc,period_ns,1.12
-remora_acc,power_mw,305.742
+remora_acc,power_mw,305.743
 remora_acc,setup_slack_ns,0.035383
 remora_acc,synth_cells,5513
 remora_acc,timed_endpoints,7514
@@ -23,8 +23,8 @@ remora_slice,excepted_endpoints,0
 remora_slice,exceptions,2
 remora_slice,hold_slack_ns,7.3e-05
 remora_slice,period_ns,1.12
-remora_slice,power_mw,73.2437
-remora_slice,setup_slack_ns,-0.00171
+remora_slice,power_mw,73.2438
+remora_slice,setup_slack_ns,0.006303
 remora_slice,synth_cells,27050
 remora_slice,timed_endpoints,26606
 remora_slice,wire_length_um,248543

@@ -16,76 +16,64 @@ OpenROAD-flow-scripts on the second revision of its floorplan.
 ## Targets and results
 
 The figures below come from one run: `make signoff NUM_CORES=10 ACC_CORES=10
-SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `77834b0`
-with `build/` empty but for the slice's layout, which the same command had
-built from that clone at commit `69940ff` (the two commits differ in one
-`make signoff` recipe line that had stopped the slice's step after its
-layout, on a quoting error; the slice flow's inputs are the same). It built
-the slice's views, the top to GDS, judged both levels with `signoff`, and ran
-the floorplan checks, the own checks and flat timing (run record "make
-signoff from a clean checkout of commit 77834b0"). The last column of the
-table gives the follow-up of commit `3612640`: its threshold-voltage ECO stage
-(`make eco-vt`, now part of `make signoff`) on that run's slice, and the same
-sign-off steps again in a scratch clone (same record).
+SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `67e134c`
+with `build/` empty. It built the slice to GDS with its threshold-voltage ECO
+stage, the slice's views, the top to GDS, judged both levels with `signoff`,
+and ran the floorplan checks, the own checks and flat timing (run record
+"make signoff from a clean checkout of commit 67e134c"). The picture above is
+that run's routed top.
 
-| target | limit | run of `77834b0` | with the ECO stage of `3612640` |
-|---|---|---|---|
-| sustained throughput | 1000 lookups per 1000 cycles | 1000 (bench `+test=workload`) | same |
-| latency, accepted to presented | at most 16 cycles | 12 (bench `+test=workload`) | same |
-| testbench, coverage, mutants | every run passes; sign-off bars | pass at both levels; top mutants 30/30 and 19/20, slice 29/30 and 19/20 | same |
-| slice outline | at most 21,600 um2 | 159.84 x 131.22 um (20,974 um2), 53.8% | same |
-| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) | same |
-| floorplans (pins, orientations, strips, channels) | plan | both checks pass | both checks pass |
-| slice setup and hold, extracted | no negative slack | setup -1.7 ps at SS (one policer path, `stage9_length[1]` to `read_data[41]`); hold +0.07 ps at FF | setup +6.3 ps, hold +0.07 ps (11 cells LVT to SLVT, no wire changed) |
-| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 33.7 ps; 35.9 ps | same |
-| slice IR drop, power | at most 1% | 0.95% VDD, 0.91% VSS; 73.2 mW | same |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` fails on the setup above | SIGNOFF PASS, 27 checks |
-| top setup and hold, extracted, port budgets | no negative slack | setup +35.4 ps at SS (`res1_ready` into slice 1); hold +5.5 ps (shift FF), +10.0 ps func FF | the same (the slice's views are unchanged) |
-| top slew, capacitance | Liberty | no pin over | same |
-| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 55.9 ps at SS (`u_gate_desc1`), 40.8 ps at TT, 34.7 ps at FF | same |
-| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass; 1.52% VDD, 1.27% VSS; 305.7 mW at TT on the workload | DRC and LVS pass with the ECO's slice GDS merged; the same drop and power |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `levels` fails on the slice's verdict | SIGNOFF PASS, 28 checks (`lock` not applicable in the scratch clone) |
-| flat timing across the levels | no negative slack | func SS: setup -1.7 ps (the slice's policer path, 4 endpoints); func FF, shift SS and shift FF pass | passes in both modes at both corners (func SS setup +8.9 ps) |
-| own checks | pass | FAIL on the slice's clock slew: 5 pins over 60 ps, worst 69.3 ps at SS (leaf buffers of the policer's stage-8 gated clock); reset simulation, scan shift (8 and 36 chains), SLVT share 5.2% and 13.0% and withdrawn macro pass; the top's clock slew is reported only (67.1 ps) | the same (the swap changes no clock cell) |
+| target | limit | run of `67e134c` |
+|---|---|---|
+| sustained throughput | 1000 lookups per 1000 cycles | 1000 (bench `+test=workload`) |
+| latency, accepted to presented | at most 16 cycles | 12 (bench `+test=workload`) |
+| testbench, coverage, mutants | every run passes; sign-off bars | pass at both levels; top mutants 30/30 and 19/20, slice 29/30 and 19/20 |
+| slice outline | at most 21,600 um2 | 159.84 x 131.22 um (20,974 um2), 53.8% |
+| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) |
+| floorplans (pins, orientations, strips, channels) | plan | both checks pass |
+| slice setup and hold, extracted | no negative slack | setup +6.3 ps at SS (`res_ready`); hold +0.07 ps at FF (11 cells LVT to SLVT by the ECO stage, no wire changed) |
+| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 33.7 ps; 35.9 ps |
+| slice IR drop, power | at most 1% | 0.95% VDD, 0.91% VSS; 73.2 mW |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| top setup and hold, extracted, port budgets | no negative slack | setup +35.4 ps at SS (`res1_ready` into slice 1); hold +10.0 ps func FF, +5.5 ps shift FF |
+| top slew, capacitance | Liberty | no pin over (worst 285.1 ps, 18.7 fF) |
+| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 55.9 ps at SS (`u_gate_desc1`), 40.8 ps at TT, 34.7 ps at FF |
+| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass; 1.52% VDD, 1.27% VSS; 305.7 mW at TT on the workload |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| flat timing across the levels | no negative slack | passes in both modes at both corners (func SS setup +8.9 ps, func FF hold +1.5 ps, shift SS hold +13.8 ps, shift FF hold +1.5 ps) |
+| own checks | pass | FAIL on the slice's clock slew: 5 pins over 60 ps, worst 69.3 ps at SS (leaf buffers of the policer's stage-8 gated clock); reset simulation, scan shift (8 and 36 chains), SLVT share 5.2% and 13.0% and withdrawn macro pass; the top's clock slew is reported only (67.1 ps) |
+| hand-off views | load back without error | `make handoff` on this run: 22 of 22 checks pass |
 
 ## What is closed and what is open
 
-The block is not signed off: in the run of `77834b0` the slice misses setup
-by 1.7 ps on one path, and the top's `levels` check follows the slice. With
-the threshold-voltage ECO stage of `3612640` on that run's slice, both levels
-read SIGNOFF PASS in a scratch clone, but no clean-checkout `make signoff` has
-included that stage yet.
+Both levels are signed off: `signoff` reads SIGNOFF PASS at `remora_slice`
+and at `remora_acc` in the clean-checkout run of `67e134c`, and flat timing
+passes. `make signoff` itself still ends in failure, on one own check: the
+slice's clock slew.
 
 Closed:
 
 - The second floorplan revision at both levels, built by the committed flow;
   the floorplan checks of both levels pass.
-- Every sign-off check of the top in the run of record but `levels`: setup
-  at the ready inputs (+35.4 ps; the slice's ready inputs now count the top's
-  clock derates in their budget), port skew at every corner (the trim tries
-  three buffer sizes and then resizes each chain's last piece), hold, slew,
-  capacitance, DRC, LVS, IR drop, power (run records "Ready-input budget,
-  clock split and finer trim" and "make signoff from a clean checkout of
-  commit 77834b0").
-- Every sign-off check of the slice but `slack`, and its `res_ready` paths.
-- Flat timing in shift mode at both corners (the scan input's hold: the
-  slices now stand 15 ps after the registers' mean) and in func at FF.
-- `make handoff` on the layouts of this run: its load-back check passes 22 of
-  22.
+- Every sign-off check of both levels, including setup at the ready inputs,
+  port skew at every corner, hold, slew, capacitance, DRC, LVS, IR drop and
+  power.
+- Flat timing across the top and its four slices, func and shift, SS and FF.
+- Hand-off views of the signed-off databases (`make handoff`, 22 of 22).
+- Release 1.0: its release notes (Remora-ACC release 1.0) name this run.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- Slice setup, -1.7 ps at SS on one policer path. The ECO stage of `3612640`
-  mends it without touching a wire; it needs a clean-checkout run.
-- The top's `levels` check, on the slice's verdict.
-- Flat timing func SS, -1.7 ps: the same slice path (+8.9 ps with the ECO's
-  slice).
 - The own clock-slew check of the slice: 5 leaf-buffer inputs of the
-  policer's stage-8 gated clock at up to 69.3 ps; the tree step's split
-  (50 ps in its estimate) did not see them, at 45 to 48.5 ps there.
-- Port skew passes with 0.1 ps to spare at SS, so a later run can miss it.
-- Release 1.0: `make signoff` builds more since `77834b0` (the ECO stage), so
-  the release waits for a clean-checkout run that includes it.
+  policer's stage-8 gated clock at up to 69.3 ps, where routing strung the
+  13 leaf buffers of one net one after another; the estimates before routing
+  read 36 to 49 ps there. A tree step that copies the driver of such a net
+  left every clock pin within 60 ps (worst 48.1 ps) in a scratch trial, and
+  is in the flow from the commit after the release; no clean-checkout run
+  has included it yet.
+
+Risk, not a failure: port skew passes with 0.1 ps to spare at SS, and slice
+hold with 0.07 ps at FF, so a later run can miss them.
 
 ## Building and testing
 
