@@ -9,3 +9,4 @@ Remora-ACC
    integration
    design_review
    reset_tests
+   release
