@@ -69,8 +69,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   13 leaf buffers of one net one after another; the estimates before routing
   read 36 to 49 ps there. A tree step that copies the driver of such a net
   left every clock pin within 60 ps (worst 48.1 ps) in a scratch trial, and
-  is in the flow from the commit after the release; no clean-checkout run
-  has included it yet.
+  is in the flow since the commit after release 1.0; no
+  clean-checkout run has included it yet, so the figures above are not of
+  the flow as it now stands.
 
 Risk, not a failure: port skew passes with 0.1 ps to spare at SS, and slice
 hold with 0.07 ps at FF, so a later run can miss them.
