@@ -137,3 +137,22 @@ trial named each copy's net as its cell, which gate-level simulation refused
 database for that sign-off run, and the step now names them
 ``clknet_clone_N``. The step joins the flow in the commit after this record;
 no clean-checkout run has included it.
+
+The committed step (``5f8f9e1``, names ``clknet_clone_N``) was then run in the
+same scratch clone from the tree step on, at 5 threads: the same three nets
+qualified. Own clock-slew check with sign-off's parasitics of that layout:
+every clock pin within 60 ps in both modes at both corners, worst 51.5 ps at
+SS and 45.9 ps at FF at ``u_policer.stage6_written[45]/CLK``, a register pin
+on a net that the step does not touch. The slice's sign-off on it before any
+ECO stage (7 jobs) failed ``slack`` on one item: setup -3.7 ps at SS on the
+policer path ``u_policer.stage9_length[1]`` to ``read_data[41]``, the path
+that the ECO stage mended in the run of record (-1.7 ps there before it);
+equivalence, LVS, crossings, electrical, parasitics, corners, routing, bench,
+coverage, exceptions, constrained, clocks, SDC, power, IR drop, gate-level
+simulation (the copies' nets now named apart from their cells), DRC and RTL
+passed; the mutants were still running when this record was written and were
+not read. ``make
+eco-vt`` then swapped 14 cells on the two register-to-register paths within
+8 ps, with no wire changed; no sign-off has judged that result. A
+clean-checkout run of ``5f8f9e1`` or later is what can show whether the
+block passes with the step.
