@@ -71,7 +71,11 @@ Open (each stands in `signoff/pending` with its figure and cause):
   left every clock pin within 60 ps (worst 48.1 ps) in a scratch trial, and
   is in the flow since the commit after release 1.0; no
   clean-checkout run has included it yet, so the figures above are not of
-  the flow as it now stands.
+  the flow as it now stands. A second scratch layout with the committed step
+  kept every clock pin within 60 ps (worst 51.5 ps) and missed setup by
+  3.7 ps before the threshold-voltage ECO stage, on the policer path that
+  the stage mended in the run of record; its result after the stage was not
+  judged by sign-off.
 
 Risk, not a failure: port skew passes with 0.1 ps to spare at SS, and slice
 hold with 0.07 ps at FF, so a later run can miss them.
