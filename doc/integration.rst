@@ -79,18 +79,15 @@ host drive and sample these ports from flip-flops next to the boundary. A
 budget applies to every port of its interface in both directions. Each budget
 counts from the mean clock arrival at the block's registers, the slices' among
 them, which the block's clock tree puts about 0.72 ns after ``clk`` at the port
-at SS (719 ps in the top's sign-off of the clean-checkout ``make signoff`` run
-of ``67e134c``; 541 ps at TT, 436 ps at FF): a chip clock tree that delivers
+at SS (718 ps in the top's sign-off of the clean-checkout ``make signoff`` run
+of ``724dad4``; 540 ps at TT, 435 ps at FF): a chip clock tree that delivers
 ``clk`` to the block's port that much ahead of its own flip-flops next to the
 boundary meets the budgets as stated. The tree step balances the top's
 registers and the four slices to that mean and trims each slice and port gate
 after legalization: the port gates to 8 ps after the registers' mean, the
 slices to 15 ps after it, each plus 2.3 ps for each 80 um piece of its clock
-chain. In that run every port budget passes (setup +35.4 ps, hold +5.5 ps) and
-the port registers stand within 55.9 ps of the mean at SS (limit 56 ps). The
-block is not signed off: the slice misses setup by 1.7 ps on one internal
-path in that run (the threshold-voltage ECO stage, not yet part of a
-clean-checkout run, mends it without changing the views).
+chain. In that run every port budget passes (setup +34.5 ps, hold +6.7 ps) and
+the port registers stand within 53.3 ps of the mean at SS (limit 56 ps).
 
 =====================  ================================  =====================
 interface              delay outside the block           reference clock
@@ -124,7 +121,7 @@ power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
 4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
 sign-off puts the block at 305.7 mW at TT, each slice at 73.2 mW of it (the
-clean-checkout ``make signoff`` run of ``67e134c``); the SRAM macros' share
+clean-checkout ``make signoff`` run of ``724dad4``); the SRAM macros' share
 rests on their typical-only Liberty views and is an estimate.
 
 Hand-off views

@@ -79,3 +79,5 @@ make_signoff_67e134c_slice,2026-12-27,67e134c,remora_slice,signoff,6.3,0,0.07,0,
 make_signoff_67e134c_acc,2026-12-27,67e134c,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 55.9 ps SS; 305.7 mW; IR 1.52%; flat timing passes func and shift at SS and FF; handoff 22/22
 clone_trial,2026-12-27,67e134c,remora_slice,signoff,4.5,0,0.07,0,0,4901.8,27050,scratch: tree step copies the driver of clock nets with 8+ buffer loads over 44 ps (3 nets) on the 77834b0 placement; routed at 4 threads; no ECO stage; SIGNOFF PASS (28 less lock); own clock slew passes (worst 48.1 ps SS)
 clone_5f8f9e1,2026-12-27,5f8f9e1,remora_slice,signoff,-3.7,-4.1,,0,,,27050,scratch: committed driver-copy step from CTS on at 5 threads (3 nets); own clock slew passes (worst 51.5 ps SS); sign-off before the ECO stage fails slack on the policer path -3.7 ps SS; eco-vt swapped 14 cells, not judged
+make_signoff_724dad4_slice,2026-12-27,724dad4,remora_slice,signoff,5.7,0,2.6,0,0,4909.3,27050,clean-checkout make signoff with the tree step's driver copies (3 nets) and the threshold-voltage ECO stage (11 cells to SLVT): SIGNOFF PASS (28); clock slew 43.2 ps; own clock slew passes (worst 50.1 ps SS)
+make_signoff_724dad4_acc,2026-12-27,724dad4,remora_acc,signoff,34.5,0,6.7,0,0,2166.4,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 53.3 ps SS; 305.7 mW; IR 1.52%

@@ -16,14 +16,14 @@ OpenROAD-flow-scripts on the second revision of its floorplan.
 ## Targets and results
 
 The figures below come from one run: `make signoff NUM_CORES=10 ACC_CORES=10
-SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `67e134c`
+SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `724dad4`
 with `build/` empty. It built the slice to GDS with its threshold-voltage ECO
 stage, the slice's views, the top to GDS, judged both levels with `signoff`,
 and ran the floorplan checks, the own checks and flat timing (run record
-"make signoff from a clean checkout of commit 67e134c"). The picture above is
+"make signoff from a clean checkout of commit 724dad4"). The picture above is
 that run's routed top.
 
-| target | limit | run of `67e134c` |
+| target | limit | run of `724dad4` |
 |---|---|---|
 | sustained throughput | 1000 lookups per 1000 cycles | 1000 (bench `+test=workload`) |
 | latency, accepted to presented | at most 16 cycles | 12 (bench `+test=workload`) |
@@ -31,25 +31,25 @@ that run's routed top.
 | slice outline | at most 21,600 um2 | 159.84 x 131.22 um (20,974 um2), 53.8% |
 | top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) |
 | floorplans (pins, orientations, strips, channels) | plan | both checks pass |
-| slice setup and hold, extracted | no negative slack | setup +6.3 ps at SS (`res_ready`); hold +0.07 ps at FF (11 cells LVT to SLVT by the ECO stage, no wire changed) |
-| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 33.7 ps; 35.9 ps |
+| slice setup and hold, extracted | no negative slack | setup +5.7 ps at SS (`res_ready`); hold +2.6 ps at FF (11 cells LVT to SLVT by the ECO stage, no wire changed) |
+| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 43.2 ps; 28.6 ps |
 | slice IR drop, power | at most 1% | 0.95% VDD, 0.91% VSS; 73.2 mW |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| top setup and hold, extracted, port budgets | no negative slack | setup +35.4 ps at SS (`res1_ready` into slice 1); hold +10.0 ps func FF, +5.5 ps shift FF |
-| top slew, capacitance | Liberty | no pin over (worst 285.1 ps, 18.7 fF) |
-| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 55.9 ps at SS (`u_gate_desc1`), 40.8 ps at TT, 34.7 ps at FF |
-| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass; 1.52% VDD, 1.27% VSS; 305.7 mW at TT on the workload |
+| top setup and hold, extracted, port budgets | no negative slack | setup +34.5 ps at SS (`res1_ready` into slice 1); hold +8.3 ps func FF, +6.7 ps shift FF |
+| top slew, capacitance | Liberty | no pin over (worst 283.6 ps, 18.9 fF) |
+| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 53.3 ps at SS (`u_gate_desc1`), 39.1 ps at TT, 34.7 ps at FF |
+| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass; 1.52% VDD, 1.26% VSS; 305.7 mW at TT on the workload |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| flat timing across the levels | no negative slack | passes in both modes at both corners (func SS setup +8.9 ps, func FF hold +1.5 ps, shift SS hold +13.8 ps, shift FF hold +1.5 ps) |
-| own checks | pass | FAIL on the slice's clock slew: 5 pins over 60 ps, worst 69.3 ps at SS (leaf buffers of the policer's stage-8 gated clock); reset simulation, scan shift (8 and 36 chains), SLVT share 5.2% and 13.0% and withdrawn macro pass; the top's clock slew is reported only (67.1 ps) |
+| flat timing across the levels | no negative slack | passes in both modes at both corners (func SS setup +12.9 ps, func FF hold +2.6 ps, shift SS hold +15.7 ps, shift FF hold +2.6 ps) |
+| own checks | pass | pass: clock slew of the slice within 60 ps (worst 50.1 ps at SS, sign-off parasitics), reset simulation, scan shift (8 and 36 chains), SLVT share 5.2% and 13.1%, withdrawn macro; the top's clock slew is reported only (67.3 ps) |
 | hand-off views | load back without error | `make handoff` on this run: 22 of 22 checks pass |
 
 ## What is closed and what is open
 
-Both levels are signed off: `signoff` reads SIGNOFF PASS at `remora_slice`
-and at `remora_acc` in the clean-checkout run of `67e134c`, and flat timing
-passes. `make signoff` itself still ends in failure, on one own check: the
-slice's clock slew.
+The block is signed off: in the clean-checkout run of `724dad4`, `signoff`
+reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own checks
+pass, flat timing passes, and `make signoff` ends with exit status 0.
+`signoff/pending` is empty.
 
 Closed:
 
@@ -58,27 +58,20 @@ Closed:
 - Every sign-off check of both levels, including setup at the ready inputs,
   port skew at every corner, hold, slew, capacitance, DRC, LVS, IR drop and
   power.
+- The slice's own clock-slew check, which failed in the run of `67e134c`
+  (69.3 ps on the stage-8 gated clock), now that the tree step copies the
+  driver of such a net for its farther loads.
 - Flat timing across the top and its four slices, func and shift, SS and FF.
 - Hand-off views of the signed-off databases (`make handoff`, 22 of 22).
-- Release 1.0: its release notes (Remora-ACC release 1.0) name this run.
+- Release 1.1: its release notes (Remora-ACC releases, Release 1.1) name this
+  run.
 
-Open (each stands in `signoff/pending` with its figure and cause):
-
-- The own clock-slew check of the slice: 5 leaf-buffer inputs of the
-  policer's stage-8 gated clock at up to 69.3 ps, where routing strung the
-  13 leaf buffers of one net one after another; the estimates before routing
-  read 36 to 49 ps there. A tree step that copies the driver of such a net
-  left every clock pin within 60 ps (worst 48.1 ps) in a scratch trial, and
-  is in the flow since the commit after release 1.0; no
-  clean-checkout run has included it yet, so the figures above are not of
-  the flow as it now stands. A second scratch layout with the committed step
-  kept every clock pin within 60 ps (worst 51.5 ps) and missed setup by
-  3.7 ps before the threshold-voltage ECO stage, on the policer path that
-  the stage mended in the run of record; its result after the stage was not
-  judged by sign-off.
-
-Risk, not a failure: port skew passes with 0.1 ps to spare at SS, and slice
-hold with 0.07 ps at FF, so a later run can miss them.
+Open: nothing fails. Margins to watch, which pass: slice hold +2.6 ps at FF,
+top port skew 2.7 ps under its 56 ps limit at SS, and slice setup +5.7 ps at
+SS on a `res_ready` path that the threshold-voltage ECO stage does not touch,
+since it takes only register-to-register paths; in a scratch layout such a
+path stayed 0.46 ps short after the stage (run record "make signoff from a
+clean checkout of commit 724dad4", Margins).
 
 ## Building and testing
 
@@ -120,5 +113,5 @@ acc-place acc-cts acc-grt acc-grt-estimate acc-route acc-final` (top),
 slice-image acc-image-routed`, which copy the routed pictures into
 `doc/images/` (`make signoff` leaves the checkout unchanged). `build/` is
 meant to be a link to a folder outside the checkout. Earlier figures (the
-first floorplan, run 30 and acc_31, the clean runs of `0324ad1` and
-`8dc8f8e`) are in their run records, which are all in `runs/`.
+first floorplan, run 30 and acc_31, the clean runs of `0324ad1`, `8dc8f8e`,
+`77834b0` and `67e134c`) are in their run records, which are all in `runs/`.
