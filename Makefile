@@ -105,10 +105,13 @@ eco: | $(ECO_SOURCE)/results/6_final.odb
 # in the slice's ECO folder. ECO_SOURCE=$(SLICE_ECO) takes it on an ECO round's layout.
 ECO_VT_MARGIN ?= 8
 ECO_VT_HOLD_FLOOR ?= 3
+# ECO_VT_INPUTS=1 also takes paths from input ports to registers (off by default; run record "Threshold-voltage
+# ECO stage on paths from input ports")
+ECO_VT_INPUTS ?= 0
 .PHONY: eco-vt
 eco-vt: | $(ECO_SOURCE)/results/6_final.odb
 	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs
-	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) \
+	ECO_FROM=$(CURDIR)/$(ECO_SOURCE)/results ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) ECO_VT_INPUTS=$(ECO_VT_INPUTS) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cp $(SLICE)/results/6_final.sdc $(SLICE_ECO)/results/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds

@@ -81,3 +81,5 @@ clone_trial,2026-12-27,67e134c,remora_slice,signoff,4.5,0,0.07,0,0,4901.8,27050,
 clone_5f8f9e1,2026-12-27,5f8f9e1,remora_slice,signoff,-3.7,-4.1,,0,,,27050,scratch: committed driver-copy step from CTS on at 5 threads (3 nets); own clock slew passes (worst 51.5 ps SS); sign-off before the ECO stage fails slack on the policer path -3.7 ps SS; eco-vt swapped 14 cells, not judged
 make_signoff_724dad4_slice,2026-12-27,724dad4,remora_slice,signoff,5.7,0,2.6,0,0,4909.3,27050,clean-checkout make signoff with the tree step's driver copies (3 nets) and the threshold-voltage ECO stage (11 cells to SLVT): SIGNOFF PASS (28); clock slew 43.2 ps; own clock slew passes (worst 50.1 ps SS)
 make_signoff_724dad4_acc,2026-12-27,724dad4,remora_acc,signoff,34.5,0,6.7,0,0,2166.4,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 53.3 ps SS; 305.7 mW; IR 1.52%
+eco_vt_inputs_1,2026-12-27,995ac61,remora_slice,signoff,14.7,0,3.1,0,0,,27050,scratch: ECO stage with input paths (76 cells to SLVT) on the second driver-copy scratch layout: SIGNOFF PASS (28 less lock); the default stage there read setup -0.46 ps (res_ready)
+eco_vt_inputs_2,2026-12-27,995ac61,remora_slice,signoff,16.8,0,2.6,0,0,,27050,scratch: ECO stage with input paths (62 cells to SLVT) on the routed slice of the clean 724dad4 run: SIGNOFF PASS (28 less lock); flat timing with that run's top passes func/shift at SS/FF (func SS +23.2 ps)

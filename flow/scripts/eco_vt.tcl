@@ -21,6 +21,7 @@ foreach corner {slow fast} {
 }
 
 set margin $::env(ECO_VT_MARGIN)
+set inputs [expr {[info exists ::env(ECO_VT_INPUTS)] && $::env(ECO_VT_INPUTS) eq "1"}]
 set hold_floor $::env(ECO_VT_HOLD_FLOOR)
 # worst slack over both corners, in seconds (setup is worst at slow, hold at fast)
 proc worst_setup {} {
@@ -51,10 +52,17 @@ for {set round 1} {$round <= 40} {incr round} {
   set candidates {}
   set internal 0
   foreach end $ends {
-    # Only register-to-register paths: a path from an input port or to an output port would change the slice's
-    # views, which the top is laid out and signed off with.
-    if {![string match */* [get_full_name [get_property $end startpoint]]]
-        || ![string match */* [get_full_name [get_property $end endpoint]]]} {
+    # By default only register-to-register paths: a path from an input port or to an output port would change the
+    # slice's views, which the top is laid out and signed off with. ECO_VT_INPUTS=1 also takes paths from an input
+    # port to a register. A swap there shortens the setup arc of the slice's view and lengthens its hold arc; in
+    # make signoff the views are written after this stage, so the top is laid out and judged with them, and the
+    # slice's own hold at that input is guarded below like any other. A path to an output port is left alone in
+    # either case, since its clock-to-output arcs set the top's hold at the slice's outputs. In a scratch layout
+    # with the driver-copy tree step, the only path that sign-off found short after the default stage went from
+    # res_ready through an LVT OR3x1 of 153 ps to the output store (setup -0.46 ps at SS; run record
+    # "Threshold-voltage ECO stage on paths from input ports").
+    set from_input [expr {![string match */* [get_full_name [get_property $end startpoint]]]}]
+    if {![string match */* [get_full_name [get_property $end endpoint]]] || ($from_input && !$inputs)} {
       continue
     }
     incr internal
@@ -79,7 +87,7 @@ for {set round 1} {$round <= 40} {incr round} {
     }
   }
   if {[llength $candidates] == 0} {
-    puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal between registers), no LVT cell\
+    puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal taken), no LVT cell\
       left on their paths"
     break
   }
@@ -94,7 +102,7 @@ for {set round 1} {$round <= 40} {incr round} {
       incr kept
     }
   }
-  puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal between registers), $kept cells\
+  puts "eco_vt: round $round, [llength $ends] endpoints within $margin ps ($internal taken), $kept cells\
     to SLVT, setup\
     [ps [worst_setup]] ps, hold [ps [worst_hold]] ps"
 }

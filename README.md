@@ -71,7 +71,11 @@ top port skew 2.7 ps under its 56 ps limit at SS, and slice setup +5.7 ps at
 SS on a `res_ready` path that the threshold-voltage ECO stage does not touch,
 since it takes only register-to-register paths; in a scratch layout such a
 path stayed 0.46 ps short after the stage (run record "make signoff from a
-clean checkout of commit 724dad4", Margins).
+clean checkout of commit 724dad4", Margins). Since release 1.1,
+`ECO_VT_INPUTS=1` makes the stage take paths from input ports too; it is off
+by default, so `make signoff` still builds what that run built, and it has
+been tried on scratch copies of the slice only (run record
+"Threshold-voltage ECO stage on paths from input ports").
 
 ## Building and testing
 
@@ -94,7 +98,8 @@ checks with their failing inputs.
 
 rebuilds both levels to GDS (the slice with no ECO round unless
 `ECO_ROUNDS=1` or `2`; a round that stops leaves the routed slice and says so
-in the summary; and its views),
+in the summary; then the threshold-voltage ECO stage, `ECO_VT=0` to leave it
+out and `ECO_VT_INPUTS=1` to let it take input paths too; and its views),
 runs the full sign-off of each level, the floorplan checks, the own checks and
 flat timing (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` for a run of
 record), and writes each step's result and time to
