@@ -41,6 +41,7 @@ module slice_output_store #(
   logic [INDEX_BITS+1:0]   committed;
   logic                    head_ready;
   logic                    output_load;
+  logic                    output_clock;
   logic                    pop;
 
   // entry storage on gated clocks
@@ -79,10 +80,20 @@ module slice_output_store #(
 
   assign allocate_index = write_pointer;
 
-  // res_ready drives the load enable and the read pointer with no register in between
+  // res_ready acts in the cycle in which it arrives. It reaches the output register only through the enable of its
+  // clock gate, and beyond that only the read pointer, the count, res_valid and the entries' ready bits, about 26
+  // flip-flops. As a load enable in front of the 162 output flip-flops it had run through a buffer tree of fanout
+  // 53 and the enable multiplexers, and its setup margin rested on where routing left that tree.
   assign head_ready = entry_ready[read_pointer];
   assign output_load = res_ready || !res_valid;
   assign pop = output_load && head_ready;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,11 +135,10 @@ module slice_output_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      res_desc <= entry_descriptor[read_pointer];
-      {res_key_type, res_result} <= entry_result[read_pointer];
-    end
+  // output register, on the clock that output_load gates
+  always_ff @(posedge output_clock) begin
+    res_desc <= entry_descriptor[read_pointer];
+    {res_key_type, res_result} <= entry_result[read_pointer];
   end
 
   // room for the descriptor of the next slot, counting the one in stage 1 and a
