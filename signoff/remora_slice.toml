@@ -43,9 +43,10 @@ sdc = ["flow/sdc/remora_slice.sdc"]
 name = "shift"
 sdc = ["flow/sdc/remora_slice.sdc"]
 
-# slice budgets, from the top's: data inputs and outputs go straight to or
-# from flip-flops, so the top's wires get 70% of the cycle; the two ready
-# inputs arrive after the top's 450 ps budget and about 150 ps of wire
+# slice budgets, from the top's
+# Data ports go straight to or from flip-flops, so the top keeps 70% of the
+# cycle (784 ps) on them. "*" holds every other port, the reset and the chain
+# ends among them, to at least 600 ps.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
@@ -69,16 +70,19 @@ name = "rbk_*"
 modes = ["func"]
 output_ns = [0.0, 0.784]
 
+# res_ready and punt_ready act in the cycle in which they arrive. The top keeps
+# its 450 ps result budget plus 250 ps for its port gate, the strip wire and the
+# clock derates that the two levels do not share.
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.784]
 
 [[timing.port]]
 name = "punt_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.784]
 
 # the top's testbench drives the slice as dut.u_slice0
