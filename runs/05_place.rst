@@ -39,7 +39,8 @@ register path is the policer's refill selection from stage 8 to stage 9. No path
 Layout and congestion
 ---------------------
 
-The macros stand as planned (``doc/images/remora_slice_placed.png``): the bucket tables face the
+The macros stand as planned (``doc/images/remora_slice_placed.png`` in commit ``9b906c4``, a picture of the
+first floorplan that ``doc/images`` no longer holds): the bucket tables face the
 compare channel with the configuration macros under them, the banks face each other across the
 policer channel, and the output store fills the north-west. A global route that was not kept found no
 overflow, with 20.7% of the M2 to M6 resources used (M3 the most, at 27%).

@@ -52,7 +52,8 @@ M2 to M6 resources, M3 the most at 31%. Detailed routing needed four passes over
 1294, 941 and 29 markers) before it ended clean, with 279552 um of wire and 357534 vias.
 
 Run times with 6 threads: global route 19 min (pin access 4 min, repair 11 min), detailed route 1 h 34 min,
-final report 6 min. The routed picture is ``doc/images/remora_slice_routed.png``.
+final report 6 min. The routed picture is ``doc/images/remora_slice_routed.png`` as of commit ``8b41aec``; that
+file now shows a later layout.
 
 Open after this run: hold at the fast corner (23 endpoints, -13.9 ps worst, scan inputs between gated
 domains), clock slew over 60 ps at 29 pins at the slow corner (worst 86.4 ps at the state bank 3's write

@@ -98,8 +98,9 @@ pending rows taken out of ``signoff/pending``: ``SIGNOFF PASS remora_slice:
 27 passed``. Setup +9.8 ps at SS, hold +6.5 ps at FF, no pin over its slew or
 capacitance limit at any corner, cell area 5,143.6 um2, 73.3 mW at TT on the
 workload, DRC, LVS, IR drop, crossings, equivalence, coverage and mutants
-passing; its figures are now those of ``runs/signoff.csv``. Layout picture:
-``doc/images/remora_slice_routed_eco_9c97fa3.png``.
+passing; its figures are now those of ``runs/signoff.csv``. Its layout picture,
+``doc/images/remora_slice_routed_eco_9c97fa3.png``, shows the first floorplan
+and is no longer in ``doc/images``; commit ``75b1aad`` holds it.
 
 So the slice of ``make signoff``'s flow signs off after two ECO rounds, and
 ``make signoff`` now runs the second round on the first one's layout

@@ -21,7 +21,14 @@ with `build/` empty. It built the slice to GDS with its threshold-voltage ECO
 stage, the slice's views, the top to GDS, judged both levels with `signoff`,
 and ran the floorplan checks, the own checks and flat timing (run record
 "make signoff from a clean checkout of commit 724dad4"). The picture above is
-that run's routed top.
+that run's routed top, drawn by `make acc-image-routed`, and the one below is
+its routed slice as signed off. The threshold-voltage ECO stage's final report
+drew the slice's picture on its own result (`build/remora_slice/base_eco`, which
+`build/remora_slice/signed` names). The stage changed no wire, so the slice's
+picture from before the stage is the same, and `make slice-image` copies it at
+1601 pixels wide, here reduced to 1200.
+
+![Routed slice of the same run, as signed off](doc/images/remora_slice_routed.png)
 
 | target | limit | run of `724dad4` |
 |---|---|---|

@@ -119,8 +119,9 @@ Open, each listed in `signoff/pending` with its figure:
   over the limit, where the slice of record took four rounds, each started on
   the one before; a second round, run apart, ended at -24.07 ps on the same
   path. Its top fails `levels` for that reason, and `record` since its figures
-  are not acc_22's (`runs/make_signoff_8034467.rst`, layout pictures
-  `doc/images/remora_*_routed_make_signoff.png`). The slice's miss is closed
+  are not acc_22's (`runs/make_signoff_8034467.rst`; its layout pictures,
+  `doc/images/remora_*_routed_make_signoff.png`, are in commit `f06fbb6` and
+  no longer in `doc/images`). The slice's miss is closed
   by the corrected ECO (`runs/eco_b0dbe56.rst`): the repair had timed that
   path on the placement estimator, 151 ps better than its SPEF, so it now
   takes the difference as setup uncertainty at each near-critical endpoint,
