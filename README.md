@@ -30,26 +30,100 @@ picture from before the stage is the same, and `make slice-image` copies it at
 
 ![Routed slice of the same run, as signed off](doc/images/remora_slice_routed.png)
 
-| target | limit | run of `724dad4` |
-|---|---|---|
-| sustained throughput | 1000 lookups per 1000 cycles | 1000 (bench `+test=workload`) |
-| latency, accepted to presented | at most 16 cycles | 12 (bench `+test=workload`) |
-| testbench, coverage, mutants | every run passes; sign-off bars | pass at both levels; top mutants 30/30 and 19/20, slice 29/30 and 19/20 |
-| slice outline | at most 21,600 um2 | 159.84 x 131.22 um (20,974 um2), 53.8% |
-| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) |
-| floorplans (pins, orientations, strips, channels) | plan | both checks pass |
-| slice setup and hold, extracted | no negative slack | setup +5.7 ps at SS (`res_ready`); hold +2.6 ps at FF (11 cells LVT to SLVT by the ECO stage, no wire changed) |
-| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 43.2 ps; 28.6 ps |
-| slice IR drop, power | at most 1% | 0.95% VDD, 0.91% VSS; 73.2 mW |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| top setup and hold, extracted, port budgets | no negative slack | setup +34.5 ps at SS (`res1_ready` into slice 1); hold +8.3 ps func FF, +6.7 ps shift FF |
-| top slew, capacitance | Liberty | no pin over (worst 283.6 ps, 18.9 fF) |
-| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 53.3 ps at SS (`u_gate_desc1`), 39.1 ps at TT, 34.7 ps at FF |
-| top DRC, LVS, IR drop, power | sign-off; at most 2% | DRC and LVS pass; 1.52% VDD, 1.26% VSS; 305.7 mW at TT on the workload |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| flat timing across the levels | no negative slack | passes in both modes at both corners (func SS setup +12.9 ps, func FF hold +2.6 ps, shift SS hold +15.7 ps, shift FF hold +2.6 ps) |
-| own checks | pass | pass: clock slew of the slice within 60 ps (worst 50.1 ps at SS, sign-off parasitics), reset simulation, scan shift (8 and 36 chains), SLVT share 5.2% and 13.1%, withdrawn macro; the top's clock slew is reported only (67.3 ps) |
-| hand-off views | load back without error | `make handoff` on this run: 22 of 22 checks pass |
+The last column of each table says where a figure was read. Sign-off's
+figures and checks are in each level's `report.json` (`build/signoff/remora_slice/`
+and `build/signoff/remora_acc/`, with each tool's log beside it), and `signoff
+help checks` says what each check judges. The flow's own figures are in each
+level's logs and metrics (`build/remora_slice/base/logs/`,
+`build/remora_acc/logs/`). The floorplan checks, the own checks and flat timing
+log to `build/signoff/make_signoff/`. Where a row gives a count from the run's
+final databases, it was taken with a short OpenROAD query after the run and is
+not a figure that any check judges.
+
+### Function
+
+| target | limit | run of `724dad4` | read from |
+|---|---|---|---|
+| sustained throughput | 1000 lookups per 1000 cycles | 1000 | bench `+test=workload`, sign-off `bench` and `goals` of the top |
+| latency, accepted to presented | at most 16 cycles | 12 | the same run |
+| testbench, coverage, mutants | every run passes; sign-off bars | pass at both levels; top mutants 30/30 and 19/20, slice 29/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` of each level |
+| reset and scan | own checks pass | reset simulation of the RTL and both final netlists, scan shift through 8 and 36 chains | own checks `reset-sim`, `scan-shift` |
+
+### Size and floorplan
+
+| target | limit | run of `724dad4` | read from |
+|---|---|---|---|
+| slice outline | at most 21,600 um2 | 159.84 x 131.22 um (20,974 um2) | sign-off `placement`, `goals` of the slice |
+| top bounding box | at most 220,000 um2, W = 2H | 652.32 x 326.16 um (212,761 um2) | sign-off `placement`, `goals` of the top |
+| placed cells (no fill, decap or tap) | about 109,000 in the block, from 4 x 24,000 a slice and 13,000 for the top (Remora-ACC specification, Slice size and Top size) | slice 34,970, top 11,752, block 4 x 34,970 + 11,752 = 151,632 | sign-off `placed_cells` of each level |
+| cells as synthesized, buffers and ties aside | the same estimate | slice 25,349, top 5,054, block 106,450 | sign-off `size` of each level, `all_levels_cells` of the top |
+| macros | 12 a slice and 2 in the top, 50 in all (Remora-ACC specification, Memories) | a slice has 2 fakeram_256x128, 2 fakeram_256x64 and 8 fakeregfile_64x64 (6,086 um2), the top 2 fakeram_256x64: 4 x 12 + 2 = 50 | floorplan checks (12 slice macros, 2 queue macros), final databases |
+| utilization of the slice (cells, taps and macros over the core) | 52% | floorplan 50.3%, placement 50.4%, final 53.8% | flow logs (`2_4_floorplan_pdn.log`) and metrics (`3_5_place_dp.json`, `6_report.json`), sign-off `utilisation_pct` |
+| utilization of the top region (the same, within the fence) | 52% | floorplan 49.6%, placement 51.8%, final 53.7% (78.4% with decap) | queries of the floorplan and final databases, top floorplan check at placement |
+| channels between the slices | at most 12 um, no rows or cells | vertical 11.664 um, horizontal 11.916 um, no rows or cells | top floorplan check, `flow/remora_acc/outline.py` |
+| floorplans (pins, orientations, strips, channels) | the plan | both checks pass (54 and 56 items) | floorplan checks |
+| routing layers | slice M1 to M6, supply pins on M6; top signals M1 to M7, M8 and M9 power only, supply pins on M9 (Remora-ACC specification, Layers and power grid) | slice signal wire on M2 to M6, none above M6; top signal wire on M2 to M7, none above M7, supply mesh on M7 to M9; M1 carries pins and rails at both levels | sign-off `routing` (`top_layer`, `top_supply_layer`, wire by layer), `MIN_ROUTING_LAYER` and `MAX_ROUTING_LAYER` in `flow/remora_slice/config.mk` and `flow/remora_acc/config.mk`, `flow/scripts/pdn.tcl`, `flow/remora_acc/pdn.tcl` |
+
+The estimate of 109,000 cells counts the logic that synthesis makes, before
+the clock trees, hold repair and the top's repeaters, so the synthesized count
+(buffers and ties aside) is the one to set against it: 106,450. After
+placement the tree step and global route add 5,937 hold buffers and about
+1,400 clock tree cells to each slice, and the top holds 3,582 repeaters on the
+slices' ways and 1,437 port buffers (final databases).
+
+The slice reads 47.6% as synthesized, with its tie cells, in the first
+floorplan step, 50.3% at the end of the floorplan once its 5,975 flip-flops are
+scan flip-flops and 4,079 taps and end caps stand in the rows, and 50.4% after
+placement. The 3.4 points from placement to the
+end are 7,335 cells and 699 um2: 5,937 hold buffers (5,495 in the tree step and
+442 at global route, 433 um2 or 2.1 points), the clock tree with its 894
+buffers, 462 dummy loads, 15 delay buffers, 19 macro clock and feed buffers, 3
+driver copies, the clock port's buffer and one split (263 um2 or 1.3 points),
+and 3 slew repair buffers. Resizing, mostly the BUFx24 drive given to 23 clock
+buffers, adds 2 um2. The counts are from the flow's logs (`4_1_cts.log`, `5_1_grt.log`) and
+the placed and final databases.
+
+The top region is 34.29 x 131.22 um (4,500 um2), sized by the floorplan at 49%
+of its synthesized cells and its two macros. At the floorplan its members,
+macros and taps fill 49.6% of it, 51.8% after placement, and 53.7% at the end.
+The 569 cells added after placement, 87 um2, are 387 hold buffers, 164 clock
+tree cells (the trees of `clk` and `reg_clk`, the delay and tap buffers, the
+chain pieces that pass through the region and 53 dummy loads) and 18 repair
+cells.
+
+### Timing
+
+| target | limit | run of `724dad4` | read from |
+|---|---|---|---|
+| core clock | 1120 ps (893 MHz); `reg_clk` 10 ns | `clk` 1120 ps in func and 10 ns in shift at both levels, `reg_clk` 10 ns | `flow/sdc/remora_slice.sdc`, `flow/sdc/remora_acc.sdc`, sign-off `sdc` (`target/clk`) |
+| top port budgets, outside the block, from the registers' mean clock arrival | Remora-ACC specification, Timing budgets | descriptors 500 ps, results 450 ps, punt 560 ps, register port 5 ns on `reg_clk`, resets and crossings at most 1120 ps | `flow/sdc/remora_acc.sdc`, sign-off `sdc` and `constrained` of the top |
+| slice port budgets, outside the slice | from the top's | descriptor, table and reset inputs, every output and the chain ends 784 ps; `res_ready` and `punt_ready` 700 ps | `flow/sdc/remora_slice.sdc`, sign-off `sdc` of the slice |
+| slice setup and hold, extracted | no negative slack | setup +5.7 ps at SS (`res_ready`); hold +2.6 ps at FF (11 cells LVT to SLVT by the ECO stage, no wire changed) | sign-off `slack` of the slice, the ECO stage's `6_eco_vt.log` |
+| slice slew, capacitance, clock slew, port skew | Liberty; 60 ps; 56 ps | no pin over; 43.2 ps; 28.6 ps | sign-off `electrical`, `clocks` of the slice |
+| top setup and hold, extracted, port budgets | no negative slack | setup +34.5 ps at SS (`res1_ready` into slice 1); hold +8.3 ps func FF, +6.7 ps shift FF | sign-off `slack` of the top |
+| top slew, capacitance | Liberty | no pin over (worst 283.6 ps, 18.9 fF) | sign-off `electrical` of the top |
+| top clock slew, port skew | 60 ps; 56 ps | clock slew 34.9 ps; port skew 53.3 ps at SS (`u_gate_desc1`), 39.1 ps at TT, 34.7 ps at FF | sign-off `clocks` of the top |
+| clock slew with sign-off's parasitics, every clock pin | 60 ps in the slice; the top's reported only | slice worst 50.1 ps at SS; top 67.3 ps at SS | own check `clock-slew` |
+| flat timing across the levels | no negative slack | passes in both modes at both corners (func SS setup +12.9 ps, func FF hold +2.6 ps, shift SS hold +15.7 ps, shift FF hold +2.6 ps) | `make flat-timing`, its logs in `build/flat/logs/` |
+| SLVT share of the standard cells | at most 25% (`SLVT_LIMIT` in `scripts/own_checks.mk`) | slice 5.2% (1,824 of 34,970), top 13.1% (1,543 of 11,752) | own check `slvt-share` on the final databases |
+
+### Power and supply
+
+| target | limit | run of `724dad4` | read from |
+|---|---|---|---|
+| slice IR drop | at most 1% | 0.95% VDD, 0.91% VSS | sign-off `ir` of the slice |
+| top IR drop | at most 2% | 1.52% VDD, 1.26% VSS | sign-off `ir` of the top |
+| power at TT on the workload, an estimate | none | slice 73.2 mW, block 305.7 mW | sign-off `power` of each level |
+
+### Sign-off
+
+| target | limit | run of `724dad4` | read from |
+|---|---|---|---|
+| DRC, LVS | sign-off | clean at both levels, no router violation | sign-off `drc`, `lvs`, `routing` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `build/signoff/remora_slice/report.json` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `build/signoff/remora_acc/report.json` |
+| own checks | pass | pass: clock slew, reset simulation, scan shift, SLVT share, withdrawn macro | `build/signoff/make_signoff/signoff-own-checks.log` |
+| hand-off views | load back without error | `make handoff` on this run: 22 of 22 checks pass | `make handoff` in a second clone of `724dad4` (run record) |
 
 ## What is closed and what is open
 
@@ -57,6 +131,12 @@ The block is signed off: in the clean-checkout run of `724dad4`, `signoff`
 reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own checks
 pass, flat timing passes, and `make signoff` ends with exit status 0.
 `signoff/pending` is empty.
+
+The figures in this section are that run's, from the reports and logs named
+under Targets and results. Two are older: the 69.3 ps comes from the own
+clock-slew check of the clean-checkout run of `67e134c` (run record "make
+signoff from a clean checkout of commit 67e134c"), and the 0.46 ps from the
+sign-off of a scratch layout, which the run record cited beside it describes.
 
 Closed:
 
