@@ -113,7 +113,40 @@ cells.
 |---|---|---|---|
 | slice IR drop | at most 1% | 0.95% VDD, 0.91% VSS | sign-off `ir` of the slice |
 | top IR drop | at most 2% | 1.52% VDD, 1.26% VSS | sign-off `ir` of the top |
-| power at TT on the workload, an estimate | none | slice 73.2 mW, block 305.7 mW | sign-off `power` of each level |
+| power at TT on the workload, an estimate | none | slice 73.2 mW, block 305.7 mW (split below) | sign-off `power` of each level |
+
+Both power figures are estimates, because they rest on the abstract fakeram
+views of the SRAM macros. `signoff` sums each instance's power from its Liberty
+view on the activity of the bench's `+test=workload` run, with extracted
+parasitics at TT, the fakeram views included. It then adds to each macro
+instance the power that the specification assumes for it (Remora-ACC
+specification, Power: 3.0 mW a fakeram_256x128, 2.0 mW a fakeram_256x64 and
+1.2 mW a fakeregfile_64x64, 19.6 mW a slice and 4.0 mW in the top), which the
+sign-off limits of each level hold under `[power.macro_mw]`. The assumed power
+comes on top of what the views give, not in its place. At the top each slice
+counts with the total of the slice's own sign-off.
+
+| mW at TT on the workload | slice | top, own | block |
+|---|---|---|---|
+| SRAM macros, from their Liberty views | 49.59 | 5.06 | 203.40 |
+| SRAM macros, assumed power that sign-off adds | 19.60 | 4.00 | 82.40 |
+| logic and clock (clock, sequential, combinational) | 4.06 (2.25, 1.58, 0.23) | 3.71 (2.23, 1.09, 0.39) | 19.95 |
+| total | 73.25 | 12.77, or 305.75 with the four slices | 305.75 |
+
+Sign-off's `macro_power_mw` is the first two rows together: 69.19 mW in the
+slice, and 302.04 mW at the top, where it holds the four slices too. Its split
+by kind leaves the assumed power out. In the slice it gives internal 50.86,
+switching 1.16 and leakage 1.63 mW, 53.65 mW in all, and for the top's own
+instances 7.26, 1.18 and 0.33 mW. Of the slice's leakage, 1.55 mW comes from the
+macros' views and 0.08 mW from the standard cells. The split between views and
+assumed power was read from each sign-off's `power/instances.tsv` and the
+limits.
+
+The IR-drop analysis loads every instance with the same figures: the slice at
+73.25 mW (a state bank at 6.13 mW, of which 4.93 mW from its view), and the top
+at 305.75 mW, each slice a 73.25 mW macro over its supply pin shapes and each
+queue macro at 4.53 mW (`ir/VDD.log` of each sign-off). The drops above
+therefore include the assumed macro power.
 
 ### Sign-off
 
