@@ -23,7 +23,7 @@ results of slices 2 and 3             west edge, M4        y = 0.5 to 78.3 um, f
                                                            corner up
 descriptors of slices 0 and 1         notch's west face,   y = 263.3 to 325.7 um, at its north end
                                       M4
-descriptors of slices 2 and 3         notch's south face,  x = 398.3 to 460.7 um
+descriptors of slices 2 and 3         notch's south face,  x = 398.0 to 460.4 um
                                       M5
 scan chain ends of slices 0, 2, 3     south edge, M5       under the west strip and under slices 2
                                                            and 3
@@ -49,6 +49,21 @@ Clocks, resets and test
 ``clk`` is the 893 MHz core clock (1.120 ns) and ``reg_clk`` the 100 MHz
 register port clock. The two are asynchronous. In the shift mode both run at
 10 ns.
+
+``clk`` enters on the south edge under the top region (x = 368.6 um). A
+BUFx24 beside the port drives the top's register tree, which stays in the top
+region, and a buffer chain of its own to each slice and each of the nine port
+gates. A slice has its clock pin on its north edge, which faces the north strip
+in the upper row and the south strip in the lower row. Each chain runs from the
+top region along the strips to its pin, with a BUFx16f every 80 um, so no clock
+wire crosses a slice or a channel. ``reg_clk`` has a tree of its own in the top
+region. Port budgets gives where the block's registers see ``clk``.
+
+After release 1.1 the top's constraints limit the slew on clock paths to 60 ps
+(``set_max_transition 60 -clock_path``), as the slice's do, so the
+``remora_acc`` constraints of a later hand-off carry that limit. The block's
+tree then gets 60 um chain pieces in place of 80 um. No run of record has
+built that tree yet.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at
 any phase, alone or together. Each must stay low for at least 4 ``reg_clk``
@@ -86,8 +101,9 @@ boundary meets the budgets as stated. The tree step balances the top's
 registers and the four slices to that mean and trims each slice and port gate
 after legalization: the port gates to 8 ps after the registers' mean, the
 slices to 15 ps after it, each plus 2.3 ps for each 80 um piece of its clock
-chain. In that run every port budget passes (setup +34.5 ps, hold +6.7 ps) and
-the port registers stand within 53.3 ps of the mean at SS (limit 56 ps).
+chain (measured on 80 um pieces). In that run every port budget passes (setup
++34.5 ps, hold +6.7 ps) and the port registers stand within 53.3 ps of the mean
+at SS (limit 56 ps).
 
 =====================  ================================  =====================
 interface              delay outside the block           reference clock
@@ -116,13 +132,36 @@ Power
 -----
 
 The static IR drop limit of 3% of each rail is shared as 1% inside each slice
-and 2% in the top's grid, since the drops add. The mesh is sized with these SRAM
-power assumptions, 3.0 mW for each fakeram_256x128, 2.0 mW for each
-fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in each slice,
-4.0 mW in the top and 82.4 mW in all. On the workload (bench ``+test=workload``)
-sign-off puts the block at 305.7 mW at TT, each slice at 73.2 mW of it (the
-clean-checkout ``make signoff`` run of ``724dad4``); the SRAM macros' share
-rests on their typical-only Liberty views and is an estimate.
+and 2% in the top's grid, since the drops add. The mesh is sized with the SRAM
+power that the specification assumes, 3.0 mW for each fakeram_256x128, 2.0 mW
+for each fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in
+each slice, 4.0 mW in the top and 82.4 mW in all.
+
+In the clean-checkout ``make signoff`` run of ``724dad4`` sign-off puts the
+block at 305.7 mW at TT on the workload (bench ``+test=workload``), each slice
+at 73.2 mW of it. Both figures are estimates, because the SRAM macros have only
+abstract fakeram views. Sign-off takes each instance's power from its Liberty
+view on the workload's activity, the fakeram views included, and then adds the
+assumed power above to each macro instance. A macro therefore counts with its
+view's power plus the assumption:
+
+==========================================  =======  ========  =======
+mW at TT on the workload                    slice    top, own  block
+==========================================  =======  ========  =======
+SRAM macros, from their Liberty views       49.59    5.06      203.40
+SRAM macros, assumed power added            19.60    4.00      82.40
+logic and clock                             4.06     3.71      19.95
+total                                       73.25    12.77     305.75
+==========================================  =======  ========  =======
+
+Logic and clock is the clock, sequential and combinational power, 2.25, 1.58
+and 0.23 mW in a slice and 2.23, 1.09 and 0.39 mW in the top. Leakage is part
+of the rows above, 1.63 mW in a slice (1.55 mW of it from the macros' views)
+and 0.33 mW in the top's own cells and macros. The static IR analysis of each
+level loaded these totals, the assumed macro power included: 73.25 mW in the
+slice, and 305.75 mW in the top, where each slice enters the grid as a
+73.25 mW macro over its supply pin shapes. It read 0.95% of VDD and 0.91% of
+VSS in the slice, and 1.52% and 1.26% in the top.
 
 Hand-off views
 --------------
