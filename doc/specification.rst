@@ -247,9 +247,11 @@ per cycle with three entries to spare. When forwarding holds results back the
 store fills and ``desc_ready`` falls, while the pipeline itself keeps moving.
 
 In stage 12 the output register drives ``res_valid``, ``res_desc`` and
-``res_result``. ``res_ready`` is not registered. It drives the load enable of
-the output register and the read pointer of the store in the cycle in which it
-is sampled, so a single cycle with ready low holds a result for one cycle.
+``res_result``. ``res_ready`` is not registered. In the cycle in which it is
+sampled it enables the clock gate of the output register and advances the read
+pointer of the store, so a single cycle with ready low holds a result for one
+cycle. Up to release 1.1 it drove the register's load enable instead (Clocks,
+Changes after release 1.1).
 
 When a result with action 2 is transferred, the slice builds its punt record
 (Remora-ACC interface, Punt record) and writes it into the punt queue, which
@@ -257,7 +259,7 @@ holds 8 records. A record that finds the queue full is dropped, ``punt_drop``
 is high for one cycle, and the sequence number advances all the same.
 Forwarding never waits for the punt path. The queue sends each record as two
 64-bit beats, and ``punt_ready`` acts in the cycle in which it is sampled, like
-``res_ready``.
+``res_ready``, on the clock gate of the beat register.
 
 Top
 ---
@@ -379,11 +381,60 @@ clock        port         func period   shift period   domain
                                                        target
 ===========  ===========  ============  =============  ====================================
 
-The clock root of ``clk`` is placed in the top region, and the tree reaches the
-clock pin on the east edge of each slice through the channels. The two clocks
-are asynchronous in the func mode. Clock gating uses integrated clock-gating
-cells behind a wrapper module, and their test enable is driven by ``scan_en``,
-which keeps all flip-flops clocked during shift.
+The two clocks are asynchronous in the func mode. Clock gating uses integrated
+clock-gating cells behind a wrapper module (``clock_gate``), and their test
+enable is driven by ``scan_en``, which keeps all flip-flops clocked during
+shift.
+
+The clock root of ``clk`` is a BUFx24 beside the ``clk`` port, which stands on
+the south edge under the top region. The root drives the register tree, which
+the tree builder builds over the top region's registers alone, and a chain of
+BUFx16f to the clock pin of each slice and of each port gate. The two queue
+macros hang on the register tree, each through a buffer of its own fed like the
+nearest leaf buffer. A slice has its clock pin on its north edge, among its
+clock, reset and test pins, so the pin faces the north strip in the upper row
+(R0) and the south strip in the lower row (MX). Each chain follows the planned
+way of a top run from the top region along the strips to its pin, the upper
+row's by the arm strip, with a buffer every 80 um, so that no clock wire crosses
+a slice or a channel. Repeaters gives how the chains are balanced against the
+register tree. ``reg_clk`` enters on the south edge as well, and its tree stays
+in the top region.
+
+Inside a slice, a BUFx12 at the clock pin and one more every 40 um drive the
+wire to the root of the tree, which the tree builder builds with BUFx12. Each
+clock gate is moved to the middle of the registers that it clocks and given the
+ICGx4 drive. Each macro is clocked by a BUFx24 of its own at most 8 um from its
+clock pins, fed like the nearest leaf buffer, and through a BUFx12 midway when
+that leaf is more than 16 um away. A clock net with 8 or more buffer loads whose
+estimate passes 44 ps gets a copy of its driver for the farther half of its
+loads, because routing strings such loads one after another. Drivers of clock
+nets whose pins still read over 50 ps at the tree step, or 45 ps before global
+routing, get the BUFx24 drive. The slice's constraints limit the slew on clock
+paths to 60 ps (``set_max_transition 60 -clock_path``).
+
+Changes after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes below follow the clean-checkout ``make signoff`` run of ``724dad4``
+and are not in its layout. No run of record has measured them yet.
+
+- In the slice, the output store's result register (162 flip-flops) and the
+  punt queue's beat register (64 flip-flops) are clocked through clock gates
+  whose enables ``res_ready`` and ``punt_ready`` drive, in place of load
+  enables. A ready input then reaches a gate's enable and the pointer, count
+  and valid state behind it, and no longer the enable multiplexers of the wide
+  register.
+- In the top, the wide registers that load on an enable are clocked through
+  the same ``clock_gate`` wrapper, with ``scan_en`` as test enable: ROW0 to
+  ROW3 in the register block, the row read back in the table-write engine
+  (RDATA0 to RDATA3), the output and skid registers of the punt queue, and the
+  two record halves of the punt merge.
+- The top's constraints limit the slew on clock paths to 60 ps
+  (``set_max_transition 60 -clock_path``), as the slice's do. The top's tree
+  gets a repeater between the clock root and the register tree's root, a
+  buffer at the ``reg_clk`` port, chain pieces of 60 um in place of 80 um to
+  the slices and port gates, and copies of the driver on register-tree nets
+  with many buffer loads.
 
 Resets
 ------
@@ -468,10 +519,11 @@ north strip  0 to 1.2H             300.276 up   the upper row's buses, repeater 
 south strip  0 to 2H               0 to 25.920  the lower row's buses, repeater rows
 west strip   0 to 29.808           between      results turning to the west edge
 arm strip    361.152 to 1.2H       0.5H to H    the upper row's side buses going down
-top region   361.692 to 396.306    25.920 up    fenced rows at 52% with the register
-                                                target, table-write engine, punt
-                                                merge and its two macros, reset
-                                                synchronizers and clock root
+top region   361.692 to 395.982    25.920 to    fenced rows at about 52% with the
+                                   157.140      register target, table-write
+                                                engine, punt merge and its two
+                                                macros, reset synchronizers and the
+                                                register trees
 ===========  ====================  ===========  ======================================
 
 The outline follows from the slice and the strips: H = 2 × 131.22 + 11.88 +
@@ -517,7 +569,7 @@ unit                   cells  flip-flops    what the flip-flops hold
                                             the constant bits, and the round-robin state
 ``u_reg_target``         588  168           the registered request on ``reg_clk``, its
                                             two synchronizers and the read data
-resets, gates, glue       101   26           four reset synchronizers, nine port gates
+resets, gates, glue      101  26            four reset synchronizers, nine port gates
 =====================  =====  ============  ==========================================
 
 The function needs no more. The 256-record punt queue, the only large store of
@@ -530,10 +582,14 @@ does not use. Placement adds the repeaters of the slices' runs (about 3,700
 BUFx12f in acc_31), which serve wiring, not function, and are counted apart.
 
 The top's own logic came to about 5,700 cells and 2,225 um² with its two
-fakeram_256x64. At 52% the fenced region is 34.6 um wide beside ``u_slice3``
-and as tall as a slice. The rest of the quadrant under the notch holds no logic
-except the repeaters on the descriptor path of slices 2 and 3. It carries
-routing and the power grid, and its rows hold only fill and decap.
+fakeram_256x64. The floorplan sizes the fenced region at 49% of the top's
+synthesized cells and its macros, because the repair buffers that placement
+leaves in it join it, and the clock trees and hold buffers come on top. In the
+clean-checkout ``make signoff`` run of ``724dad4`` that gave 34.29 um beside
+``u_slice3``, as tall as a slice (4,500 um²), at 51.8% after placement and 53.7%
+at the end. The rest of the quadrant under the notch holds no logic except the
+repeaters on the descriptor path of slices 2 and 3. It carries routing and the
+power grid, and its rows hold only fill and decap.
 
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
@@ -544,19 +600,21 @@ and global routing gives them no capacity for top signals, so no slice signal
 enters them. No top signal wire crosses a slice: the slices close M1 to M6
 over themselves, and global routing gives M7 over them no capacity.
 
-The strips are sized at their busiest section, the north strip over the east
-end of ``u_slice1``, beside the arm strip. Every east-bound net of both upper
-slices passes there, and slice 1's descriptors enter: two descriptor buses
-(2 × 130), two punt buses (2 × 68), two readback buses (2 × 33), the table
-broadcast to each slice (2 × 33), slice 1's 16 chain ends and the branches of
-the clock-free controls, about 550 nets. M4 and M6 give 20.8 and 15.6 tracks
-per um, 36.5 in all. Kept to 60% of them, with M2 left to the repeater rows and
-short hops, the section needs 550 / (0.6 × 36.5) = 25.1 um, so the north and
-south strips are 25.92 um (96 rows) and run at 58% there. The south strip
-beside the top region carries the same buses of the lower row. The arm strip
-carries the upper row's side buses and slice 1's chain ends down, about 290
-nets on M3, M5 and M7 (64.2 tracks per um), and needs 7.5 um at 60%; it is as
-wide as 1.2H leaves it, 30.24 um.
+The strips are sized at their busiest section, the north strip over the east end
+of ``u_slice1``, beside the arm strip. Every east-bound net of both upper slices
+passes there, and slice 1's descriptors enter: two descriptor buses (2 × 130),
+two punt buses (2 × 68), two readback buses (2 × 33), the table broadcast to
+each slice (2 × 33), slice 1's 16 chain ends and the branches of the clock-free
+controls, about 550 nets. M4 and M6 give 20.8 and 15.6 tracks per um, 36.5 in
+all. Kept to 60% of them, with M2 left to the repeater rows and short hops, the
+section needs 550 / (0.6 × 36.5) = 25.1 um, so the north and south strips are
+25.92 um (96 rows) and run at 58% there. The north strip is 25.88 um wide as
+built (top floorplan check of the clean-checkout ``make signoff`` run of
+``724dad4``), because the upper slices' y position falls on the M4 pitch. The
+south strip beside the top region carries the same buses of the lower row. The
+arm strip carries the upper row's side buses and slice 1's chain ends down,
+about 290 nets on M3, M5 and M7 (64.2 tracks per um), and needs 7.5 um at 60%;
+it is as wide as 1.2H leaves it, 30.24 um.
 
 Repeaters
 ~~~~~~~~~
@@ -577,40 +635,42 @@ of M6 or M7, whatever drives it. A piece of 110 um stays within the limit on
 any layer that the router picks, M2 included, with about 15% to spare, and the
 pieces are short enough that no leg down the arm strip needs a layer rule.
 
-The tree builder builds the register tree of the top region alone. Each
-slice's clock pin and each port gate's clock pin gets a chain of its own along
-the same way, a BUFx16f every 80 um, fed from the clock port's net, so that no
-clock wire passes over a slice. The port budgets count from the mean clock
-arrival over every register of the block, and the slices hold 96% of them, so
-the tree balances to the slices. A slice's registers are clocked at its pin's
-arrival plus their mean latency inside the slice, which its views give (302 ps
-at SS for run 30). The slices are first padded with BUFx4 at their clock pins
-to within 10 ps of the latest, so that every slice's ports count from the same
-arrival; then the register tree gets BUFx4 delay buffers ahead of its root
+The tree builder builds the register tree of the top region alone. Each slice's
+clock pin and each port gate's clock pin gets a chain of its own along the same
+way, a BUFx16f every 80 um, fed from the clock root, a BUFx24 beside the clock
+port, so that no clock wire passes over a slice. The port budgets count from the
+mean clock arrival over every register of the block, and the slices hold 96% of
+them, so the tree balances to the slices. A slice's registers are clocked at its
+pin's arrival plus their mean latency inside the slice, which its views give
+(302 ps at SS for run 30). The slices are first padded with BUFx4 at their clock
+pins to within 10 ps of the latest, so that every slice's ports count from the
+same arrival; then the register tree gets BUFx4 delay buffers ahead of its root
 until its mean is within 12 ps of the slices' mean, the last one only if it
-brings the registers nearer. Each port gate's chain starts at the delay
-buffer's net whose arrival brings the gate nearest that mean, through a BUFx4
-of its own at that tap, so that the gates do not slow the delay buffers
-(run record "Clock balance of the top against the slices"). Last, the tree is
-legalized and measured again, and each slice or gate that is clocked more than
-2 ps ahead of its target gets buffers in front of its clock pin, one at a time:
-each step tries one of each size from BUFx2 to BUFx12f and keeps the one that
-brings the pin nearest the target, if any does (run record "Clock trim after
+brings the registers nearer. Each port gate's chain starts at the delay buffer's
+net whose arrival brings the gate nearest that mean, through a BUFx4 of its own
+at that tap, so that the gates do not slow the delay buffers (run record "Clock
+balance of the top against the slices"). Last, the tree is legalized and
+measured again, and each slice or gate that is clocked more than 2 ps ahead of
+its target gets buffers in front of its clock pin, one at a time: each step
+tries one of each size from BUFx2 to BUFx12f and keeps the one that brings the
+pin nearest the target, if any does (run record "Clock trim after
 legalization"). The target is the registers' mean plus 2.3 ps for each 80 um
 piece of the sink's chain (routing ran the chains faster than the estimate),
 plus 8 ps for a port gate (the middle of the port-skew window, which sign-off
 judges on the early, derated arrival) or 15 ps for a slice (in the clean run of
-``8dc8f8e`` the flat mean stood 37 ps ahead of the top's registers, and a
-slice at the mean missed its ready input's setup).
+``8dc8f8e`` the flat mean stood 37 ps ahead of the top's registers, and a slice
+at the mean missed its ready input's setup).
 
 Pins
 ~~~~
 
-Every signal pin of a slice is on its north edge, on M5, grouped west to east:
-results (162 pins over x = 1.0 to 46.4 um), clock, reset and test (20, to
-54.4 um), punt, table and readback (134, to 102.3 um), and descriptors (130,
-105.5 to 158.9 um). In the top the upper row stands R0 and the lower row MX, so
-each slice's pins face the strip along its die edge.
+Every signal pin of a slice is on its north edge, on M5, grouped west to east in
+stretches: results (162 pins within x = 1.0 to 46.4 um), clock, reset and test
+(20, to 54.4 um), punt, table and readback (134, to 102.3 um), and descriptors
+(130, 105.5 to 158.9 um). The pin placer packs each group inside its stretch,
+and in the clean-checkout ``make signoff`` run of ``724dad4`` the clock pin
+stands at x = 52.7 um. In the top the upper row stands R0 and the lower row MX,
+so each slice's pins face the strip along its die edge.
 
 The block's ports stand 0.24 um apart. Each group is in the order of the slice
 pins that it reaches, so that the runs of a group turn as nested L shapes.
@@ -755,9 +815,11 @@ ECOs on its routed database, and the RTL changes only for a fault that a test
 shows.
 
 The sizes above were estimates. Synthesis gave 26,904 cells for a slice, and the
-outline that follows from it at 52% is 159.84 × 131.22 um (50.4% at placement).
-That sets H = 286.74 um and W = 573.48 um. The L covers 131,552 um² of the
-164,440 um² bounding box, and the notch 32,888 um². The top's fenced region runs
-from x = 344.088 to 378.810 um and from y = 6.210 to 137.160 um, 4,547 um² at
-49.8% after placement. The macro timing still rests on the typical-only SRAM
-views, so every figure that contains a macro path is an estimate.
+outline that follows from it at 52% is 159.84 × 131.22 um (50.4% at placement
+and 53.8% at the end in the clean-checkout ``make signoff`` run of ``724dad4``).
+With the strips of the second floorplan revision that sets H = 326.16 um and W =
+652.32 um. The L covers 170,209 um² of the 212,761 um² bounding box, and the
+notch 42,552 um². The top's fenced region runs from x = 361.692 to 395.982 um
+and from y = 25.920 to 157.140 um, 4,500 um² at 51.8% after placement in that
+run. The macro timing still rests on the typical-only SRAM views, so every
+figure that contains a macro path is an estimate.
