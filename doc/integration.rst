@@ -34,7 +34,9 @@ punt, register port
 ====================================  ===================  ==========================================
 
 Each group is ordered by the slice pins that it reaches, so that the block's
-wires of a group do not cross. The supply pins of the block are its M9 straps.
+wires of a group do not cross. The positions, and the clock port's below, are
+those of the layout that the clean-checkout ``make signoff`` run of ``724dad4``
+built. The supply pins of the block are its M9 straps.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power mesh, a strap
 of each supply every 5.4 um on both layers, which the chip feeds from bumps
