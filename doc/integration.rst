@@ -154,12 +154,12 @@ SRAM macros, from their Liberty views       49.59    5.06      203.40
 SRAM macros, assumed power added            19.60    4.00      82.40
 logic and clock                             4.06     3.71      19.95
 total                                       73.25    12.77     305.75
+leakage, within the rows above              1.63     0.33      6.84
 ==========================================  =======  ========  =======
 
 Logic and clock is the clock, sequential and combinational power, 2.25, 1.58
-and 0.23 mW in a slice and 2.23, 1.09 and 0.39 mW in the top. Leakage is part
-of the rows above, 1.63 mW in a slice (1.55 mW of it from the macros' views)
-and 0.33 mW in the top's own cells and macros. The static IR analysis of each
+and 0.23 mW in a slice and 2.23, 1.09 and 0.39 mW in the top. Of the slice's
+leakage, 1.55 mW comes from the macros' views. The static IR analysis of each
 level loaded these totals, the assumed macro power included: 73.25 mW in the
 slice, and 305.75 mW in the top, where each slice enters the grid as a
 73.25 mW macro over its supply pin shapes. It read 0.95% of VDD and 0.91% of

@@ -30,15 +30,15 @@ picture from before the stage is the same, and `make slice-image` copies it at
 
 ![Routed slice of the same run, as signed off](doc/images/remora_slice_routed.png)
 
-The last column of each table says where a figure was read. Sign-off's
-figures and checks are in each level's `report.json` (`build/signoff/remora_slice/`
-and `build/signoff/remora_acc/`, with each tool's log beside it), and `signoff
-help checks` says what each check judges. The flow's own figures are in each
-level's logs and metrics (`build/remora_slice/base/logs/`,
-`build/remora_acc/logs/`). The floorplan checks, the own checks and flat timing
-log to `build/signoff/make_signoff/`. Where a row gives a count from the run's
-final databases, it was taken with a short OpenROAD query after the run and is
-not a figure that any check judges.
+The last column of each table says where a figure was read. Sign-off's figures
+and checks are in each level's `report.json` (`build/signoff/remora_slice/` and
+`build/signoff/remora_acc/`, with each tool's log beside it), and `signoff help
+checks` says what each check judges. The flow's own figures are in each level's
+logs and metrics (`build/remora_slice/base/logs/`, `build/remora_acc/logs/`).
+The floorplan checks, the own checks and flat timing log to
+`build/signoff/make_signoff/`. Where a row gives a count from the run's final
+databases, it was taken with a short OpenROAD query after the run and is not a
+figure that any check judges.
 
 ### Function
 
@@ -64,24 +64,24 @@ not a figure that any check judges.
 | floorplans (pins, orientations, strips, channels) | the plan | both checks pass (54 and 56 items) | floorplan checks |
 | routing layers | slice M1 to M6, supply pins on M6; top signals M1 to M7, M8 and M9 power only, supply pins on M9 (Remora-ACC specification, Layers and power grid) | slice signal wire on M2 to M6, none above M6; top signal wire on M2 to M7, none above M7, supply mesh on M7 to M9; M1 carries pins and rails at both levels | sign-off `routing` (`top_layer`, `top_supply_layer`, wire by layer), `MIN_ROUTING_LAYER` and `MAX_ROUTING_LAYER` in `flow/remora_slice/config.mk` and `flow/remora_acc/config.mk`, `flow/scripts/pdn.tcl`, `flow/remora_acc/pdn.tcl` |
 
-The estimate of 109,000 cells counts the logic that synthesis makes, before
-the clock trees, hold repair and the top's repeaters, so the synthesized count
-(buffers and ties aside) is the one to set against it: 106,450. After
-placement the tree step and global route add 5,937 hold buffers and about
-1,400 clock tree cells to each slice, and the top holds 3,582 repeaters on the
-slices' ways and 1,437 port buffers (final databases).
+The estimate of 109,000 cells counts the logic that synthesis makes, before the
+clock trees, hold repair and the top's repeaters, so the synthesized count
+(buffers and ties aside) is the one to set against it: 106,450. After placement
+the tree step and global route add 5,937 hold buffers and about 1,400 clock tree
+cells to each slice, and the top holds 3,582 repeaters on the slices' ways and
+1,437 port buffers (final databases).
 
-The slice reads 47.6% as synthesized, with its tie cells, in the first
-floorplan step, 50.3% at the end of the floorplan once its 5,975 flip-flops are
-scan flip-flops and 4,079 taps and end caps stand in the rows, and 50.4% after
-placement. The 3.4 points from placement to the
-end are 7,335 cells and 699 um2: 5,937 hold buffers (5,495 in the tree step and
-442 at global route, 433 um2 or 2.1 points), the clock tree with its 894
-buffers, 462 dummy loads, 15 delay buffers, 19 macro clock and feed buffers, 3
-driver copies, the clock port's buffer and one split (263 um2 or 1.3 points),
-and 3 slew repair buffers. Resizing, mostly the BUFx24 drive given to 23 clock
-buffers, adds 2 um2. The counts are from the flow's logs (`4_1_cts.log`, `5_1_grt.log`) and
-the placed and final databases.
+The slice reads 47.6% as synthesized, with its tie cells, in the first floorplan
+step, 50.3% at the end of the floorplan once its 5,975 flip-flops are scan
+flip-flops and 4,079 taps and end caps stand in the rows, and 50.4% after
+placement. The 3.4 points from placement to the end are 7,335 cells and 699 um2:
+5,937 hold buffers (5,495 in the tree step and 442 at global route, 433 um2 or
+2.1 points), the clock tree with its 894 buffers, 462 dummy loads, 15 delay
+buffers, 19 macro clock and feed buffers, 3 driver copies, the clock port's
+buffer and one split (263 um2 or 1.3 points), and 3 slew repair buffers.
+Resizing, mostly the BUFx24 drive given to 23 clock buffers, adds 2 um2. The
+counts are from the flow's logs (`4_1_cts.log`, `5_1_grt.log`) and the placed
+and final databases.
 
 The top region is 34.29 x 131.22 um (4,500 um2), sized by the floorplan at 49%
 of its synthesized cells and its two macros. At the floorplan its members,
@@ -132,15 +132,14 @@ counts with the total of the slice's own sign-off.
 | SRAM macros, assumed power that sign-off adds | 19.60 | 4.00 | 82.40 |
 | logic and clock (clock, sequential, combinational) | 4.06 (2.25, 1.58, 0.23) | 3.71 (2.23, 1.09, 0.39) | 19.95 |
 | total | 73.25 | 12.77, or 305.75 with the four slices | 305.75 |
+| leakage, within the rows above | 1.63 (1.55 of it in the macros' views) | 0.33 | 6.84 |
 
 Sign-off's `macro_power_mw` is the first two rows together: 69.19 mW in the
 slice, and 302.04 mW at the top, where it holds the four slices too. Its split
 by kind leaves the assumed power out. In the slice it gives internal 50.86,
 switching 1.16 and leakage 1.63 mW, 53.65 mW in all, and for the top's own
-instances 7.26, 1.18 and 0.33 mW. Of the slice's leakage, 1.55 mW comes from the
-macros' views and 0.08 mW from the standard cells. The split between views and
-assumed power was read from each sign-off's `power/instances.tsv` and the
-limits.
+instances 7.26, 1.18 and 0.33 mW. The split between views and assumed power
+was read from each sign-off's `power/instances.tsv` and the limits.
 
 The IR-drop analysis loads every instance with the same figures: the slice at
 73.25 mW (a state bank at 6.13 mW, of which 4.93 mW from its view), and the top
@@ -169,7 +168,7 @@ The figures in this section are that run's, from the reports and logs named
 under Targets and results. Two are older: the 69.3 ps comes from the own
 clock-slew check of the clean-checkout run of `67e134c` (run record "make
 signoff from a clean checkout of commit 67e134c"), and the 0.46 ps from the
-sign-off of a scratch layout, which the run record cited beside it describes.
+sign-off of a scratch layout that the run record cited beside it describes.
 
 Closed:
 
