@@ -396,9 +396,9 @@ clock, reset and test pins, so the pin faces the north strip in the upper row
 (R0) and the south strip in the lower row (MX). Each chain follows the planned
 way of a top run from the top region along the strips to its pin, the upper
 row's by the arm strip, with a buffer every 80 um, so that no clock wire crosses
-a slice or a channel. Repeaters gives how the chains are balanced against the
-register tree. ``reg_clk`` enters on the south edge as well, and its tree stays
-in the top region.
+a slice or a channel. The balance of the chains against the register tree is
+given under Repeaters. ``reg_clk`` enters on the south edge as well, and its
+tree stays in the top region.
 
 Inside a slice, a BUFx12 at the clock pin and one more every 40 um drive the
 wire to the root of the tree, which the tree builder builds with BUFx12. Each
