@@ -1,6 +1,7 @@
 module punt_fifo (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         record_valid,
   input  logic [127:0] record_data,
   output logic         record_ready,
@@ -20,6 +21,8 @@ module punt_fifo (
   logic [127:0] skid_data;
   logic         output_free;
   logic         output_load;
+  logic         output_clock;
+  logic         skid_clock;
   logic         memory_enable;
   logic [7:0]   memory_address;
   logic [127:0] memory_read_data;
@@ -99,13 +102,26 @@ module punt_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      punt_data <= skid_valid ? skid_data : memory_read_data;
-    end
-    if (landing) begin
-      skid_data <= memory_read_data;
-    end
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (landing),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    punt_data <= skid_valid ? skid_data : memory_read_data;
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= memory_read_data;
   end
 
   always_ff @(posedge clk) begin

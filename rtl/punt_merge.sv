@@ -1,6 +1,7 @@
 module punt_merge (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             port_open,
   input  logic [3:0]       slice_punt_valid,
   input  logic [3:0][63:0] slice_punt_data,
@@ -20,6 +21,10 @@ module punt_merge (
   logic [63:0] beat_data;
   logic [1:0]  priority_base;
   logic [3:0]  pick;
+  logic        first_clock;
+  logic        second_clock;
+  logic [63:0] first_beat;
+  logic [63:0] second_beat;
 
   // the grant is one-hot, so the beat multiplexer needs no decoder
   assign grant_index = {grant[3] | grant[2], grant[3] | grant[1]};
@@ -78,14 +83,29 @@ module punt_merge (
   // upper bit, which only takes 0 and 1, and bits 63:56 and 127:112 are 0), so the record takes them as constants
   // and leaves those slice pins unread. Read from the pins, the constant nets ran from the slices to
   // the merge without a repeater, and sign-off read up to 1.332 ns of slew on them.
-  always_ff @(posedge clk) begin
-    if (take & ~in_record) begin
-      record_data[63:0] <= {9'd0, beat_data[54:40], grant_index, beat_data[37:0]};
-    end
-    if (take & in_record) begin
-      record_data[127:64] <= {9'd0, beat_data[54:0]};
-    end
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (take & ~in_record),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (take & in_record),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_beat <= {9'd0, beat_data[54:40], grant_index, beat_data[37:0]};
   end
+
+  always_ff @(posedge second_clock) begin
+    second_beat <= {9'd0, beat_data[54:0]};
+  end
+
+  assign record_data = {second_beat, first_beat};
 
   always_ff @(posedge clk) begin
     if (!reset && take) begin

@@ -302,6 +302,7 @@ module remora_acc (
   top_registers u_registers (
     .clk               (clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -322,6 +323,7 @@ module remora_acc (
   table_engine u_table_engine (
     .clk               (clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_operation (command_operation),
     .command_table     (command_table),
@@ -340,6 +342,7 @@ module remora_acc (
   punt_merge u_punt_merge (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .port_open        (punt_open),
     .slice_punt_valid (slice_punt_valid),
     .slice_punt_data  (slice_punt_data),
@@ -353,6 +356,7 @@ module remora_acc (
   punt_fifo u_punt_fifo (
     .clk          (clk),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record_data  (record_data),
     .record_ready (record_ready),

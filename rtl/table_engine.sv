@@ -1,6 +1,7 @@
 module table_engine (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             command_valid,
   input  logic [1:0]       command_operation,
   input  logic [2:0]       command_table,
@@ -26,6 +27,7 @@ module table_engine (
   logic [3:0]      answer_taken;
   logic            read_taken;
   logic [31:0]     read_word;
+  logic            read_clock;
 
   // operation beats
   always_ff @(posedge clk) begin
@@ -99,10 +101,18 @@ module table_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read row, on a clock that a taken word or the reset opens
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset | read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (reset) begin
       read_row <= '0;
-    end else if (read_taken) begin
+    end else begin
       read_row <= {read_word, read_row[127:32]};
     end
   end

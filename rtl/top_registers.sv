@@ -1,6 +1,7 @@
 module top_registers (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
   input  logic           access_valid,
   input  logic           access_write,
   input  logic [15:0]    access_address,
@@ -46,6 +47,7 @@ module top_registers (
   logic             mask_written;
   logic [3:0]       row_written;
   logic [3:0][31:0] row;
+  logic [3:0]       row_write;
   logic [3:0]       drop_pulse;
   logic [3:0][31:0] drop_count;
 
@@ -103,7 +105,6 @@ module top_registers (
       command_table <= '0;
       command_index <= '0;
       command_mask <= '0;
-      row <= '0;
       address_written <= 1'b0;
       mask_written <= 1'b0;
       row_written <= '0;
@@ -123,12 +124,32 @@ module top_registers (
         mask_written <= 1'b1;
       end
       for (int word = 0; word < 4; word++) begin
-        if (register_write & (access_address == ADDRESS_ROW0 + 16'(word))) begin
-          row[word] <= access_write_data;
+        if (row_write[word]) begin
           row_written[word] <= 1'b1;
         end
       end
     end
+  end
+
+  // row words, each on a clock that its write or the reset opens
+  for (genvar word = 0; word < 4; word++) begin : g_row
+    logic        row_clock;
+    logic [31:0] value;
+
+    assign row_write[word] = register_write & (access_address == ADDRESS_ROW0 + 16'(word));
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (reset | row_write[word]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      value <= reset ? 32'd0 : access_write_data;
+    end
+
+    assign row[word] = value;
   end
 
   // drop counters

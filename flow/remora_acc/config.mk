@@ -18,8 +18,8 @@ SLICE_FAST_LIBS ?= $(wildcard $(SLICE_VIEWS)/remora_slice_fast.lib)
 
 # sources
 RTL_DIR ?= $(REMORA_ROOT)/rtl
-TOP_UNITS = remora_acc reset_control reset_sync sync_2ff port_gate reg_target top_registers table_engine punt_merge \
-  punt_fifo mem_256x64
+TOP_UNITS = remora_acc reset_control reset_sync sync_2ff port_gate clock_gate reg_target top_registers table_engine \
+  punt_merge punt_fifo mem_256x64
 export VERILOG_FILES ?= $(foreach unit,$(TOP_UNITS),$(RTL_DIR)/$(unit).sv) \
   $(if $(SLICE_LIBS),,$(WORK_HOME)/remora_slice_ports.sv)
 export SDC_FILE = $(REMORA_FLOW)/sdc/remora_acc.sdc

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 eval [exec python3 $::env(ACC_DIR)/outline.py tcl]
 
-# register tree root, the one buffer on the clock port's net
+# register tree root
 set split [[$block findBTerm clk] getNet]
 set roots {}
 foreach iterm [$split getITerms] {
@@ -10,8 +10,35 @@ foreach iterm [$split getITerms] {
     lappend roots [$iterm getInst]
   }
 }
-if {[llength $roots] != 1} {
-  error "cts: expected one register tree root on [$split getName], found [llength $roots]"
+if {[llength $roots] == 0} {
+  error "cts: no register tree root on [$split getName]"
+}
+
+# The tree builder gives the clock gates a tree of their own beside the registers' and balances the two from the
+# clock port's net, so that net has two roots. One BUFx24 between them joins them, and the steps below treat it as
+# the register tree's root.
+if {[llength $roots] > 1} {
+  set join_x 0
+  set join_y 0
+  foreach root $roots {
+    lassign [$root getLocation] x y
+    incr join_x $x
+    incr join_y $y
+  }
+  set join_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_join]
+  $join_buffer setLocation [expr {$join_x / [llength $roots]}] [expr {$join_y / [llength $roots]}]
+  $join_buffer setPlacementStatus PLACED
+  set joined [odb::dbNet_create $block clknet_join]
+  $joined setSigType CLOCK
+  foreach root $roots {
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $joined
+  }
+  [$join_buffer findITerm A] connect $split
+  [$join_buffer findITerm Y] connect $joined
+  puts "cts: [join [lmap root $roots {$root getName}] { and }] joined behind clkbuf_join"
+  set roots [list $join_buffer]
 }
 set register_root [lindex $roots 0]
 
@@ -29,10 +56,45 @@ $split setSigType CLOCK
 [$clock_root findITerm Y] connect $split
 $root_input connect $split
 
+# repeaters on the root's wire
+# The root's net ran 84 um from the clock port to the register tree's root, where the slices' chains start too, and
+# sign-off's extraction of the clean-checkout run of 724dad4 read 62.9 ps of slew at SS at its five loads. A
+# BUFx24 every root_piece um brings each piece under the 60 ps clock-path limit. Registers, slices and gates all
+# hang behind them, so the balance below is not moved.
+set root_piece 45.0
+lassign [[$clock_root findITerm Y] getAvgXY] found from_x from_y
+lassign [$root_input getAvgXY] found to_x to_y
+set root_length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+set root_pieces [expr {max(1, int(ceil($root_length / $root_piece)))}]
+for {set piece 1} {$piece < $root_pieces} {incr piece} {
+  set fraction [expr {double($piece) / $root_pieces}]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_root_$piece]
+  $repeater setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+    [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+  $repeater setPlacementStatus PLACED
+  $root_input disconnect
+  [$repeater findITerm A] connect $split
+  set split [odb::dbNet_create $block clknet_root_$piece]
+  $split setSigType CLOCK
+  [$repeater findITerm Y] connect $split
+  $root_input connect $split
+}
+puts [format "cts: %d repeaters on the %.1f um from the clock root to the register tree" [expr {$root_pieces - 1}] \
+  $root_length]
+
+# reg_clk port buffer
+# The tree builder's root buffer of reg_clk stands among its registers, 55 um from the port in the run of
+# 724dad4, and the port's driver, a BUFx2, reached it with 62.2 ps of slew at SS in sign-off's extraction.
+source [file join [file dirname [info script]] .. scripts clock_tree.tcl]
+lassign [buffer_clock_port reg_clk reg_port BUFx12_ASAP7_75t_L 40.0] stages length
+puts [format "cts: %d buffers on the %.1f um from the reg_clk port to its root" $stages $length]
+
 # clock of the slices and the port gates
 # Each slice's clock pin faces its strip, and each port gate stands beside its ports. Each pin gets a chain of its
-# own along the planned way (ways.tcl) from the register tree's root, a BUFx16f every 80 um. The slices' chains
-# are fed from the clock root's net, the gates' behind the register tree's delay buffers (below).
+# own along the planned way (ways.tcl) from the register tree's root, a BUFx16f every 60 um at most. The slices'
+# chains are fed from the clock root's net, the gates' behind the register tree's delay buffers (below). With
+# pieces of up to 80 um, sign-off's extraction of the clean-checkout run of 724dad4 read up to 64.7 ps of slew at
+# SS at the far end of the longest (76.7 um on slice 0's chain).
 source $::env(ACC_DIR)/ways.tcl
 proc clock_buffer {name feed x y} {
   set block [ord::get_db_block]
@@ -46,7 +108,8 @@ proc clock_buffer {name feed x y} {
   [$buffer findITerm Y] connect $net
   return $net
 }
-set clock_piece 80.0
+set clock_piece 60.0
+set ::chain_length [dict create]
 lassign [centre_of [$register_root findITerm A]] root_x root_y
 proc clock_chain {sink pin feed root_x root_y piece} {
   upvar outline outline
@@ -71,6 +134,7 @@ proc clock_chain {sink pin feed root_x root_y piece} {
     set net [clock_buffer clkbuf_${sink}_$stage $net {*}[lrange $found 0 1]]
   }
   $pin connect $net
+  dict set ::chain_length $sink $length
   puts [format "cts: %s clock by a way of %.1f um, %d buffers" $sink $length $count]
 }
 
@@ -148,6 +212,39 @@ foreach {inst_name pin_name} $::queue_clock_pins {
     [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
   incr added
 }
+global_connect
+
+# register tree nets that fan out to many buffers
+# In the clean-checkout run of 724dad4 the tree builder's clknet_2_0_0_clk drove 17 leaf buffers over 62 um and
+# clknet_2_3_0_clk 14 over 46 um (half-perimeter of the loads), and sign-off's extraction read up to 67.3 ps of
+# slew at SS at their far leaves. A net with copy_loads or more buffer loads over copy_spread um gets a copy of its
+# driver for the farther half of them (copy_clock_driver), as in the slice. The copies come before the balance.
+set copy_loads 10
+set copy_spread 40.0
+set copied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set found [clock_net_buffers $net]
+  if {[llength $found] == 0 || [llength [lindex $found 1]] < $copy_loads} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [lindex $found 1] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$spread >= $copy_spread} {
+    copy_clock_driver {*}$found $copied
+    incr copied
+  }
+}
+puts "cts: $copied clock drivers copied"
 global_connect
 
 # slices against the registers
@@ -431,7 +528,8 @@ foreach slice $slices {
 # sign-off's parasitics) measured:
 # - A chain's 80 um pieces ran 2.3 ps each faster routed than this step's placement estimate (mean over the 13
 #   chains, from the trim to the routed layout; routed R about 14 ohm/um against M5's 19 in the estimate), so a
-#   sink's target is later by that much for each piece of its chain.
+#   sink's target is later by 2.3 ps for each 80 um of its chain's way. The gain is taken per length since it comes
+#   from the wire's resistance; with pieces of 60 um it is not yet measured.
 # - Sign-off judges a port register's clock by its early arrival, 5% derated (res0's gate: 695 ps nominal, 652.9 ps
 #   judged, against a mean of 728.4 ps), so a port gate that stands at the mean is judged about 43 ps early against
 #   the 56 ps limit, and one 27 ps late about as far the other way. The gates aim 8 ps after the mean, the middle of
@@ -442,7 +540,7 @@ foreach slice $slices {
 #   setup at res1_ready by 23.7 ps at the top; acc_37, whose slices stood 10 to 23 ps after the mean, passed both.
 #   The slices' outputs had 100 to 200 ps of setup in hand at the tree step, and the top's hold repair below sees
 #   the later slice clock on their inputs.
-set chain_piece_gain 2.3
+set chain_gain_per_um [expr {2.3 / 80.0}]
 set gate_offset 8.0
 set slice_offset 15.0
 detailed_placement
@@ -471,7 +569,7 @@ proc chain_pieces {name} {
 set trim_masters {BUFx2 BUFx4 BUFx6f}
 # A buffer in front of the pin adds 20 ps at least, so a sink less than about 10 ps ahead of its target takes
 # none (u_gate_desc1 stood 11.9 ps ahead in acc_38's and acc_39's trees). The finer step is the chain's last
-# piece: a weaker drive into its wire of up to 80 um adds a few ps at a time. Each size is kept only if every pin
+# piece: a weaker drive into its wire of up to 60 um adds a few ps at a time. Each size is kept only if every pin
 # that the piece drives, through a trim buffer or not, stays within 55 ps of slew at the slow corner in this
 # estimate (the clock-pin limit is 60 ps at the typical corner, and the top's routed clock pins read 38.2 ps at
 # most in the clean run of 8dc8f8e). In acc_39's tree u_gate_desc1's last piece gave 743.0 ps and 40.0 ps of slew
@@ -526,7 +624,7 @@ foreach slice $slices {
 lappend sinks {*}$gate_pins
 set targets [dict create]
 foreach {name pin} $sinks {
-  set target [expr {$registers + $chain_piece_gain * [chain_pieces $name]}]
+  set target [expr {$registers + $chain_gain_per_um * [dict get $::chain_length $name]}]
   if {[string match u_gate_* $name]} {
     set target [expr {$target + $gate_offset}]
   } else {

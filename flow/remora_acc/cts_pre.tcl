@@ -50,3 +50,8 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $::far_clock_pins] != 26} {
   error "expected the clock pins of four slices and nine port gates on [$clock_net getName], found $::far_clock_pins"
 }
+
+# clock gates
+# Legalization after the tree builder places them.
+source [file join [file dirname [info script]] .. scripts clock_tree.tcl]
+puts "cts: [move_clock_gates] clock gates moved to their registers"

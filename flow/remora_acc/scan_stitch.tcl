@@ -16,7 +16,7 @@ proc is_buffer_or_inverter {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# port that clocks a flip-flop, through buffers and inverters
+# port that clocks a flip-flop, through buffers, inverters and clock gates
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -29,6 +29,10 @@ proc clock_port {inst} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {$driver eq "" || ![is_buffer_or_inverter $driver]} {
       break

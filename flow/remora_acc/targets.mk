@@ -81,7 +81,7 @@ acc-check-floorplan: | $(ACC)/results/3_place.odb
 	  --odb $(ACC)/results/3_place.odb
 
 acc-image: | $(ACC)/results/3_place.odb
-	ACC_IMAGE_ODB=$(ACC)/results/3_place.odb ACC_IMAGE=doc/images/remora_acc_placed.png QT_QPA_PLATFORM=offscreen \
+	ACC_IMAGE_ODB=$(ACC)/results/3_place.odb ACC_IMAGE=$(ACC)/reports/remora_acc_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(ACC_CORES) flow/remora_acc/image.tcl
 
 acc-image-routed: | $(ACC)/results/6_final.odb

@@ -1,46 +1,10 @@
 # clock port buffer
 # The tree builder leaves its root buffer in the middle of the slice, and the port's driver, a BUFx2, then reached
 # it with 200 ps of slew at the slow corner. A buffer at the pin and repeaters every 40 um drive that wire instead.
+source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
-set root_net [[$block findBTerm clk] getNet]
-set root_x 0
-set root_y 0
-set roots [$root_net getITerms]
-foreach iterm $roots {
-  lassign [$iterm getAvgXY] found x y
-  incr root_x $x
-  incr root_y $y
-}
-set root_x [expr {$root_x / double([llength $roots])}]
-set root_y [expr {$root_y / double([llength $roots])}]
-set length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($dbu)}]
-set stages [expr {max(1, int(ceil($length / 40.0)))}]
-set port_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set net $root_net
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set fraction [expr {double($stage) / $stages}]
-  set x [expr {round($port_x + $fraction * ($root_x - $port_x))}]
-  set y [expr {round($port_y + $fraction * ($root_y - $port_y))}]
-  if {$stage == 0} {
-    set x [expr {$x - 3 * $dbu}]
-  }
-  set buffer [odb::dbInst_create $block $port_buffer clkbuf_port_$stage]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set next [odb::dbNet_create $block clknet_port_$stage]
-  $next setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $next
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $next
-  set net $next
-}
+lassign [buffer_clock_port clk port BUFx12_ASAP7_75t_L 40.0] stages length
 puts [format "cts: %d buffers on the %.1f um from the clock port to the root" $stages $length]
 
 proc is_register_clock {iterm} {
@@ -163,12 +127,9 @@ global_connect
 # on clknet_2_1_0 took 110 um of M4 and M5 and 82 vias, with 2 kOhm from the driver to the farthest pins, which
 # read 69.3 ps at SS in the own clock-slew check of the clean-checkout run of 77834b0, against 48.9 ps in this
 # step's estimate (36 ps once its driver was a BUFx24). A net with clone_loads or more buffer loads whose estimate
-# passes clone_slew ps gets a copy of its driver, fed from the driver's own input net, at the centre of the half
-# of its loads that lies farther from the driver, which it then drives. No stage is added, so the loads keep
-# about their latency, and each half routes on its own. In a trial on the placement of that run, three nets
-# qualified, and the routed slice's clock pins read at most 48.1 ps at SS (run record "make signoff from a clean
-# checkout of commit 67e134c"). The copy's net is named apart from its cell, since a Verilog netlist cannot give
-# one name to both.
+# passes clone_slew ps gets a copy of its driver for the farther half of its loads (copy_clock_driver). In a trial
+# on the placement of that run, three nets qualified, and the routed slice's clock pins read at most 48.1 ps at SS
+# (run record "make signoff from a clean checkout of commit 67e134c").
 set clone_loads 8
 set clone_slew 44.0
 set_propagated_clock [all_clocks]
@@ -181,74 +142,11 @@ foreach pin [get_pins -hierarchical *] {
 }
 set cloned 0
 foreach net_name [lsort [dict keys $candidates]] {
-  set net [sta::sta_to_db_net [get_nets $net_name]]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend driver $iterm
-    } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $driver] != 1 || [llength $loads] < $clone_loads || ![is_buffer [$driver getInst]] ||
-      [llength $loads] != [llength [$net getITerms]] - 1} {
+  set found [clock_net_buffers [sta::sta_to_db_net [get_nets $net_name]]]
+  if {[llength $found] == 0 || [llength [lindex $found 1]] < $clone_loads} {
     continue
   }
-  set source [[[$driver getInst] findITerm A] getNet]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  # split at the median along the loads' longer extent
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed {}
-  foreach iterm $loads x $xs y $ys {
-    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm $x $y]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set groups [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]]
-  set far ""
-  set far_distance -1
-  foreach group $groups {
-    set cx 0
-    set cy 0
-    foreach entry $group {
-      incr cx [lindex $entry 2]
-      incr cy [lindex $entry 3]
-    }
-    set cx [expr {$cx / [llength $group]}]
-    set cy [expr {$cy / [llength $group]}]
-    set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
-    if {$distance > $far_distance} {
-      set far [list $group $cx $cy]
-      set far_distance $distance
-    }
-  }
-  lassign $far group cx cy
-  set master [[$driver getInst] getMaster]
-  set name clkclone_$cloned
-  set clone [odb::dbInst_create $block $master $name]
-  $clone setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-  $clone setPlacementStatus PLACED
-  set clone_net [odb::dbNet_create $block clknet_clone_$cloned]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect $source
-  [$clone findITerm Y] connect $clone_net
-  foreach entry $group {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  puts [format "cts: %s copies %s (%s) for %d of %d buffer loads of %s, %.1f um from it" $name \
-    [[$driver getInst] getName] [$master getName] [llength $group] [llength $loads] $net_name \
-    [expr {$far_distance / double($dbu)}]]
+  copy_clock_driver {*}$found $cloned
   incr cloned
 }
 puts "cts: $cloned clock drivers copied"

@@ -20,29 +20,6 @@ if {[llength $::macro_clock_pins] == 0} {
 puts "cts: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins taken off [$clock_net getName]"
 
 # clock gates
-# Each gate is moved to the middle of the registers that it clocks and given the ICGx4 drive. The placer ignores
-# the gated nets for their fanout and left gates up to 80 um from their subtree's root, which an ICGx1 drove with
-# up to 190 ps of slew at the slow corner.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set x_min {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {$x_min eq ""} {
-      lassign [list $x $x $y $y] x_min x_max y_min y_max
-    }
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-  }
-  $inst swapMaster $gate_master
-  $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
+move_clock_gates
 detailed_placement

@@ -18,6 +18,7 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

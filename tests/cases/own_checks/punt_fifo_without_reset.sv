@@ -3,6 +3,7 @@
 module punt_fifo (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         record_valid,
   input  logic [127:0] record_data,
   output logic         record_ready,
@@ -12,8 +13,10 @@ module punt_fifo (
 );
 
   logic unused_reset;
+  logic unused_scan_en;
 
   assign unused_reset = reset;
+  assign unused_scan_en = scan_en;
   assign record_ready = ~punt_valid | punt_ready;
 
   always_ff @(posedge clk) begin

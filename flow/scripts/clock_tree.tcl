@@ -1,0 +1,161 @@
+# Each gate is moved to the middle of the registers that it clocks and given the ICGx4 drive. The placer ignores
+# the gated nets for their fanout and left gates up to 80 um from their subtree's root, which an ICGx1 drove with
+# up to 190 ps of slew at the slow corner (the slice's first floorplan).
+proc move_clock_gates {} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x_min {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$x_min eq ""} {
+        lassign [list $x $x $y $y] x_min x_max y_min y_max
+      }
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    if {$x_min eq ""} {
+      error "cts: clock gate [$inst getName] clocks nothing"
+    }
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+    incr moved
+  }
+  return $moved
+}
+
+# A copy of a clock net's driver, fed from the driver's own input net, takes the half of the net's buffer loads
+# that lies farther from the driver, and stands at their centre. No stage is added, so the loads keep about their
+# latency, and each half routes on its own. The loads are split at the median along their longer extent. The
+# copy's net is named apart from its cell, since a Verilog netlist cannot give one name to both.
+proc copy_clock_driver {driver loads index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$driver getNet]
+  set source [[[$driver getInst] findITerm A] getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm $x $y]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set groups [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]]
+  set far ""
+  set far_distance -1
+  foreach group $groups {
+    set cx 0
+    set cy 0
+    foreach entry $group {
+      incr cx [lindex $entry 2]
+      incr cy [lindex $entry 3]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far [list $group $cx $cy]
+      set far_distance $distance
+    }
+  }
+  lassign $far group cx cy
+  set master [[$driver getInst] getMaster]
+  set name clkclone_$index
+  set clone [odb::dbInst_create $block $master $name]
+  $clone setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  $clone setPlacementStatus PLACED
+  set clone_net [odb::dbNet_create $block clknet_clone_$index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $source
+  [$clone findITerm Y] connect $clone_net
+  foreach entry $group {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  puts [format "cts: %s copies %s (%s) for %d of %d buffer loads of %s, %.1f um from it" $name \
+    [[$driver getInst] getName] [$master getName] [llength $group] [llength $loads] [$net getName] \
+    [expr {$far_distance / double($dbu)}]]
+}
+
+# the driver and the buffer loads of a net whose every load is a buffer, or an empty list
+proc clock_net_buffers {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver $iterm
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $driver] != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+      [llength $loads] != [llength [$net getITerms]] - 1} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+# A buffer beside a clock port, and repeaters every spacing um toward its loads, drive the port's wire in place of
+# the port's driver. Returns the count of buffers and the length in um.
+proc buffer_clock_port {port prefix master_name spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
+  set root_net [[$block findBTerm $port] getNet]
+  set root_x 0
+  set root_y 0
+  set roots [$root_net getITerms]
+  foreach iterm $roots {
+    lassign [$iterm getAvgXY] found x y
+    incr root_x $x
+    incr root_y $y
+  }
+  set root_x [expr {$root_x / double([llength $roots])}]
+  set root_y [expr {$root_y / double([llength $roots])}]
+  set length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $spacing)))}]
+  set master [[ord::get_db] findMaster $master_name]
+  set net $root_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {round($port_x + $fraction * ($root_x - $port_x))}]
+    set y [expr {round($port_y + $fraction * ($root_y - $port_y))}]
+    if {$stage == 0} {
+      set x [expr {$x - 3 * $dbu}]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block clknet_${prefix}_$stage]
+    $next setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $next
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    set net $next
+  }
+  return [list $stages $length]
+}
