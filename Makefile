@@ -136,6 +136,17 @@ views: | $(SLICE)/results/6_final.odb
 	done
 	ls -l $(SLICE_VIEWS)
 
+# setup margin of every path from res_ready and punt_ready, on the signed slice with sign-off's slow parasitics
+READY_ODB ?= build/remora_slice/signed/results/6_final.odb
+READY_SPEF ?= build/signoff/remora_slice/parasitics/SS.spef
+.PHONY: ready-margin
+ready-margin:
+	@libs=$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=flow/remora_slice/config.mk WORK_HOME=$(SLICE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p'); \
+	ODB=$(READY_ODB) SPEF=$(READY_SPEF) SDC=flow/sdc/remora_slice.sdc LIBS="$$libs" \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/ready_margin.tcl > build/ready_margin.log 2>&1; \
+	grep '^ready_margin' build/ready_margin.log; grep -q '^ready_margin: end' build/ready_margin.log
+
 $(SLICE)/results/1_synth.odb:
 	$(MAKE) synth
 

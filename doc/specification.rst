@@ -810,9 +810,12 @@ threshold voltage, and SLVT is kept to at most 25% of the cells.
 Status
 ------
 
-The RTL is frozen at commit ``8fb2bed``. Later changes to a level are made as
-ECOs on its routed database, and the RTL changes only for a fault that a test
-shows.
+The RTL was frozen at commit ``8fb2bed`` up to release 1.1. Release 1.2 changes
+it in two places (Clocks, Changes after release 1.1): the output registers of
+the slice's output store and punt queue load on clock gates, to give the ready
+inputs a setup margin that routing cannot take away, and the top's wide
+registers are clock gated. Later changes to a level are made as ECOs on its
+routed database, and the RTL changes only for a fault that a test shows.
 
 The sizes above were estimates. Synthesis gave 26,904 cells for a slice, and the
 outline that follows from it at 52% is 159.84 × 131.22 um (50.4% at placement
