@@ -73,6 +73,7 @@ module remora_acc_tb;
   localparam int TRIGGER_RANDOM = 4;
 
   localparam int SLOT_LATENCY_LIMIT = 200;
+  localparam int STAGE_SWEEP = 10;
 
   typedef struct packed {
     logic [31:0] kind;
@@ -1938,6 +1939,61 @@ module remora_acc_tb;
     check_lookups(where);
   endtask
 
+  // rst_n falls in the given cycle after the operation's input slot, the cycle in which the selected slices show
+  // descN_ready low. The slices meet the reset two cycles after their ports close, with the operation in stage 5 or
+  // later, so a row write has already been made in stage 2 and no answer may reach RDATA after the reset.
+  task automatic operation_across_reset(bit read, int after_slot);
+    int t = after_slot % 2;
+    logic [3:0] mask = read ? 4'(1 << (after_slot % SLICES)) : 4'hF;
+    string where = $sformatf("reset_cmd table %0d %s, rst_n falling %0d cycles after the input slot", t,
+                             read ? $sformatf("read from slice %0d", after_slot % SLICES) : "write", after_slot);
+    logic [31:0] unused;
+    logic [31:0] status;
+    int outcome;
+    int waited = 0;
+
+    restore_old_row(t, where);
+    if (read) begin
+      reg_write(ADDR_ADDR, table_address(t, circuit_index[t]), where);
+      reg_write(ADDR_MASK, 32'(mask), where);
+    end else begin
+      write_row_registers(t, new_row[t], 6'b111111, where);
+    end
+    fork
+      reg_access(1'b1, ADDR_CMD, read ? CMD_READ : CMD_WRITE, unused, outcome);
+      begin
+        wait (rp_req);
+        do begin
+          @(posedge clk);
+          #(SETTLE);
+          waited++;
+        end while ((desc_ready & mask) == mask && waited < SLOT_LATENCY_LIMIT);
+        if ((desc_ready & mask) == mask)
+          report_error($sformatf("%s: no input slot within %0d cycles of rp_req", where, SLOT_LATENCY_LIMIT));
+        else if ((desc_ready & mask) != 4'h0)
+          report_error($sformatf("%s: desc_ready is %b in the input slot, every selected slice must be low", where, desc_ready));
+        pulse_resets(after_slot * clk_period + whole_ps((100 + scenario_draw(int'(clk_period * 1000) - 200)) / 1000.0),
+                     1'b1, 1'b0, MODE_IDLE);
+      end
+    join
+    if (outcome > ACCESS_REPEATED) begin
+      report_error($sformatf("%s: command across the core reset did not complete", where));
+      return;
+    end
+    crossing_outcomes[outcome]++;
+    wait (running || finished);
+
+    reg_read(ADDR_STATUS, status, where);
+    check_status(status, outcome == ACCESS_REPEATED, where);
+    reg_write(ADDR_STATUS, status, where);
+    for (int w = 0; w < 4; w++)
+      reg_check(ADDR_RDATA0 + 16'(w), 32'h0, '1, {where, ", read data"});
+
+    read_back_rows(t, where);
+    for (int s = 0; s < SLICES; s++)
+      check_row(t, s, read, !read, where);
+  endtask
+
   // empty tables, the circuits' port in single-tag mode and the old rows
   task automatic load_old_rows();
     reg_write(ADDR_MASK, 32'hF, {test_name, " clear"});
@@ -1978,6 +2034,13 @@ module remora_acc_tb;
     for (int r = 0; r < 6 && !finished; r++)
       reset_between_writes(r % 2, 6'b111111, ~(6'b1 << r), $sformatf("reset_cmd %s written only before the core reset", names[r]));
     reset_between_writes(0, 6'b001111, 6'b110000, "reset_cmd core reset after ROW1, before ROW2");
+
+    // core reset met by a write to every slice and by a read, in each cycle of their way through the slices
+    crossing_outcomes = '{0, 0, 0};
+    for (int k = 0; k < 2 * STAGE_SWEEP && !finished; k++)
+      operation_across_reset(k >= STAGE_SWEEP, k % STAGE_SWEEP);
+    $display("reset_cmd operation sweep: %0d resets, %0d commands acknowledged before, %0d early, %0d performed again",
+             2 * STAGE_SWEEP, crossing_outcomes[ACCESS_DONE], crossing_outcomes[ACCESS_EARLY], crossing_outcomes[ACCESS_REPEATED]);
   endtask
 
   // access in the first cycle after a reset
