@@ -107,6 +107,10 @@ reset in each cycle of a register      ``reset_sweep`` and ``reset_port``,     e
 transfer                               and ``reset_min`` and ``reset_cmd``     read command for each reset alone and both, and
                                        in quarters of ``reg_clk``              each quarter of a ``reg_clk`` cycle of a read, a
                                                                                write and a write command for the core reset
+table operation in the slices met      ``reset_cmd``                           a written row new in every slice, a read leaving the   pass
+by a core reset                                                                old row, RDATA0 to RDATA3 at 0 and STATUS bit 0
+                                                                               showing a repeated command, with ``rst_n`` falling
+                                                                               in each of the ten cycles from the input slot
 =====================================  ======================================  =====================================================  ======
 
 Fault found
