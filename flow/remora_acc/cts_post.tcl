@@ -218,7 +218,10 @@ global_connect
 # In the clean-checkout run of 724dad4 the tree builder's clknet_2_0_0_clk drove 17 leaf buffers over 62 um and
 # clknet_2_3_0_clk 14 over 46 um (half-perimeter of the loads), and sign-off's extraction read up to 67.3 ps of
 # slew at SS at their far leaves. A net with copy_loads or more buffer loads over copy_spread um gets a copy of its
-# driver for the farther half of them (copy_clock_driver), as in the slice. The copies come before the balance.
+# driver for the farther half of them (copy_clock_driver), as in the slice, and any other load (a dummy load of the
+# tree builder) stays on the driver. In the first trial of this step the leaf net that also fed a queue macro's
+# buffer carried a dummy load, which kept it out, and the flow's extraction read 59.9 ps at its farthest leaves
+# (11 buffers over 69 um). The copies come before the balance.
 set copy_loads 10
 set copy_spread 40.0
 set copied 0
@@ -226,7 +229,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set found [clock_net_buffers $net]
+  set found [clock_net_buffers $net 0]
   if {[llength $found] == 0 || [llength [lindex $found 1]] < $copy_loads} {
     continue
   }

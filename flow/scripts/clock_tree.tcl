@@ -96,8 +96,10 @@ proc copy_clock_driver {driver loads index} {
     [expr {$far_distance / double($dbu)}]]
 }
 
-# the driver and the buffer loads of a net whose every load is a buffer, or an empty list
-proc clock_net_buffers {net} {
+# The driver and the buffer loads of a buffer-driven net, or an empty list. With only_buffers, a net with any other
+# load gives the empty list; without, the other loads (the tree builder's dummy loads, a gate) are left out and stay
+# on the driver.
+proc clock_net_buffers {net {only_buffers 1}} {
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -108,7 +110,7 @@ proc clock_net_buffers {net} {
     }
   }
   if {[llength $driver] != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
-      [llength $loads] != [llength [$net getITerms]] - 1} {
+      ($only_buffers && [llength $loads] != [llength [$net getITerms]] - 1)} {
     return {}
   }
   return [list $driver $loads]
