@@ -41,7 +41,8 @@ module slice_output_store #(
   logic [INDEX_BITS+1:0]   committed;
   logic                    head_ready;
   logic                    output_load;
-  logic                    output_clock;
+  logic [161:0]            output_next;
+  logic [161:0]            output_value;
   logic                    pop;
 
   // entry storage on gated clocks
@@ -80,20 +81,16 @@ module slice_output_store #(
 
   assign allocate_index = write_pointer;
 
-  // res_ready acts in the cycle in which it arrives. It reaches the output register only through the enable of its
-  // clock gate, and beyond that only the read pointer, the count, res_valid and the entries' ready bits, about 26
-  // flip-flops. As a load enable in front of the 162 output flip-flops it had run through a buffer tree of fanout
-  // 53 and the enable multiplexers, and its setup margin rested on where routing left that tree.
-  assign head_ready = entry_ready[read_pointer];
+  // res_ready acts in the cycle in which it arrives. It reaches the output register only through the enables of its
+  // four clock gates, and otherwise only the read pointer, the count and res_valid. As a load enable in front of
+  // the 162 output flip-flops it ran through a buffer tree of fanout 53 and the enable multiplexers, and its setup
+  // margin rested on where routing left that tree.
+  // An entry's ready bit is cleared when the entry is allocated rather than when it is popped, so res_ready does
+  // not reach the sixteen bits. A popped entry keeps its stale bit until then, and the count tells whether the
+  // head is allocated.
+  assign head_ready = count != '0 && entry_ready[read_pointer];
   assign output_load = res_ready || !res_valid;
   assign pop = output_load && head_ready;
-
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clock)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +99,7 @@ module slice_output_store #(
       for (int i = 0; i < DEPTH; i++) begin
         if (result_write[i]) begin
           entry_ready[i] <= 1'b1;
-        end else if (pop && read_pointer == INDEX_BITS'(i)) begin
+        end else if (descriptor_write[i]) begin
           entry_ready[i] <= 1'b0;
         end
       end
@@ -135,11 +132,32 @@ module slice_output_store #(
     end
   end
 
-  // output register, on the clock that output_load gates
-  always_ff @(posedge output_clock) begin
-    res_desc <= entry_descriptor[read_pointer];
-    {res_key_type, res_result} <= entry_result[read_pointer];
+  // output register in four groups, each on a clock that output_load gates, so that each gated tree spans a quarter
+  // of the register
+  assign output_next = {entry_result[read_pointer], entry_descriptor[read_pointer]};
+
+  for (genvar group = 0; group < 4; group++) begin : g_output
+    localparam int LOW = group * 162 / 4;
+    localparam int HIGH = (group + 1) * 162 / 4 - 1;
+    logic                output_clock;
+    logic [HIGH:LOW]     value;
+
+    clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      value <= output_next[HIGH:LOW];
+    end
+
+    assign output_value[HIGH:LOW] = value;
   end
+
+  assign res_desc = output_value[127:0];
+  assign {res_key_type, res_result} = output_value[161:128];
 
   // room for the descriptor of the next slot, counting the one in stage 1 and a
   // possible acceptance in this cycle, and ignoring this cycle's pop so that
@@ -160,7 +178,7 @@ module slice_output_store #(
   always @(posedge clk) begin
     if (!rst && reset_seen) begin
       assert (count <= (INDEX_BITS + 1)'(DEPTH));
-      assert (!(stage1_lookup && entry_ready[write_pointer]));
+      assert (!(stage1_lookup && count == (INDEX_BITS + 1)'(DEPTH)));
     end
   end
 `endif

@@ -57,7 +57,6 @@ module slice_punt_queue #(
   logic                    second_beat;
   logic [63:0]             next_beat;
   logic                    beat_load;
-  logic                    beat_clock;
   logic                    pop;
 
   // the key is rebuilt from the descriptor and key type, so the store keeps no key
@@ -135,16 +134,9 @@ module slice_punt_queue #(
     end
   end
 
-  // punt_ready reaches the beat register only through the enable of its clock gate, as res_ready does in the output
-  // store, and otherwise the read pointer, the count and the beat state
+  // punt_ready reaches the beat register only through the enables of its two clock gates, as res_ready does in the
+  // output store, and otherwise the read pointer, the count and the beat state
   assign beat_load = punt_ready || !punt_valid;
-
-  clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (beat_load),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clock)
-  );
   assign pop = beat_load && count != '0 && second_beat;
 
   // both count updates are ready before punt_ready arrives
@@ -179,9 +171,23 @@ module slice_punt_queue #(
     end
   end
 
-  // beat register, on the clock that beat_load gates
-  always_ff @(posedge beat_clock) begin
-    punt_data <= next_beat;
+  // beat register in two halves, each on a clock that beat_load gates
+  for (genvar half = 0; half < 2; half++) begin : g_beat
+    logic        beat_clock;
+    logic [31:0] value;
+
+    clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (beat_load),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      value <= next_beat[half * 32 +: 32];
+    end
+
+    assign punt_data[half * 32 +: 32] = value;
   end
 
 endmodule
