@@ -535,17 +535,22 @@ foreach slice $slices {
 #   from the wire's resistance; with pieces of 60 um it is not yet measured.
 # - Sign-off judges a port register's clock by its early arrival, 5% derated (res0's gate: 695 ps nominal, 652.9 ps
 #   judged, against a mean of 728.4 ps), so a port gate that stands at the mean is judged about 43 ps early against
-#   the 56 ps limit, and one 27 ps late about as far the other way. The gates aim 8 ps after the mean, the middle of
-#   that window.
-# - The slices aim 15 ps after the registers' mean. In the clean-checkout run of 8dc8f8e, trimmed to the mean, the
+#   the 56 ps limit, and one 27 ps late about as far the other way. The gates aimed 8 ps after the mean, the middle
+#   of that window, and now aim 38 ps after it: routing moves every gate earlier against the registers than this
+#   step's estimate, by 55 to 74 ps in the clean-checkout run of 724dad4 (worst port skew 53.3 ps at u_gate_desc1)
+#   and by 61 to 100 ps in acc_40, whose registers are mostly clock gated (78.8 ps at u_gate_desc1). The extra 30 ps
+#   take acc_40's gates back to about where 724dad4's stood.
+# - The slices aimed 15 ps after the registers' mean, and now 27 ps: routing moved them 51 to 62 ps earlier against
+#   the registers than this step's estimate in the run of 724dad4, and 59 to 80 ps in acc_40. In the
+#   clean-checkout run of 8dc8f8e, trimmed to the mean, the
 #   flat mean (every register of the block, the slices' 23,900 among them) stood 37 ps ahead of the top's
 #   registers' at SS, which took one scan input's hold in flat timing to -2.5 ps, and slice 1 at its target missed
 #   setup at res1_ready by 23.7 ps at the top; acc_37, whose slices stood 10 to 23 ps after the mean, passed both.
 #   The slices' outputs had 100 to 200 ps of setup in hand at the tree step, and the top's hold repair below sees
 #   the later slice clock on their inputs.
 set chain_gain_per_um [expr {2.3 / 80.0}]
-set gate_offset 8.0
-set slice_offset 15.0
+set gate_offset 38.0
+set slice_offset 27.0
 detailed_placement
 refresh_arrivals
 set registers [mean_register_arrival]
