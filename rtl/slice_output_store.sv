@@ -33,11 +33,11 @@ module slice_output_store #(
   logic [33:0]             entry_result [DEPTH];
   logic [DEPTH-1:0]        entry_ready;
 
-  logic [INDEX_BITS-1:0]   write_pointer;
-  logic [INDEX_BITS-1:0]   read_pointer;
+  logic [INDEX_BITS:0]     write_pointer;
+  logic [INDEX_BITS:0]     read_pointer;
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
   logic [INDEX_BITS:0]     count;
-  logic [INDEX_BITS:0]     count_held;
-  logic [INDEX_BITS:0]     count_after_pop;
   logic [INDEX_BITS+1:0]   committed;
   logic                    head_ready;
   logic                    output_load;
@@ -45,9 +45,15 @@ module slice_output_store #(
   logic [161:0]            output_value;
   logic                    pop;
 
+  // The pointers carry one bit more than the index, so that their difference is the count. A pop then only
+  // advances the read pointer, and res_ready stays off the count.
+  assign write_index = write_pointer[INDEX_BITS-1:0];
+  assign read_index = read_pointer[INDEX_BITS-1:0];
+  assign count = write_pointer - read_pointer;
+
   // entry storage on gated clocks
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign descriptor_write[i] = stage1_lookup && write_pointer == INDEX_BITS'(i);
+    assign descriptor_write[i] = stage1_lookup && write_index == INDEX_BITS'(i);
     assign result_write[i] = result_valid && result_index == INDEX_BITS'(i);
 
     clock_gate u_descriptor_gate (
@@ -79,16 +85,16 @@ module slice_output_store #(
     assign entry_result[i] = tagged_result;
   end
 
-  assign allocate_index = write_pointer;
+  assign allocate_index = write_index;
 
   // res_ready acts in the cycle in which it arrives. It reaches the output register only through the enables of its
-  // four clock gates, and otherwise only the read pointer, the count and res_valid. As a load enable in front of
+  // four clock gates, and otherwise only the read pointer and res_valid. As a load enable in front of
   // the 162 output flip-flops it ran through a buffer tree of fanout 53 and the enable multiplexers, and its setup
   // margin rested on where routing left that tree.
   // An entry's ready bit is cleared when the entry is allocated rather than when it is popped, so res_ready does
   // not reach the sixteen bits. A popped entry keeps its stale bit until then, and the count tells whether the
   // head is allocated.
-  assign head_ready = count != '0 && entry_ready[read_pointer];
+  assign head_ready = count != '0 && entry_ready[read_index];
   assign output_load = res_ready || !res_valid;
   assign pop = output_load && head_ready;
 
@@ -106,15 +112,10 @@ module slice_output_store #(
     end
   end
 
-  // both count updates are ready before res_ready arrives
-  assign count_held = count + (INDEX_BITS + 1)'(stage1_lookup);
-  assign count_after_pop = count_held - 1'b1;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
       res_valid <= 1'b0;
     end else begin
       if (stage1_lookup) begin
@@ -122,9 +123,6 @@ module slice_output_store #(
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
-        count <= count_after_pop;
-      end else begin
-        count <= count_held;
       end
       if (output_load) begin
         res_valid <= head_ready;
@@ -134,7 +132,7 @@ module slice_output_store #(
 
   // output register in four groups, each on a clock that output_load gates, so that each gated tree spans a quarter
   // of the register
-  assign output_next = {entry_result[read_pointer], entry_descriptor[read_pointer]};
+  assign output_next = {entry_result[read_index], entry_descriptor[read_index]};
 
   for (genvar group = 0; group < 4; group++) begin : g_output
     localparam int LOW = group * 162 / 4;

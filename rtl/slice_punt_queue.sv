@@ -47,11 +47,9 @@ module slice_punt_queue #(
   logic [DEPTH-1:0]        entry_write;
   logic [DEPTH-1:0]        entry_clock;
   punt_entry_t             entry [DEPTH];
-  logic [INDEX_BITS-1:0]   write_pointer;
-  logic [INDEX_BITS-1:0]   read_pointer;
+  logic [INDEX_BITS:0]     write_pointer;
+  logic [INDEX_BITS:0]     read_pointer;
   logic [INDEX_BITS:0]     count;
-  logic [INDEX_BITS:0]     count_held;
-  logic [INDEX_BITS:0]     count_after_pop;
 
   punt_entry_t             head;
   logic                    second_beat;
@@ -88,6 +86,9 @@ module slice_punt_queue #(
   end
 
   // queue entry or drop, the sequence number counts both
+  // The pointers carry one bit more than the index, so that their difference is the count, and punt_ready reaches
+  // only the read pointer.
+  assign count = write_pointer - read_pointer;
   assign full = count == (INDEX_BITS + 1)'(DEPTH);
   assign push = record_valid && !full;
 
@@ -104,7 +105,7 @@ module slice_punt_queue #(
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_write[i] = push && write_pointer == INDEX_BITS'(i);
+    assign entry_write[i] = push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i);
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -124,7 +125,7 @@ module slice_punt_queue #(
 
   // beats: bits 63:0 first, then 127:64 with punt_last
   // the reason field is the hit bit, 1 for a punt entry and 0 for a miss
-  assign head = entry[read_pointer];
+  assign head = entry[read_pointer[INDEX_BITS-1:0]];
 
   always_comb begin
     if (second_beat) begin
@@ -135,19 +136,14 @@ module slice_punt_queue #(
   end
 
   // punt_ready reaches the beat register only through the enables of its two clock gates, as res_ready does in the
-  // output store, and otherwise the read pointer, the count and the beat state
+  // output store, and otherwise the read pointer and the beat state
   assign beat_load = punt_ready || !punt_valid;
   assign pop = beat_load && count != '0 && second_beat;
-
-  // both count updates are ready before punt_ready arrives
-  assign count_held = count + (INDEX_BITS + 1)'(push);
-  assign count_after_pop = count_held - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
       second_beat <= 1'b0;
       punt_valid <= 1'b0;
       punt_last <= 1'b0;
@@ -157,9 +153,6 @@ module slice_punt_queue #(
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
-        count <= count_after_pop;
-      end else begin
-        count <= count_held;
       end
       if (beat_load) begin
         punt_valid <= count != '0;
