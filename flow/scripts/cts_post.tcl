@@ -234,7 +234,11 @@ read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
-repair_timing_helper
+# The repair may add buffers up to 30% of the instances. In scratch run 35 (4 threads) the tree's hold skew read
+# -195 ps (-139 ps in the run of 724dad4) and the repair stopped at the default 20% with 6,505 hold buffers
+# (RSZ-0060), which ended the flow. Where the repair stays under 20%, as in every run before, the cap changes
+# nothing.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
