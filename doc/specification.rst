@@ -418,23 +418,30 @@ Changes after release 1.1
 The changes below follow the clean-checkout ``make signoff`` run of ``724dad4``
 and are not in its layout. No run of record has measured them yet.
 
-- In the slice, the output store's result register (162 flip-flops) and the
-  punt queue's beat register (64 flip-flops) are clocked through clock gates
-  whose enables ``res_ready`` and ``punt_ready`` drive, in place of load
-  enables. A ready input then reaches a gate's enable and the pointer, count
-  and valid state behind it, and no longer the enable multiplexers of the wide
-  register.
+- In the slice, the output store's result register (162 flip-flops) is clocked
+  through four clock gates and the punt queue's beat register (64 flip-flops)
+  through two, each gate for one part of the register, and ``res_ready`` or
+  ``punt_ready`` drives their enables in place of load enables. The pointers of
+  both queues carry one bit more than their index, so their difference is the
+  count and a pop only advances the read pointer, and an output store entry's
+  ready bit is cleared when the entry is allocated. A ready input then reaches
+  only the gates' enables, the read pointer and the valid state behind it.
 - In the top, the wide registers that load on an enable are clocked through
   the same ``clock_gate`` wrapper, with ``scan_en`` as test enable: ROW0 to
   ROW3 in the register block, the row read back in the table-write engine
   (RDATA0 to RDATA3), the output and skid registers of the punt queue, and the
-  two record halves of the punt merge.
+  two record halves of the punt merge. They are 622 of the top's 1,068
+  flip-flops, on nine gates.
 - The top's constraints limit the slew on clock paths to 60 ps
-  (``set_max_transition 60 -clock_path``), as the slice's do. The top's tree
-  gets a repeater between the clock root and the register tree's root, a
-  buffer at the ``reg_clk`` port, chain pieces of 60 um in place of 80 um to
-  the slices and port gates, and copies of the driver on register-tree nets
-  with many buffer loads.
+  (``set_max_transition 60 -clock_path``), as the slice's do. The tree builder
+  gives the gates a tree of their own beside the registers', and one buffer
+  joins the two roots. The top's tree gets a repeater between the clock root
+  and that buffer, a buffer at the ``reg_clk`` port, chain pieces of 60 um in
+  place of 80 um to the slices and port gates, and copies of the driver on
+  register-tree nets with 10 or more buffer loads over 40 um. The port gates
+  aim 38 ps and the slices 27 ps after the registers' mean clock arrival at
+  the tree step, since routing moves them earlier against the registers (run
+  record "Top trials acc_40 and acc_42").
 
 Resets
 ------

@@ -70,16 +70,22 @@ acc_37,2026-12-26,8dc8f8e,remora_acc,signoff-timing,9.0,0,5.0,0,,,,clean 0324ad1
 make_signoff_8dc8f8e_slice,2026-12-26,8dc8f8e,remora_slice,signoff,-2.4,-3.7,1.8,0,0,4901.9,27050,clean-checkout make signoff; SIGNOFF FAIL on setup alone (res_ready to the output store); no slew pin over; own clock slew fails (18 pins up to 83.2 ps SS)
 make_signoff_8dc8f8e_acc,2026-12-26,8dc8f8e,remora_acc,signoff,-23.7,-41.7,3.5,0,0,2157.2,5513,clean-checkout make signoff; SIGNOFF FAIL: setup -23.7 ps res1_ready; port skew 62.3 ps u_gate_desc1; levels; no slew pin over; 305.4 mW; IR 1.52%; flat setup -24.2 func SS and hold -2.5 shift SS
 acc_38,2026-12-26,7b826fd,remora_acc,cts,,,,,,,,clean 8dc8f8e placement; trim with BUFx2-BUFx12f tried per step: slices within -1.5..+0.5 ps of target; u_gate_desc1 -11.9 and u_gate_desc3 -7.6 take no buffer; not routed
-acc_39,2026-12-26,7b826fd,remora_acc,signoff-timing,-4.9,-11.1,5.7,0,,,,clean 8dc8f8e placement and slice views; slices 15 ps after the mean, chain resize at 45 ps slew bound; GRT -41.4; routed sign-off timing: setup -4.9 res1_ready (old views), port skew 62.4 ps u_gate_desc1
+acc_39,2026-12-26,7b826fd,remora_acc,signoff-timing,-4.9,-11.1,5.7,0,,,,"clean 8dc8f8e placement and slice views; slices 15 ps after the mean, chain resize at 45 ps slew bound; GRT -41.4; routed sign-off timing: setup -4.9 res1_ready (old views), port skew 62.4 ps u_gate_desc1"
 eco7_narrow,2026-12-26,7b826fd,remora_slice,eco,,,,,,,,ECO round without port buffers and hold margin 3 on the clean 8dc8f8e slice: 34 cells 821 nets; DRT 3323/557/493/0 then DRT-0206 after 44 min; no layout
 make_signoff_77834b0_slice,2026-12-26,77834b0,remora_slice,signoff,-1.7,-1.7,0.07,0,0,4908.6,27050,clean-checkout make signoff (slice layout built at 69940ff in the same clone); SIGNOFF FAIL on setup alone (one policer path); res_ready passes at the 700 ps budget; own clock slew fails (5 pins up to 69.3 ps SS)
 make_signoff_77834b0_acc,2026-12-26,77834b0,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff; SIGNOFF FAIL on levels alone; port skew 55.9 ps; 305.7 mW; IR 1.52%; flat func SS setup -1.7 (slice path) others pass
-eco_vt_77834b0,2026-12-26,3612640,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,scratch: make eco-vt on the clean 77834b0 slice (11 cells to SLVT, views unchanged): slice SIGNOFF PASS; top re-merged and signed SIGNOFF PASS (28); flat passes all four
+eco_vt_77834b0,2026-12-26,3612640,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,"scratch: make eco-vt on the clean 77834b0 slice (11 cells to SLVT, views unchanged): slice SIGNOFF PASS; top re-merged and signed SIGNOFF PASS (28); flat passes all four"
 make_signoff_67e134c_slice,2026-12-27,67e134c,remora_slice,signoff,6.3,0,0.07,0,0,4908.6,27050,clean-checkout make signoff with the threshold-voltage ECO stage (11 cells to SLVT): SIGNOFF PASS (28); own clock slew fails (5 pins up to 69.3 ps SS on clknet_2_1_0 of the stage-8 gated clock)
 make_signoff_67e134c_acc,2026-12-27,67e134c,remora_acc,signoff,35.4,0,5.5,0,0,2166.1,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 55.9 ps SS; 305.7 mW; IR 1.52%; flat timing passes func and shift at SS and FF; handoff 22/22
 clone_trial,2026-12-27,67e134c,remora_slice,signoff,4.5,0,0.07,0,0,4901.8,27050,scratch: tree step copies the driver of clock nets with 8+ buffer loads over 44 ps (3 nets) on the 77834b0 placement; routed at 4 threads; no ECO stage; SIGNOFF PASS (28 less lock); own clock slew passes (worst 48.1 ps SS)
-clone_5f8f9e1,2026-12-27,5f8f9e1,remora_slice,signoff,-3.7,-4.1,,0,,,27050,scratch: committed driver-copy step from CTS on at 5 threads (3 nets); own clock slew passes (worst 51.5 ps SS); sign-off before the ECO stage fails slack on the policer path -3.7 ps SS; eco-vt swapped 14 cells, not judged
+clone_5f8f9e1,2026-12-27,5f8f9e1,remora_slice,signoff,-3.7,-4.1,,0,,,27050,"scratch: committed driver-copy step from CTS on at 5 threads (3 nets); own clock slew passes (worst 51.5 ps SS); sign-off before the ECO stage fails slack on the policer path -3.7 ps SS; eco-vt swapped 14 cells, not judged"
 make_signoff_724dad4_slice,2026-12-27,724dad4,remora_slice,signoff,5.7,0,2.6,0,0,4909.3,27050,clean-checkout make signoff with the tree step's driver copies (3 nets) and the threshold-voltage ECO stage (11 cells to SLVT): SIGNOFF PASS (28); clock slew 43.2 ps; own clock slew passes (worst 50.1 ps SS)
 make_signoff_724dad4_acc,2026-12-27,724dad4,remora_acc,signoff,34.5,0,6.7,0,0,2166.4,5513,clean-checkout make signoff: SIGNOFF PASS (29); port skew 53.3 ps SS; 305.7 mW; IR 1.52%
 eco_vt_inputs_1,2026-12-27,995ac61,remora_slice,signoff,14.7,0,3.1,0,0,,27050,scratch: ECO stage with input paths (76 cells to SLVT) on the second driver-copy scratch layout: SIGNOFF PASS (28 less lock); the default stage there read setup -0.46 ps (res_ready)
 eco_vt_inputs_2,2026-12-27,995ac61,remora_slice,signoff,16.8,0,2.6,0,0,,27050,scratch: ECO stage with input paths (62 cells to SLVT) on the routed slice of the clean 724dad4 run: SIGNOFF PASS (28 less lock); flat timing with that run's top passes func/shift at SS/FF (func SS +23.2 ps)
+ready_33,2026-12-27,bd34f47,remora_slice,final,-1.8,,-13.6,0,0,,,scratch 7 threads: result and beat registers on one clock gate each; flow's extraction: res_ready worst -0.3 ps (entry_ready pop decode); hold -13.6 ps FF on scan links into res_desc (one gated tree spread 58 ps); ECO stage swapped 0
+ready_34,2026-12-27,ebc1631,remora_slice,grt,5.9,0,6.5,0,,,,"scratch 5 threads: ready bits cleared at allocation, registers on 4 and 2 gates; res_ready worst +18.4 ps (count update) in the placement estimate; stopped in detailed routing"
+ready_35,2026-12-27,b705d9f,remora_slice,cts,,,,,,,,scratch 4 threads: pointer-difference counts; hold repair stopped at 20% (6505 buffers; RSZ-0060) on a tree with -195 ps hold skew
+ready_36,2026-12-27,cce4db6,remora_slice,grt,,,,40,,,,scratch 6 threads (and run 35 again): 6602 hold buffers with the 30% cap; global route failed with 40 overflows at the north pin edge (GRT-0116)
+acc_40,2026-12-27,1f65cfa,remora_acc,signoff,19.1,0,7.0,0,0,,,scratch 7 threads on 724dad4 slice views: top clock gates and 60 ps tree; sign-off stopped after 25 checks: port skew 78.8 ps SS FAIL; slew 331.2 ps at repeater_3594 FAIL; own clock slew 59.9 ps (flow's extraction)
+acc_42,2026-12-27,64d1281,remora_acc,signoff,20.0,0,9.2,0,0,,,scratch 5 threads from acc_40's placement: gates +38 ps and slices +27 ps targets; parasitics slack clocks electrical pass; port skew 45.1 ps SS; own clock slew 48.4 ps (flow's extraction)

@@ -15,7 +15,8 @@ OpenROAD-flow-scripts on the second revision of its floorplan.
 
 ## Targets and results
 
-The figures below come from one run: `make signoff NUM_CORES=10 ACC_CORES=10
+The figures below come from one run, the one that signed off release 1.1, and
+not from the current commit: `make signoff NUM_CORES=10 ACC_CORES=10
 SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `724dad4`
 with `build/` empty. It built the slice to GDS with its threshold-voltage ECO
 stage, the slice's views, the top to GDS, judged both levels with `signoff`,
@@ -159,42 +160,57 @@ therefore include the assumed macro power.
 
 ## What is closed and what is open
 
-The block is signed off: in the clean-checkout run of `724dad4`, `signoff`
-reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own checks
-pass, flat timing passes, and `make signoff` ends with exit status 0.
-`signoff/pending` is empty.
+Release 1.1 (`995ac61`) is signed off: in the clean-checkout run of `724dad4`,
+`signoff` reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own
+checks pass, flat timing passes, and `make signoff` ends with exit status 0.
+The tables above are that run's. Two older figures in the margins below come
+from the clean-checkout run of `67e134c` (69.3 ps) and from a scratch layout
+of the same flow (0.46 ps), as the run record "make signoff from a clean
+checkout of commit 724dad4" describes.
 
-The figures in this section are that run's, from the reports and logs named
-under Targets and results. Two are older: the 69.3 ps comes from the own
-clock-slew check of the clean-checkout run of `67e134c` (run record "make
-signoff from a clean checkout of commit 67e134c"), and the 0.46 ps from the
-sign-off of a scratch layout that the run record cited beside it describes.
+The current commit is not signed off. It changes the RTL and the flow of both
+levels for release 1.2, and no clean-checkout `make signoff` has run on it.
+`signoff/pending` is empty because no such run has failed yet.
 
-Closed:
+Changed since release 1.1, each measured in scratch layouts only:
 
-- The second floorplan revision at both levels, built by the committed flow;
-  the floorplan checks of both levels pass.
-- Every sign-off check of both levels, including setup at the ready inputs,
-  port skew at every corner, hold, slew, capacitance, DRC, LVS, IR drop and
-  power.
-- The slice's own clock-slew check, which failed in the run of `67e134c`
-  (69.3 ps on the stage-8 gated clock), now that the tree step copies the
-  driver of such a net for its farther loads.
-- Flat timing across the top and its four slices, func and shift, SS and FF.
-- Hand-off views of the signed-off databases (`make handoff`, 22 of 22).
-- Release 1.1: its release notes (Remora-ACC releases, Release 1.1) name this
-  run.
+- The slice's result register and punt beat register load on clock gates that
+  `res_ready` and `punt_ready` enable, and the two queues count by their
+  pointers, so the ready inputs reach only the gates, the read pointer and
+  the valid state (run record "Ready inputs of the slice: output registers on
+  clock gates"). No layout with all three steps has been routed: in runs 35
+  and 36 the tree's hold skew rose to -195 ps, hold repair placed 6,602
+  buffers, and global routing failed on 40 overflows at the north pin edge.
+  This is open, and until it is mended `make signoff` on this commit is
+  expected to stop in the slice's global route.
+- The top's own wide registers (622 of its 1,068 flip-flops) load on nine
+  clock gates, and its SDC limits clock-path slew to 60 ps, so the own
+  clock-slew check now judges the top. In top trial acc_42 (run record "Top
+  trials acc_40 and acc_42", on the slice views of the run of `724dad4`) every
+  top clock pin stayed within 48.4 ps on the flow's extraction (67.3 ps in the
+  run of `724dad4`), sign-off read port skew 45.1 ps at SS against 56, setup
+  +20.0 ps and hold +9.2 ps, and no pin over its slew or capacitance limit.
+- The slice's sign-off entries for `res_*` and `punt_*` hold the 700 ps input
+  budget that the slice's SDC derives.
+- The testbench's `reset_cmd` run meets a table operation in every slice
+  stage from 5 to 14 with a core reset; the three surviving mutants are listed
+  and answered in the testbench manual, one of them (slice 105 or 106) as a
+  miss that no port can show.
 
-Open: nothing fails. Margins to watch, which pass: slice hold +2.6 ps at FF,
-top port skew 2.7 ps under its 56 ps limit at SS, and slice setup +5.7 ps at
-SS on a `res_ready` path that the threshold-voltage ECO stage does not touch,
-since it takes only register-to-register paths; in a scratch layout such a
-path stayed 0.46 ps short after the stage (run record "make signoff from a
-clean checkout of commit 724dad4", Margins). Since release 1.1,
-`ECO_VT_INPUTS=1` makes the stage take paths from input ports too; it is off
-by default, so `make signoff` still builds what that run built, and it has
-been tried on scratch copies of the slice only (run record
-"Threshold-voltage ECO stage on paths from input ports").
+Open:
+
+- The slice layout with the ready-input changes (above), and then a
+  clean-checkout `make signoff` of one commit with every change, flat timing
+  and the own checks, and release 1.2 from it.
+- In top trial acc_40 one repeater piece of 199 um at the north end of the top
+  region gave 331 ps of slew at SS (limit 320 ps); acc_42, on the same
+  placement, passed at 289.7 ps. The repeater step skips a cut that finds no
+  row nearby, and that is not mended.
+- Margins of the release 1.1 run, which pass: slice hold +2.6 ps at FF, top
+  port skew 2.7 ps under its limit, slice setup +5.7 ps at SS on `res_ready`.
+  `ECO_VT_INPUTS=1` makes the threshold-voltage ECO stage take paths from
+  input ports too (run record "Threshold-voltage ECO stage on paths from input
+  ports"); it is off by default.
 
 ## Building and testing
 
@@ -233,8 +249,9 @@ corners, netlists, SPEF and SDC of each mode) for both levels into
 Other targets: `make synth floorplan place cts route final eco eco-vt views` (slice
 stages, results in `build/remora_slice/base/`), `make acc-synth acc-floorplan
 acc-place acc-cts acc-grt acc-grt-estimate acc-route acc-final` (top),
-`make own-checks`, `make own-checks-fail`, `make flat-timing`, and `make
-slice-image acc-image-routed`, which copy the routed pictures into
+`make own-checks`, `make own-checks-fail`, `make flat-timing`, `make
+ready-margin` (every path from the slice's ready inputs, with sign-off's slow
+parasitics), and `make slice-image acc-image-routed`, which copy the routed pictures into
 `doc/images/` (`make signoff` leaves the checkout unchanged). `build/` is
 meant to be a link to a folder outside the checkout. Earlier figures (the
 first floorplan, run 30 and acc_31, the clean runs of `0324ad1`, `8dc8f8e`,
