@@ -90,6 +90,25 @@ um. The cause of the larger skew has not been found, and no layout of
 ``b705d9f`` has been routed, so the margin of the ready inputs with this step
 is not measured. The last routed layout of the changed store is run 33's.
 
+Most of the hold buffers sit on scan links, which the chains take by location
+across the store's gated clocks. Counted by the first load behind each
+buffer in the tree step's database:
+
+==================================  ======  ======
+load                                run 34  run 36
+==================================  ======  ======
+output store, scan inputs           2,346   2,454
+punt queue, scan inputs             864     802
+policer, scan inputs                808     717
+``u_input``, scan and data inputs   243     481
+``lookup_context``, scan inputs     100     262
+==================================  ======  ======
+
+So the run-to-run change is mostly at the slice's input registers, while the
+scan links between gated clocks hold the largest share in both. A chain order
+that keeps each gated clock's flip-flops together would remove most of them;
+it has not been tried.
+
 Open
 ----
 

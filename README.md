@@ -181,8 +181,9 @@ Changed since release 1.1, each measured in scratch layouts only:
   clock gates"). No layout with all three steps has been routed: in runs 35
   and 36 the tree's hold skew rose to -195 ps, hold repair placed 6,602
   buffers, and global routing failed on 40 overflows at the north pin edge.
-  This is open, and until it is mended `make signoff` on this commit is
-  expected to stop in the slice's global route.
+  Most of the hold buffers sit on scan links across the gated clocks of the
+  output store and punt queue. This is open, and until it is mended `make
+  signoff` on this commit is expected to stop in the slice's global route.
 - The top's own wide registers (622 of its 1,068 flip-flops) load on nine
   clock gates, and its SDC limits clock-path slew to 60 ps, so the own
   clock-slew check now judges the top. In top trial acc_42 (run record "Top
