@@ -107,11 +107,19 @@ proc output_net {inst} {
   return $net
 }
 
+# Within a band the flops go by columns of scan_column um, and inside a column those of one clock net (a clock
+# gate's output or the clock) follow one another, so that few links join two gated trees. Stitched by x alone,
+# nearly every link of the output store joined two of its 32 gated trees, and hold repair at the tree step put
+# about 2,400 buffers on its scan inputs (slice runs 34 and 36).
+set scan_column [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set records {}
 foreach inst [$block getInsts] {
   if {[is_flop $inst]} {
     set box [$inst getBBox]
-    lappend records [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set clock [[$inst findITerm CLK] getNet]
+    set domain [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    lappend records [list $x [expr {([$box yMin] + [$box yMax]) / 2}] $inst [expr {int($x / $scan_column)}] $domain]
   }
 }
 set total [llength $records]
@@ -128,7 +136,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $size
   set half [expr {$size / 2}]
   set westward [lsort -integer -decreasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
+  set westward [lsort -integer -decreasing -index 3 [lsort -index 4 $westward]]
   set eastward [lsort -integer -increasing -index 0 [lrange $band $half end]]
+  set eastward [lsort -integer -increasing -index 3 [lsort -index 4 $eastward]]
   set order [lmap record [concat $westward $eastward] {lindex $record 2}]
 
   # never end on a synchronizer's first stage
