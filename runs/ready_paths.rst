@@ -105,15 +105,39 @@ policer, scan inputs                808     717
 ==================================  ======  ======
 
 So the run-to-run change is mostly at the slice's input registers, while the
-scan links between gated clocks hold the largest share in both. A chain order
-that keeps each gated clock's flip-flops together would remove most of them;
-it has not been tried.
+scan links between gated clocks hold the largest share in both.
+
+Run 37 (``1896aa7``, from run 36's floorplan, 8 to 10 threads)
+--------------------------------------------------------------
+
+``1896aa7`` orders each chain's band by 20 um columns and, inside a column, by
+clock net. On the same floorplan as run 36:
+
+=========================================  ======  ======
+figure                                     run 36  run 37
+=========================================  ======  ======
+scan links between two clock nets          3,993   801
+hold endpoints at the tree step's repair   4,258   1,721
+hold buffers, tree step                    6,602   2,459
+hold buffers, global route                 none    320
+global route overflow                      40      0
+setup and hold, global route estimate      none    +2.2, +4.4 ps
+=========================================  ======  ======
+
+The floorplan check (54 of 54) and the scan shift of the 8 chains pass on it.
+In the placement estimate of the platform's wire RC, ``res_ready`` reaches 11
+endpoints: the four gates' enables at +45.2 ps worst, the read pointer at
++50.1 ps and ``res_valid``. ``punt_ready`` reaches 9, worst the read pointer
+at +11.2 ps through six cells, where synthesis merged the pop into the
+pointer's increment, and the two gates' enables at +81.2 ps. Detailed routing
+of run 37 was started and had not ended when this was written.
 
 Open
 ----
 
-- A routed and signed-off layout of the slice with the three steps, and the
-  worst slack of every ``res_ready`` and ``punt_ready`` path in it and in a
-  second layout (``make ready-margin``).
-- The hold skew of the tree in runs 35 and 36, and the congestion at the north
-  pin edge that followed from its hold buffers.
+- A routed and signed-off layout of the slice with the three steps and the
+  chain order, and the worst slack of every ``res_ready`` and ``punt_ready``
+  path in it and in a second layout (``make ready-margin``).
+- ``punt_ready`` to the punt queue's read pointer, six cells deep in run 37.
+- The hold skew of the tree in runs 35 to 37 (-189.6 ps in run 37), which the
+  chain order made cheaper to repair but did not remove.

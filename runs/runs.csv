@@ -89,3 +89,4 @@ ready_35,2026-12-27,b705d9f,remora_slice,cts,,,,,,,,scratch 4 threads: pointer-d
 ready_36,2026-12-27,cce4db6,remora_slice,grt,,,,40,,,,scratch 6 threads (and run 35 again): 6602 hold buffers with the 30% cap; global route failed with 40 overflows at the north pin edge (GRT-0116)
 acc_40,2026-12-27,1f65cfa,remora_acc,signoff,19.1,0,7.0,0,0,,,scratch 7 threads on 724dad4 slice views: top clock gates and 60 ps tree; sign-off stopped after 25 checks: port skew 78.8 ps SS FAIL; slew 331.2 ps at repeater_3594 FAIL; own clock slew 59.9 ps (flow's extraction)
 acc_42,2026-12-27,64d1281,remora_acc,signoff,20.0,0,9.2,0,0,,,scratch 5 threads from acc_40's placement: gates +38 ps and slices +27 ps targets; parasitics slack clocks electrical pass; port skew 45.1 ps SS; own clock slew 48.4 ps (flow's extraction)
+ready_37,2026-12-27,1896aa7,remora_slice,grt,2.2,0,4.4,0,,,,scratch from run 36's floorplan: chains by clock net inside 20 um columns; cross-clock scan links 3993 to 801; hold buffers 2459 at the tree step and 320 at global route; res_ready worst +45.2 ps and punt_ready +11.2 ps in the placement estimate

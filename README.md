@@ -178,12 +178,13 @@ Changed since release 1.1, each measured in scratch layouts only:
   `res_ready` and `punt_ready` enable, and the two queues count by their
   pointers, so the ready inputs reach only the gates, the read pointer and
   the valid state (run record "Ready inputs of the slice: output registers on
-  clock gates"). No layout with all three steps has been routed: in runs 35
-  and 36 the tree's hold skew rose to -195 ps, hold repair placed 6,602
-  buffers, and global routing failed on 40 overflows at the north pin edge.
-  Most of the hold buffers sit on scan links across the gated clocks of the
-  output store and punt queue. This is open, and until it is mended `make
-  signoff` on this commit is expected to stop in the slice's global route.
+  clock gates"). In runs 35 and 36 the tree's hold skew rose to -195 ps, hold
+  repair placed 6,602 buffers, most of them on scan links across the gated
+  clocks of the output store and punt queue, and global routing failed on 40
+  overflows at the north pin edge. The chains now go by clock net inside 20 um
+  columns: on the same floorplan (run 37) hold repair placed 2,459 buffers and
+  global routing ended with no overflow. No layout with these changes has
+  been routed to the end or signed off.
 - The top's own wide registers (622 of its 1,068 flip-flops) load on nine
   clock gates, and its SDC limits clock-path slew to 60 ps, so the own
   clock-slew check now judges the top. In top trial acc_42 (run record "Top
