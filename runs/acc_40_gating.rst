@@ -99,8 +99,14 @@ slew, SS                no pin over, worst 289.7 ps                     283.6 ps
 The own clock-slew check passes on the flow's extraction: every clock pin of
 the top within 48.4 ps at SS (``clkbuf_u_gate_res0_1/A``) and 43.3 ps at FF,
 1,842 pins with 18 gates. The 199 um repeater piece of acc_40 is in this
-placement too, and read 289.7 ps or less. A full sign-off of acc_42 was
-started beside these notes and had not ended when they were written.
+placement too, and read 289.7 ps or less. A full sign-off of acc_42 (4
+jobs, with ``--record`` in the scratch clone) passed every check that ended
+before these notes were committed: size, structure, design, equivalence,
+crossings, placement, RTL, parasitics, grid, slack, electrical, corners,
+power, coverage, clocks, constrained, exceptions, SDC, bench, LVS, macros, IR
+drop, routing, gate-level simulation and mutants (control mutant 91 the one
+survivor, as before).
+DRC, goals and levels had not ended.
 
 Open
 ----
