@@ -576,10 +576,10 @@ def time_unit(cycle):
     return rm.counter_time(cycle + 5 + rm.READY_COUNTER)
 
 
-def probe_rate(rng, units, low, high):
+def probe_rate(rng, units, low, high, stamp):
     while True:
         rate = (rng.randrange(10) << 12) | rng.randrange(1, 4096)
-        amount = rm.fill(units, rate)
+        amount = rm.fill(units, rate, stamp)
         margins = [m for m in range(low, high + 1) if (amount - m) % 256 == 0 and 256 <= amount - m <= 256 * 12000]
         if margins:
             return rate, amount, rng.choice(margins)
@@ -632,7 +632,7 @@ def plan_clip_probes(rng, network, port, policers, start):
         taken |= set(cycles)
         cursor += rng.randint(2, 5)
 
-        rate, amount, margin = probe_rate(rng, units, low, high)
+        rate, amount, margin = probe_rate(rng, units, low, high, time_unit(first))
         drained = (amount - margin) // 256
         if overshoot:
             burst = rng.randint(drained, min(16383, drained + rng.choice((0, 40, 5000))))
@@ -788,8 +788,8 @@ def refresh_run():
     for port in range(32):
         network.port_modes[port] = 0
 
-    # committed rates whose fill leaves a remainder below 1/256 byte, so that a refresh
-    # between two frames loses exactly one token step
+    # committed rates whose fill leaves a remainder below 1/256 byte, and a second frame that takes
+    # exactly the fill since the first, which stays green only if the refresh between them keeps the remainder
     plans = {}
     for policer in range(16):
         while True:
@@ -867,18 +867,15 @@ def refresh_run():
         stream += stream_from_cycles(frames)[1:]
     model, outcomes, _ = case.run(exact_pick)
     case.finish_exact(outcomes)
-    without = case.run(exact_pick, refresh=False)[1]
-    changed = [sum(o.result != w.result for o, w in zip(outcomes[n], without[n])) for n in range(4)]
     bubbles = []
     for n in range(4):
-        assert changed[n] >= 16, changed
         assert [cycle for cycle, _ in model.slices[n].refreshes[:16]] == [192 + 256 * p for p in range(16)]
         bubbles.append(len([b for b in model.slices[n].bubbles if saturated < b < saturated + 2100]))
         check_clip_probes(probes, outcomes[n], model.slices[n])
     assert min(bubbles) >= 6, bubbles
     case.start_final()
     status_and_counters(case.final)
-    case.notes.append(f"results changed without refresh {changed}; bubbles from cycle {saturated} {bubbles}")
+    case.notes.append(f"bubbles from cycle {saturated} {bubbles}")
     case.notes.append(f"counter probes {len(counter_probes)} on policers {sorted(p['policer'] for p in counter_probes)}")
     case.notes.append(f"refill probes {len(refill_probes)} over {min(p['units'] for p in refill_probes)}..{max(p['units'] for p in refill_probes)} units")
     return case, outcomes
@@ -915,9 +912,9 @@ def plan_counter_probes(rng, network, policers, ports, taken):
             burst = rng.randrange(2000, 16000)
             while True:
                 rate = rm.encode_rate(burst * rng.uniform(0.1, 0.6) / units) ^ rng.getrandbits(3)
-                refill = rm.fill(units, rate)
+                refill = rm.fill(units, rate, time_unit(first))
                 low = refill // 256 + 1
-                high = min(burst, rm.fill(units + 4096, rate) // 256)
+                high = min(burst, rm.fill(units + 4096, rate, time_unit(first)) // 256)
                 if low <= high:
                     break
             length = rng.randint(low, high)
@@ -946,7 +943,7 @@ def plan_refill_probes(rng, network, policers, port, start, taken):
                 units = time_unit(second) - time_unit(first)
                 while True:
                     rate = (rng.randrange(16) << 12) | rng.randrange(1, 4096)
-                    refill = rm.fill(units, rate)
+                    refill = rm.fill(units, rate, time_unit(first))
                     if 512 <= refill < 256 * 16000:
                         break
                 burst = rng.randint(refill // 256 + 2, 16383)
@@ -1457,7 +1454,8 @@ def wrap_run():
     assert wrap in requests
     changed = sum(a != b for a, b in zip(values, skipped_reads))
     moved = sum(o.accepted != s.accepted for n in range(4) for o, s in zip(outcomes[n], skipped[n]))
-    assert changed and moved
+    # the refill adds up across a refresh, so only the bubble shows the request at the wrap
+    assert moved
 
     case.settings.update(reg_clk_ps=1120)
     case.finish_exact(outcomes)

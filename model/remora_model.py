@@ -181,16 +181,18 @@ def encode_rate(bytes_per_unit):
     return (exponent << 12) | mantissa
 
 
-def fill(elapsed, rate):
-    return (elapsed * (rate & 0xFFF) << (rate >> 12)) >> 6
+def fill(elapsed, rate, stamp=0):
+    # the part below 1/256 byte carries over as the phase of the stamp, so successive fills add up exactly
+    scaled = (rate & 0xFFF) << (rate >> 12)
+    return (elapsed * scaled + ((stamp * scaled) & 0x3F)) >> 6
 
 
 def refill(state, config, time):
     tc, te, stamp = state
     cir, eir, cbs, ebs = unpack_config(config)
     elapsed = (time - stamp) & 0xFFFF
-    tc1 = min(tc + fill(elapsed, cir), cbs * 256)
-    te1 = min(te + fill(elapsed, eir), ebs * 256)
+    tc1 = min(tc + fill(elapsed, cir, stamp), cbs * 256)
+    te1 = min(te + fill(elapsed, eir, stamp), ebs * 256)
     return tc1, te1
 
 

@@ -239,9 +239,28 @@ module policer (
     .carry    (excess_product_carry)
   );
 
-  // fill of one time unit
-  assign committed_fill = 21'(({15'd0, stage7_config[11:0]} << stage7_config[15:12]) >> 6);
-  assign excess_fill = 21'(({15'd0, stage7_config[27:16]} << stage7_config[31:28]) >> 6);
+  // The fill since a stamp s is (t * rate) / 64 - (s * rate) / 64, each truncated, so what lies below 1/256 byte
+  // carries over in the phase (s * rate) mod 64 and successive fills add up exactly. Only the rate's low six bits
+  // set the phase.
+  logic [5:0]  committed_low;
+  logic [5:0]  excess_low;
+  logic [5:0]  committed_phase;
+  logic [5:0]  excess_phase;
+  logic [5:0]  previous_unit;
+  logic [5:0]  committed_unit_phase;
+  logic [5:0]  excess_unit_phase;
+
+  assign committed_low = 6'({6'd0, stage7_config[5:0]} << stage7_config[15:12]);
+  assign excess_low = 6'({6'd0, stage7_config[21:16]} << stage7_config[31:28]);
+  assign committed_phase = 6'(stage7_state[53:48] * committed_low);
+  assign excess_phase = 6'(stage7_state[53:48] * excess_low);
+
+  // fill of one time unit, from a stamp one unit before this update's
+  assign previous_unit = stage7_stamp[5:0] - 6'd1;
+  assign committed_unit_phase = 6'(previous_unit * committed_low);
+  assign excess_unit_phase = 6'(previous_unit * excess_low);
+  assign committed_fill = 21'((({16'd0, stage7_config[11:0]} << stage7_config[15:12]) + {22'd0, committed_unit_phase}) >> 6);
+  assign excess_fill = 21'((({16'd0, stage7_config[27:16]} << stage7_config[31:28]) + {22'd0, excess_unit_phase}) >> 6);
 
   // bypass match
   // the candidate is chosen in stage 8, where the update five ahead sits in
@@ -287,6 +306,8 @@ module policer (
   logic [27:0] stage8_excess_carry;
   logic [3:0]  stage8_committed_exponent;
   logic [3:0]  stage8_excess_exponent;
+  logic [5:0]  stage8_committed_phase;
+  logic [5:0]  stage8_excess_phase;
   logic [20:0] stage8_committed_fill;
   logic [20:0] stage8_excess_fill;
   logic [15:0] stage8_committed_burst;
@@ -319,6 +340,8 @@ module policer (
     stage8_excess_carry <= excess_product_carry;
     stage8_committed_exponent <= stage7_config[15:12];
     stage8_excess_exponent <= stage7_config[31:28];
+    stage8_committed_phase <= committed_phase;
+    stage8_excess_phase <= excess_phase;
     stage8_committed_fill <= committed_fill;
     stage8_excess_fill <= excess_fill;
     stage8_committed_burst <= stage7_config[47:32];
@@ -335,6 +358,7 @@ module policer (
     .product_sum   (stage8_committed_sum),
     .product_carry (stage8_committed_carry),
     .exponent      (stage8_committed_exponent),
+    .phase         (stage8_committed_phase),
     .bucket        (stage8_state[23:0]),
     .burst         (stage8_committed_burst),
     .refilled      (bank_committed)
@@ -344,6 +368,7 @@ module policer (
     .product_sum   (stage8_excess_sum),
     .product_carry (stage8_excess_carry),
     .exponent      (stage8_excess_exponent),
+    .phase         (stage8_excess_phase),
     .bucket        (stage8_state[47:24]),
     .burst         (stage8_excess_burst),
     .refilled      (bank_excess)

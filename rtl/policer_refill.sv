@@ -2,6 +2,7 @@ module policer_refill (
   input  logic [27:0] product_sum,
   input  logic [27:0] product_carry,
   input  logic [3:0]  exponent,
+  input  logic [5:0]  phase,
   input  logic [23:0] bucket,
   input  logic [15:0] burst,
   output logic [23:0] refilled
@@ -14,15 +15,15 @@ module policer_refill (
   assign shifted_sum = {16'd0, product_sum} << exponent;
   assign shifted_carry = {16'd0, product_carry} << exponent;
 
-  // bucket plus fill, kept in 1/16384 byte so that the fill is truncated
-  // only after the carries out of its low six bits are added
+  // bucket plus fill, kept in 1/16384 byte so that the fill is truncated only after the carries out of its low six
+  // bits and the stamp's phase are added
   logic [43:0] total_sum;
   logic [43:0] total_carry;
 
   policer_csa #(.WIDTH(44)) u_csa_total (
     .a        (shifted_sum),
     .b        (shifted_carry),
-    .c        ({14'd0, bucket, 6'd0}),
+    .c        ({14'd0, bucket, phase}),
     .carry_in (1'b0),
     .sum      (total_sum),
     .carry    (total_carry)

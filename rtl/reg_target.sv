@@ -34,23 +34,41 @@ module reg_target (
   logic        acknowledge_allowed;
   logic        acknowledge_out;
 
-  // port registers. they follow the port in every cycle, through a register port reset too, so that a
-  // transfer held across that reset is not started twice; the data words are steady while request_in is high
+  // port registers. they follow the port through a register port reset too, so that a transfer held across that
+  // reset is not started twice. The lines are taken only while rp_req is high, because the core can still start
+  // an access for two cycles after request_in has fallen, and the host may already drive its next transfer then.
   always_ff @(posedge reg_clk) begin
     request_in <= rp_req;
-    write_in <= rp_write;
-    address_in <= rp_addr;
-    write_data_in <= rp_wdata;
+    if (rp_req) begin
+      write_in <= rp_write;
+      address_in <= rp_addr;
+      write_data_in <= rp_wdata;
+    end
+  end
+
+  // A core reset clears the core side, which would then start the held transfer again. Once rp_ack has been given
+  // for the present request, a core reset withholds that request from the core until rp_req falls.
+  logic acknowledged;
+  logic withheld;
+  logic withhold;
+  logic request_out;
+
+  assign withhold = request_in & (withheld | (core_reset_reg & (acknowledged | acknowledge_out)));
+
+  always_ff @(posedge reg_clk) begin
+    acknowledged <= request_in & (acknowledged | acknowledge_out);
+    withheld <= withhold;
+    request_out <= rp_req & ~withhold;
   end
 
   // core side
   sync_2ff u_request_sync (
     .clk (clk),
-    .d   (request_in),
+    .d   (request_out),
     .q   (request)
   );
 
-  // a request still high when either reset ends is served again from the start
+  // a request still high when either reset ends is served again from the start, unless it was withheld above
   assign start = request & ~waiting & ~core_acknowledge & ~reg_reset_core;
 
   // A request that falls before its access is done was dropped by a register port reset. That access still

@@ -94,11 +94,22 @@ class PolicerArithmeticTest(unittest.TestCase):
         self.assertEqual(rm.fill(1, 63), 0)
         self.assertEqual(rm.fill(3, 63), 2)
         self.assertEqual(rm.fill(65535, 0xFFFF), (65535 * 4095 << 15) >> 6)
+        # the stamp's phase: 63 x 10 = 630 leaves 54 below 1/256 byte
+        self.assertEqual(rm.fill(1, 63, 10), 1)
+        self.assertEqual(rm.fill(1, 63, 64), 0)
+
+    def test_fill_adds_up(self):
+        # one update in every unit gets the configured rate, also where each unit's fill is below 1/256 byte
+        for rate in (1, 40, 63, 127, (2 << 12) | 127, (5 << 12) | 4095):
+            for start in (0, 7, 65500):
+                total = sum(rm.fill(1, rate, (start + unit) & 0xFFFF) for unit in range(1000))
+                exact = 1000 * ((rate & 0xFFF) << (rate >> 12)) / 64
+                self.assertLess(abs(total - exact), 1)
 
     def test_refill_and_clip(self):
         setting = config(cir=(3 << 12) | 1000, eir=63, cbs=2, ebs=100)
-        self.assertEqual(rm.refill((0x100, 0, 10), setting, 15), (512, 4))
-        self.assertEqual(rm.refill((0x100, 0, 10), setting, 11), (0x100 + 125, 0))
+        self.assertEqual(rm.refill((0x100, 0, 10), setting, 15), (512, 5))
+        self.assertEqual(rm.refill((0x100, 0, 10), setting, 11), (0x100 + 125, 1))
         self.assertEqual(rm.refill((0, 0, 65530), setting, 6), (512, 11))
         self.assertEqual(rm.refill((rm.MASK_24, rm.MASK_24, 3), setting, 3), (512, 25600))
 
