@@ -105,9 +105,10 @@ eco: | $(ECO_SOURCE)/results/6_final.odb
 # in the slice's ECO folder. ECO_SOURCE=$(SLICE_ECO) takes it on an ECO round's layout.
 ECO_VT_MARGIN ?= 8
 ECO_VT_HOLD_FLOOR ?= 3
-# ECO_VT_INPUTS=1 also takes paths from input ports to registers (off by default; run record "Threshold-voltage
-# ECO stage on paths from input ports")
-ECO_VT_INPUTS ?= 0
+# The stage also takes paths from input ports to registers, where the slice's thinnest setup margin (res_ready) lies;
+# ECO_VT_INPUTS=0 keeps it to register-to-register paths (run record "Threshold-voltage ECO stage on paths from
+# input ports")
+ECO_VT_INPUTS ?= 1
 .PHONY: eco-vt
 eco-vt: | $(ECO_SOURCE)/results/6_final.odb
 	mkdir -p $(SLICE_ECO)/results $(SLICE_ECO)/logs

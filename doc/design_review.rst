@@ -82,8 +82,8 @@ worked by arithmetic from the requirements and the revised plan.
        ``rp_ack`` then rises with ``rp_rdata`` = 0 from logic in reset.
      - medium
      - ``rp_ack`` is held low while a ``reg_clk`` copy of the core reset is
-       asserted. A transfer still requested when the reset ends is performed
-       then.
+       asserted. A transfer not yet acknowledged and still requested when the
+       reset ends is performed then (see R24 for one already acknowledged).
      - ``+test=reset_min`` and ``+test=reset_mid``, a core reset of minimum
        length started in each ``reg_clk`` cycle of a read and of a write. No
        acknowledge during the reset, correct data after it.
@@ -185,7 +185,7 @@ worked by arithmetic from the requirements and the revised plan.
        request at cycle 524,288, and one that starts its initialisation from
        the counter value writes every state full again and lowers
        ``desc_ready`` 587 us after the reset. A model with a wider counter
-       then differs bit for bit, since a refresh drops the fill remainder.
+       then differs in the bubble at the wrap.
      - low
      - The counter is 19 bits. A request is raised whenever bits 7:0 are
        zero, from the end of the initialisation on and across the wrap, and a
@@ -282,6 +282,33 @@ worked by arithmetic from the requirements and the revised plan.
      - A slice that must grow grows in width, to about 164 um. The slice stays
        at 159.84 x 131.22 um (20,974 um²).
      - The die-area goals of sign-off at both levels.
+   * - R24
+     - The host reads ROW0, sees ``rp_ack``, and still holds ``rp_req`` when a
+       minimum core reset starts. The core side is cleared, but the request
+       path is not, so the core reads ROW0 again when its reset ends. That
+       acknowledge reaches ``rp_ack`` after the host has lowered ``rp_req``
+       and raised it for a read of ID, which then returns 0. Lines that the
+       host drives after lowering ``rp_req`` can also be taken by that access.
+     - high
+     - The ``reg_clk`` side withholds a request whose acknowledge it has given
+       from the core once the core reset is seen, until ``rp_req`` falls. The
+       port lines are sampled only while ``rp_req`` is high.
+     - ``+test=reset_held`` (``make bench-reset``), a held read, register
+       write and table command met by a core reset in each cycle from the
+       acknowledge on, with ``rp_req`` lowered in each ``reg_clk`` cycle
+       around the reset's end.
+   * - R25
+     - A fill truncated to 1/256 byte at each update loses the remainder when
+       the state is stamped. A policer updated in every unit gets
+       ``((m << e) >> 6) / 256`` byte a unit, nothing below about 3.5 Mbit/s,
+       and red or refreshed updates lower a circuit's rate.
+     - high
+     - The fill is ``(t * r) >> 6`` less ``(stamp * r) >> 6``, so the
+       remainder carries over in the stamp and fills add up (Remora-ACC
+       interface, Policer, Arithmetic). The state format is unchanged.
+     - ``+test=meter`` (``make bench-meter``), three phases of 1,000,000
+       cycles on one policer and a color-blind circuit below 3.5 Mbit/s,
+       against an exact RFC 4115 meter.
 
 Results
 -------

@@ -264,8 +264,8 @@ update at time ``t`` on a state ``(tc, te, stamp)`` with configuration
 ``(cir, eir, cbs, ebs)``:
 
 1. ``d = (t - stamp) mod 65536``
-2. ``fill(rate) = (d * mantissa(rate) << exponent(rate)) >> 6``, which drops
-   what lies below 1/256 byte
+2. ``fill(rate) = (d * r + ((stamp * r) mod 64)) >> 6``, where
+   ``r = mantissa(rate) << exponent(rate)``
 3. ``tc1 = min(tc + fill(cir), cbs * 256)`` and
    ``te1 = min(te + fill(eir), ebs * 256)``, computed without overflow
 4. the operation itself, below, on ``(tc1, te1)``
@@ -276,6 +276,12 @@ For a lookup with frame length ``L`` bytes, ``b = L * 256``:
 - the frame is green if its input color is green and ``tc1 >= b``; then ``tc1 -= b``
 - else yellow if its input color is not red and ``te1 >= b``; then ``te1 -= b``
 - else red, and neither bucket changes
+
+The fill is the difference of ``(t * r) >> 6`` and ``(stamp * r) >> 6``, so
+the part below 1/256 byte carries over in the stamp and successive fills add
+up. Between two state writes, and while a bucket stays below its burst, the
+tokens credited to it differ from ``r / 64`` per unit of elapsed time by less
+than 1/256 byte in all, however often the policer is updated.
 
 The input color is the descriptor's pre-color (3 read as red) when the entry's
 trust bit is set, and green otherwise. A refresh and a state read are updates
@@ -349,7 +355,8 @@ A transfer is four-phase. The host drives ``rp_addr``, ``rp_write`` and
 raises ``rp_ack``, with ``rp_rdata`` valid for a read; the host lowers
 ``rp_req``; the target lowers ``rp_ack``. The host keeps address, direction and
 write data unchanged while ``rp_req`` is high, and starts the next transfer
-only after ``rp_ack`` is low. The acknowledge of a table command comes when the
+only after ``rp_ack`` is low. The target samples address, direction and write
+data only in ``reg_clk`` cycles in which ``rp_req`` is high. The acknowledge of a table command comes when the
 operation has completed in every selected slice.
 
 Register map
@@ -456,8 +463,8 @@ configuration write and a lookup on the same policer      as above
 state write or read and a lookup on the same policer      ordered by input slot, through the update loop and
                                                           its bypass: each update sees every earlier one
 refresh and a lookup on the same policer                  ordered at stage 5; a refresh is an update with no
-                                                          frame, so it only moves the stamp and drops the
-                                                          sub-1/256-byte remainder of the fill
+                                                          frame, and the fills before and after it add up to
+                                                          the fill without it
 state read and write of one bank row in one cycle         never returns undefined data: the bypass covers it
 punt queue full                                           the record is dropped, counted and its sequence
                                                           number skipped; forwarding goes on
@@ -505,6 +512,9 @@ A register transfer in flight at a core reset is not acknowledged while a
 appear during the first three ``reg_clk`` cycles after ``rst_n`` falls, for an
 access that the core completed before the reset; its read data is that
 access's, because the read data register keeps its value through a reset.
-If the host still holds ``rp_req`` high when the reset ends, the access is
-performed again; a table command repeated so finds its registers cleared and
-sets STATUS bit 0.
+A transfer whose ``rp_ack`` has risen is never performed again. Once the
+``reg_clk`` copy of the core reset asserts, its request is withheld from the
+core until ``rp_req`` falls, and ``rp_ack`` stays low until the next transfer
+is acknowledged. A transfer that had not been acknowledged and is still
+requested when the reset ends is performed then and acknowledged once. A table
+command performed so finds its registers cleared and sets STATUS bit 0.

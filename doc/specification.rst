@@ -145,8 +145,13 @@ bank and forms the result.
 The time unit is 8 cycles. A state is read at the end of stage 5 and written
 back at the end of stage 10, five cycles later, and 8 is the smallest power of
 two above 5. A state forwarded from an update in flight is therefore at most
-one time unit old, and its refill is either zero or one unit at the configured
-rate, ``(mantissa << exponent) >> 6``, which needs no multiplier.
+one time unit old, and its refill is either zero or the fill of one unit,
+``((mantissa << exponent) + phase) >> 6``, which needs no wide multiplier. The
+phase is ``((t - 1) * (mantissa << exponent)) mod 64`` for the update's time
+``t``, a product of six bits by six, and is formed in stage 7. The bank read's
+refill takes the phase of its own stamp in the same way, in the low six bits of
+the adder that sums bucket and fill, so fills add up across updates as
+Remora-ACC interface, Policer, Arithmetic gives them.
 
 The update loop is one cycle. Its path starts at the update register and passes
 the bypass select, the comparisons of both buckets against the frame length
