@@ -61,7 +61,8 @@ Ports of remora_slice
 port                direction  width  function
 ==================  =========  =====  ================================================
 ``clk``             in         1      core clock
-``rst_n``           in         1      core reset, active low, synchronous to ``clk``
+``rst_n``           in         1      core reset, active low, synchronous to ``clk``,
+                                      low for at least 2 ``clk`` cycles
 ``desc_valid``      in         1      descriptor offered
 ``desc_data``       in         128    descriptor
 ``desc_ready``      out        1      descriptor accepted
@@ -259,9 +260,10 @@ bits     field  meaning
 Arithmetic
 ~~~~~~~~~~
 
-Every operation on a policer is an update, taken in pipeline order. For an
-update at time ``t`` on a state ``(tc, te, stamp)`` with configuration
-``(cir, eir, cbs, ebs)``:
+Every lookup, refresh and state operation on a policer is an update, taken in
+pipeline order. A configuration write or read leaves the state and its stamp
+alone. For an update at time ``t`` on a state ``(tc, te, stamp)`` with
+configuration ``(cir, eir, cbs, ebs)``:
 
 1. ``d = (t - stamp) mod 65536``
 2. ``fill(rate) = (d * r + ((stamp * r) mod 64)) >> 6``, where
@@ -271,7 +273,8 @@ update at time ``t`` on a state ``(tc, te, stamp)`` with configuration
 4. the operation itself, below, on ``(tc1, te1)``
 5. the new stamp is ``t``
 
-For a lookup with frame length ``L`` bytes, ``b = L * 256``:
+For a lookup with frame length ``L`` bytes, ``b = L * 256`` (the bucket
+comparisons as in RFC 4115, Figure 1):
 
 - the frame is green if its input color is green and ``tc1 >= b``; then ``tc1 -= b``
 - else yellow if its input color is not red and ``te1 >= b``; then ``te1 -= b``
@@ -326,11 +329,13 @@ After a core reset ends, ``desc_ready`` stays low while the policer states are
 written and first rises in the cycle in which the cycle counter reads 64. It
 is then low only in these cycles:
 
-- a table operation takes the input slot (one cycle; 256 cycles for a clear);
-  table operations wait until the initialisation has ended
+- a table operation takes the input slot (one cycle; 256 cycles for a clear,
+  257 when a refresh bubble falls inside it); table operations wait until the
+  initialisation has ended
 - a refresh bubble takes the input slot
-- the output store has no free entry, which happens only when forwarding
-  holds results back
+- the output store has no free entry, counting one for each cycle in which
+  ``desc_ready`` was high, which happens only when forwarding holds results
+  back
 
 With forwarding always ready, no table operations and a descriptor offered in
 every cycle, a slice accepts a descriptor in every cycle except refresh
@@ -341,23 +346,48 @@ Punt queue and drops
 ~~~~~~~~~~~~~~~~~~~~
 
 Each slice holds up to 8 punt records. The punt merge takes whole records
-round robin and its queue is written on even and read on odd cycles, so
-``punt_valid`` carries at most one record every two cycles. A record that finds the queue full is
-dropped, ``punt_drop`` is high for one cycle, and the sequence number advances
-all the same, so the host sees the gap. Forwarding never waits for the punt
-path.
+round robin and its queue is written on even and read on odd cycles, so, while
+``punt_ready`` stays high, ``punt_valid`` carries at most one record every two
+cycles. After a cycle with ``punt_ready`` low, two records can follow in
+consecutive cycles. With ``punt_ready`` low the top holds 259 records (256 in
+its queue and 3 in its registers) besides the 8 of each slice. A record that
+finds the slice queue full is dropped, ``punt_drop`` is high for one cycle,
+and the sequence number advances all the same, so the host sees the gap.
+Forwarding never waits for the punt path.
 
 Register port
 -------------
 
 A transfer is four-phase. The host drives ``rp_addr``, ``rp_write`` and
-``rp_wdata`` and then raises ``rp_req``; the target performs the access and
+``rp_wdata`` and raises ``rp_req``; the target performs the access and
 raises ``rp_ack``, with ``rp_rdata`` valid for a read; the host lowers
 ``rp_req``; the target lowers ``rp_ack``. The host keeps address, direction and
 write data unchanged while ``rp_req`` is high, and starts the next transfer
 only after ``rp_ack`` is low. The target samples address, direction and write
-data only in ``reg_clk`` cycles in which ``rp_req`` is high. The acknowledge of a table command comes when the
-operation has completed in every selected slice.
+data only in ``reg_clk`` cycles in which ``rp_req`` is high. ``rp_addr``,
+``rp_write`` and ``rp_wdata`` may change in the ``reg_clk`` cycle in which
+``rp_req`` rises. The host lowers ``rp_req`` while ``reg_rst_n`` is low. The
+acknowledge of a table command comes when the operation has completed in every
+selected slice.
+
+Outside the initialisation after a core reset, the longest time from the rise
+of ``rp_req`` to ``rp_ack`` for a table command is the sum of these parts,
+where each synchronizer counts one edge more for a first stage that resolves
+late:
+
+- one ``reg_clk`` period until the port register takes ``rp_req``
+- three core cycles through the request synchronizer
+- 26 core cycles in the core: the access register, the five beats, the
+  slice's input register and slot choice, one refresh bubble, the eleven
+  stages 0 to 10, the four answer beats, and the completion and acknowledge
+  registers
+- four ``reg_clk`` periods through the acknowledge synchronizer and the
+  ``rp_ack`` flip-flop
+
+This is 50 ns and 29 core cycles, 73.6 core cycles in all. A table command is
+acknowledged within 74 core cycles of ``rp_req`` rising, a clear within
+74 + 255 = 329, because its 256 slots follow one another. A full output store
+delays neither, because a table operation needs no store entry.
 
 Register map
 ~~~~~~~~~~~~
@@ -371,9 +401,10 @@ address  name      access  content
 0x0001   STATUS    R/W1C   bit 0: a command found a needed register unwritten since
                            the last core reset; bit 1: a command with an empty mask,
                            or a read whose mask does not name exactly one slice;
-                           bit 2: an unknown operation or table (6 or 7). A
-                           rejected command leaves RDATA unchanged. Writing 1
-                           clears a bit.
+                           bit 2: an unknown operation or table (6 or 7). Each
+                           cause sets its own bit, so an unwritten MASK sets
+                           bits 0 and 1. A rejected command leaves RDATA
+                           unchanged. Writing 1 clears a bit.
 0x0002   ADDR      R/W     bits 8:0 index; bits 18:16 table
 0x0003   MASK      R/W     bits 3:0 slice mask
 0x0004   CMD       W       bits 1:0 operation: 1 write, 2 read, 3 clear; reads as 0
@@ -390,6 +421,8 @@ address  name      access  content
 0x0012   DROP2     R       slice 2
 0x0013   DROP3     R       slice 3
 =======  ========  ======  ==========================================================
+
+Other bits of ADDR, MASK and CMD are ignored and read as 0.
 
 A core reset clears every register above except ID, and clears a written flag
 kept for each of ADDR, MASK and ROW0 to ROW3. A command whose needed registers
@@ -413,12 +446,15 @@ table  content            index   row words      macro and bank select
 5      port mode          0-63    ROW0 bits 1:0  flip-flops
 =====  =================  ======  =============  ===========================================
 
-A state write takes tc from ROW0 bits 23:0 and te from ROW1:ROW0 bits 47:24; the
-written stamp is the operation's time. A read returns the row in RDATA0 to
-RDATA3 (unused words 0); a state read returns ``(tc1, te1, t)`` as described
-under Policer. A clear writes zero to every row of every bucket table in the
-selected slices and ignores ADDR. A write is broadcast to every slice that MASK
-selects; a read must select exactly one.
+Index bits above a table's rows are ignored. In a two-way build an operation on
+table 2 is accepted and does nothing, and a read of it returns zeros.
+
+A state write takes tc from ROW0 bits 23:0 and te from ROW1:ROW0 bits 47:24;
+the written stamp is the operation's time. A read returns the row in RDATA0 to
+RDATA3 (unused words and bits 0); a state read returns ``(tc1, te1, t)`` as
+described under Policer. A clear writes zero to every row of every bucket table
+in the selected slices and ignores ADDR. A write is broadcast to every slice
+that MASK selects; a read must select exactly one.
 
 Memory map
 ~~~~~~~~~~
@@ -446,8 +482,9 @@ cycles. The first is the command: bits 1:0 operation, bits 4:2 table,
 bits 13:5 index. The next four are ROW0 to ROW3. The slice answers every
 operation, once it has completed, with four beats on ``rbk_valid`` and
 ``rbk_data`` in consecutive cycles: the read data words 0 to 3, or zeros after
-a write or clear. The top sends a slice no operation before the answer to the
-previous one has ended.
+a write or clear. The first answer beat is on ``rbk_valid`` in the cycle in
+which the operation is in stage 11. The top sends a slice no operation before
+the answer to the previous one has ended.
 
 Where requests meet
 -------------------
@@ -477,19 +514,21 @@ Resets
 ------
 
 ``rst_n`` is sampled through a two-stage synchronizer in the ``clk`` domain,
-for assertion as well as release, and ``reg_rst_n`` likewise in the
-``reg_clk`` domain. With ``test_mode`` high both synchronizers are bypassed.
-When the synchronized core reset asserts, the top first closes its ports (a
-flip-flop gates every ``descN_ready``, ``resN_valid`` and ``punt_valid``, and
-the ready inputs that the slices see), and the reset reaches the logic behind
-them one cycle later (in the slices two cycles later, because they register
-their reset input). The ports are closed from the third rising edge of
-``clk`` that finds ``rst_n`` low (one edge later if ``rst_n`` falls within the
-setup and hold window of the first), and reopen from the fourth edge that finds
-it high. ``rp_ack`` is gated the same way in the ``reg_clk`` domain: it is low
-from the third rising edge of ``reg_clk`` that finds ``reg_rst_n`` low. A
-transfer that completes before the ports close is seen by both sides and is
-then lost with the rest of the pipeline.
+for assertion as well as release, and ``reg_rst_n`` likewise in the ``reg_clk``
+domain. When the synchronized core reset asserts, the top first closes its
+ports (a flip-flop gates every ``descN_ready``, ``resN_valid`` and
+``punt_valid``, and the ready inputs that the slices see), and the reset
+reaches the logic behind them one cycle later (in the slices two cycles later,
+because they register their reset input). The ports are closed from the third
+rising edge of ``clk`` that finds ``rst_n`` low (one edge later if ``rst_n``
+falls within the setup and hold window of the first), and reopen from the
+fourth edge that finds it high. ``descN_ready`` first rises from the 69th
+rising edge of ``clk`` that finds ``rst_n`` high, because the slices leave
+reset from the fifth such edge and their cycle counters read 64 after 64 more.
+``rp_ack`` is gated the same way in the ``reg_clk`` domain: it is low from the
+third rising edge of ``reg_clk`` that finds ``reg_rst_n`` low. A transfer that
+completes before the ports close is seen by both sides and is then lost with
+the rest of the pipeline.
 
 =============  ==========================================================  ==============
 reset          effect alone                                                minimum length
@@ -507,6 +546,9 @@ reset          effect alone                                                minim
                changes.
 =============  ==========================================================  ==============
 
+A table operation cut by a core reset leaves each row, port mode or
+configuration that it targets in a slice either old or new, never mixed.
+
 A register transfer in flight at a core reset is not acknowledged while a
 ``reg_clk`` copy of the core reset is asserted. An acknowledge may still
 appear during the first three ``reg_clk`` cycles after ``rst_n`` falls, for an
@@ -518,3 +560,8 @@ core until ``rp_req`` falls, and ``rp_ack`` stays low until the next transfer
 is acknowledged. A transfer that had not been acknowledged and is still
 requested when the reset ends is performed then and acknowledged once. A table
 command performed so finds its registers cleared and sets STATUS bit 0.
+
+With ``test_mode`` high both synchronizers are bypassed. The ports and
+``rp_ack`` then close from the first rising edge of their clock that finds the
+reset low and reopen from the second that finds it high, and ``descN_ready``
+first rises from the 67th.
