@@ -149,7 +149,9 @@ worked by arithmetic from the requirements and the revised plan.
      - high
      - A written flag for each of ADDR, MASK and ROW0 to ROW3, cleared by a
        core reset. A command with a needed flag missing performs no operation
-       and sets STATUS bit 0.
+       and sets STATUS bit 0. A row, port mode or configuration is written in
+       one slot, so a table operation cut by a core reset leaves each that it
+       targets in a slice either old or new, never mixed.
      - ``+test=reset_cmd``: a minimum-length core reset swept across a table
        write command in quarter ``reg_clk`` steps (every slice keeps the old
        or the new row, and STATUS bit 0 shows a repeated command), and resets

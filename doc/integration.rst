@@ -69,10 +69,10 @@ built that tree yet.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at
 any phase, alone or together. Each must stay low for at least 4 ``reg_clk``
-periods (40 ns). After a core reset the slices write their policer states, and
-``descN_ready`` first rises about 70 core cycles after ``rst_n`` rises, 64
-of them for the initialisation and the rest for the reset synchronizer and the
-registered reset of the slices.
+periods (40 ns). After a core reset the slices leave reset from the fifth
+rising edge of ``clk`` that finds ``rst_n`` high and write their policer
+states in the next 64 cycles, so ``descN_ready`` first rises from the 69th such
+edge.
 
 ``scan_en`` and ``test_mode`` are held low in the functional mode. The 36 scan
 chains are reached through ``scan_in`` and ``scan_out``, and ``test_mode``

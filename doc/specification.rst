@@ -43,7 +43,8 @@ crosses a two-stage synchronizer when it rises and again when it falls. A table
 operation therefore takes at most one input slot in 40 ns (36 cycles), less
 than 3% of the slots, and a refresh bubble takes at most one slot in 256. Both
 fit in the spare third with a wide margin. A clear holds the input for 256
-consecutive cycles and is intended for start-up.
+consecutive cycles, 257 when a refresh bubble falls inside it, and is intended
+for start-up.
 
 Latency
 ~~~~~~~
@@ -337,10 +338,14 @@ queue's output register drives ``punt_valid`` and ``punt_data``, and
 
 Against 4 × 893 M lookups/s the merge carries a punt share of 12.5%, and
 against four port groups at 595 M frames/s a share of 18.75%. Bursts are
-absorbed by the slice queues. A slice that punts alone is served once in two
-cycles, so its queue of 8 fills after a run of about 16 consecutive punting
-lookups. When all four slices punt at once each is served once in 8 cycles, and
-a queue fills after about 9 consecutive punting lookups. The top queue of 256
+absorbed by the slice queues. A record reaches the merge four cycles after its
+result is transferred (punt capture, queue write, beat register and grant), and
+its entry in the slice queue is freed then. In a run of ``n`` consecutive
+punting lookups the merge therefore frees no entry in the first four cycles. A
+slice that punts alone is then served once in two cycles, so its queue of 8
+holds about ``n - (n - 4) / 2`` records and fills after about 12. When all four
+slices punt at once each is served once in 8 cycles, a queue holds about
+``n - (n - 4) / 8`` records and fills after about 8. The top queue of 256
 records covers a host stall of 512 cycles (573 ns) at the full merge rate, and
 longer at a lower punt share. A record that cannot be queued is dropped in its
 slice, counted in DROP0 to DROP3 and leaves a gap in the sequence numbers.
