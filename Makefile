@@ -214,7 +214,7 @@ bench-wrap: bench-build
 
 # each run is named after its plusargs, with commas between them. reset_power starts from random flip-flop contents,
 # which Verilator gives only with its own plusargs.
-BENCH_RESET_RUNS := test=reset_first test=reset_sweep test=reset_port \
+BENCH_RESET_RUNS := test=reset_first test=reset_sweep test=reset_port test=reset_held \
   test=reset_power,minimum=both,verilator+rand+reset+2,verilator+seed+1 \
   test=reset_power,minimum=core,verilator+rand+reset+2,verilator+seed+2 \
   test=reset_power,minimum=port,verilator+rand+reset+2,verilator+seed+3

@@ -22,7 +22,7 @@ Runs
 ----
 
 The runs ``reset_mid``, ``reset_min``, ``reset_desc`` and ``reset_cmd`` belong
-to the sign-off list and are described in the testbench manual. The four runs
+to the sign-off list and are described in the testbench manual. The five runs
 below are not in that list, which already holds the twelve runs that sign-off
 allows. ``make bench-reset`` builds the testbench and runs them, and fails
 unless every run ends with ``BENCH PASS``. Their case folders are written by
@@ -73,6 +73,15 @@ run               sequence and checks
                   and 1, and cleared tables must take rows and give exact lookup
                   results. The run fails when the outputs read 0 before the first
                   clock edge, which shows that the random start is missing.
+``reset_held``    A read, a write and a write command are each held after their
+                  acknowledge into a core reset that falls in each of the nine
+                  ``clk`` cycles after it. The host lowers ``rp_req`` at the fall
+                  or at each of the eight ``reg_clk`` edges after it, changes the
+                  lines to a write of another register as it does, and raises a
+                  read of ID as soon as ``rp_ack`` is low. The read must return
+                  ID with one acknowledge, no acknowledge may come without a
+                  request, and the register map must read 0 afterwards
+                  (Remora-ACC testbench, Held transfers).
 ================  ===============================================================
 
 ``reset_power`` needs the plusargs ``+verilator+rand+reset+2`` and
@@ -111,6 +120,9 @@ table operation in the slices met      ``reset_cmd``                           a
 by a core reset                                                                old row, RDATA0 to RDATA3 at 0 and STATUS bit 0
                                                                                showing a repeated command, with ``rst_n`` falling
                                                                                in each of the ten cycles from the input slot
+acknowledged transfer held into a      ``reset_held``                          not performed again, the next transfer answered once   pass
+core reset                                                                     with its own data, and lines changed after ``rp_req``
+                                                                               falls never taken
 =====================================  ======================================  =====================================================  ======
 
 Fault found

@@ -193,6 +193,7 @@ module remora_acc_tb;
 
   // verdict
   int error_count = 0;
+  int error_limit = MAX_ERRORS;
   bit finished = 1'b0;
 
   // episode state, written by the clk process
@@ -290,7 +291,7 @@ module remora_acc_tb;
       return;
     error_count++;
     $display("error at %0.3f ns (cycle %0d, episode %0d): %s", $realtime, cycle, episode, text);
-    if (error_count >= MAX_ERRORS) begin
+    if (error_count >= error_limit) begin
       $display("stopping after %0d errors", error_count);
       finish_run();
     end
@@ -933,6 +934,8 @@ module remora_acc_tb;
 
   // rp_ack is checked at the falling edge, where it already holds the value of the next rising edge
   bit req_before = 1'b0;
+  int ack_rises = 0;
+  int stray_rises = 0;
 
   always @(negedge reg_clk) begin
     if (!finished)
@@ -957,6 +960,11 @@ module remora_acc_tb;
       report_error("rp_ack rose with rp_req low");
     if (quiet && !rp_ack && ack_before && req_before && rp_req)
       report_error("rp_ack fell while rp_req was still high");
+    if (rp_ack && !ack_before) begin
+      ack_rises++;
+      if (!req_before)
+        stray_rises++;
+    end
     ack_before = rp_ack;
     req_before = rp_req;
   endfunction
@@ -2341,6 +2349,154 @@ module remora_acc_tb;
         clear_across_port_reset($sformatf("reset_port clear %0d", i));
   endtask
 
+  // held transfers met by a core reset
+  localparam int HELD_RESET_CYCLES = 9;
+  localparam int HELD_LOWER_EDGES = 9;
+  localparam int HELD_QUIET_EDGES = 32;
+  localparam logic [31:0] STRAY_VALUE = 32'hBAD0_0001;
+
+  string held_names [3] = '{"read", "write", "command"};
+  int held_trials [3] = '{0, 0, 0};
+  int held_failures [3] = '{0, 0, 0};
+
+  // no transfer of the run names these, so none of them may ever hold STRAY_VALUE
+  function automatic logic [15:0] stray_address(int trial, logic [15:0] held_addr);
+    logic [15:0] targets [5] = '{ADDR_ROW0 + 16'd3, ADDR_ADDR, ADDR_MASK, ADDR_CMD, ADDR_ROW0 + 16'd2};
+    logic [15:0] addr = targets[trial % 5];
+    if (addr == held_addr)
+      addr = targets[(trial + 1) % 5];
+    return addr;
+  endfunction
+
+  // The host keeps rp_req high after rp_ack and lowers it in the given reg_clk cycle after rst_n falls, turning the
+  // lines into a write of STRAY_VALUE as it does. It raises a read of ID as soon as it sees rp_ack low.
+  task automatic held_across_reset(int kind, int after_ack, int lowered_at, int trial, string where);
+    logic [15:0] cleared [11] = '{ADDR_ADDR, ADDR_MASK, ADDR_ROW0, ADDR_ROW0 + 16'd1, ADDR_ROW0 + 16'd2,
+                                  ADDR_ROW0 + 16'd3, ADDR_STATUS, ADDR_RDATA0, ADDR_RDATA0 + 16'd1,
+                                  ADDR_RDATA0 + 16'd2, ADDR_RDATA0 + 16'd3};
+    logic [15:0] addr;
+    logic [15:0] stray;
+    logic [31:0] value = next_random(scenario_state) | 32'h1;
+    logic [31:0] data;
+    int t = trial % 2;
+    int errors_before = error_count;
+    int strays_before;
+    int rises_before;
+    int rises_at_read;
+    int outcome = ACCESS_TIMEOUT;
+    int waited = 0;
+
+    // known contents before the held transfer
+    case (kind)
+      TRANSFER_READ: begin
+        addr = ADDR_ROW0;
+        reg_write(addr, value, where);
+      end
+      TRANSFER_WRITE: begin
+        addr = trial % 2 == 0 ? ADDR_ROW0 + 16'd1 : ADDR_MASK;
+        if (addr == ADDR_MASK)
+          value &= 32'hF;
+      end
+      default: begin
+        addr = ADDR_CMD;
+        value = CMD_WRITE;
+        restore_old_row(t, where);
+        write_row_registers(t, new_row[t], 6'b111111, where);
+      end
+    endcase
+    stray = stray_address(trial, addr);
+
+    // the held transfer
+    rp_addr = addr;
+    rp_write = kind != TRANSFER_READ;
+    rp_wdata = kind == TRANSFER_READ ? 32'h0 : value;
+    reg_edge();
+    strays_before = stray_rises;
+    rises_before = ack_rises;
+    rp_req = 1'b1;
+    do begin
+      reg_edge();
+      waited++;
+    end while (!rp_ack && waited < REG_TIMEOUT);
+    if (!rp_ack) begin
+      report_error($sformatf("%s: no rp_ack for the held %s", where, held_names[kind]));
+      rp_req = 1'b0;
+      finish_run();
+      return;
+    end
+    if (kind == TRANSFER_READ && rp_rdata != value)
+      report_error($sformatf("%s: the held read of ROW0 gave %h, expected %h", where, rp_rdata, value));
+
+    fork
+      begin
+        @(posedge clk);
+        repeat (after_ack)
+          @(posedge clk);
+        pulse_resets(whole_ps((100 + scenario_draw(int'(clk_period * 1000) - 200)) / 1000.0), 1'b1, 1'b0, MODE_IDLE);
+      end
+      begin
+        wait (!rst_n);
+        repeat (lowered_at)
+          reg_edge();
+        rp_req = 1'b0;
+        rp_write = 1'b1;
+        rp_addr = stray;
+        rp_wdata = STRAY_VALUE;
+        waited = 0;
+        do begin
+          reg_edge();
+          waited++;
+        end while (rp_ack && waited < REG_TIMEOUT);
+        rises_at_read = ack_rises;
+        reg_access(1'b0, ADDR_ID, '0, data, outcome, 1'b1);
+      end
+    join
+
+    // one acknowledge for each transfer and none without a request
+    repeat (HELD_QUIET_EDGES)
+      reg_edge();
+    if (outcome != ACCESS_DONE || data != ID_VALUE)
+      report_error($sformatf("%s: the ID read after the held %s gave %h", where, held_names[kind], data));
+    if (rises_at_read - rises_before != 1)
+      report_error($sformatf("%s: rp_ack rose %0d times for the held %s", where, rises_at_read - rises_before,
+                             held_names[kind]));
+    if (ack_rises - rises_at_read != 1)
+      report_error($sformatf("%s: rp_ack rose %0d times for the ID read", where, ack_rises - rises_at_read));
+    if (stray_rises != strays_before)
+      report_error($sformatf("%s: rp_ack rose %0d times with rp_req low", where, stray_rises - strays_before));
+
+    // the reset left every register clear, and the changed lines wrote nothing
+    wait (running || finished);
+    foreach (cleared[i])
+      reg_check(cleared[i], 32'h0, cleared[i] == ADDR_STATUS ? 32'h7 : '1,
+                $sformatf("%s, lines changed to %h", where, stray));
+    if (kind == TRANSFER_COMMAND) begin
+      read_back_rows(t, where);
+      for (int s = 0; s < SLICES; s++)
+        check_row(t, s, 1'b0, 1'b1, where);
+    end
+    reg_write(ADDR_STATUS, 32'h7, where);
+
+    held_trials[kind]++;
+    if (error_count != errors_before)
+      held_failures[kind]++;
+  endtask
+
+  task automatic run_reset_held();
+    int trial = 0;
+    for (int kind = 0; kind < 3 && !finished; kind++) begin
+      for (int after_ack = 0; after_ack < HELD_RESET_CYCLES && !finished; after_ack++)
+        for (int lowered_at = 0; lowered_at < HELD_LOWER_EDGES && !finished; lowered_at++) begin
+          held_across_reset(kind, after_ack, lowered_at, trial,
+                            $sformatf("reset_held %s, rst_n falling %0d clk cycles after rp_ack, rp_req lowered at %s",
+                                      held_names[kind], after_ack, lowered_at == 0 ? "the fall"
+                                      : $sformatf("reg_clk edge %0d", lowered_at)));
+          trial++;
+        end
+      $display("reset_held %s: %0d trials, %0d failed", held_names[kind], held_trials[kind], held_failures[kind]);
+    end
+  endtask
+
   // power-up from random flip-flop and memory contents, each reset at its minimum length
   task automatic power_up();
     string minimum = "both";
@@ -2427,6 +2583,7 @@ module remora_acc_tb;
       "reset_cmd": run_reset_cmd();
       "reset_first": run_reset_first();
       "reset_sweep", "reset_port": run_sweeps();
+      "reset_held": run_reset_held();
       default: ;
     endcase
     release_port();
@@ -2443,6 +2600,7 @@ module remora_acc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("max_errors=%d", error_limit));
     case_dir = {case_root, "/", test_name};
     load_run_settings();
     for (int s = 0; s < SLICES; s++) begin
@@ -2500,7 +2658,7 @@ module remora_acc_tb;
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
       "reset_desc": run_reset_desc();
-      "reset_cmd", "reset_first", "reset_sweep", "reset_port", "reset_power": begin
+      "reset_cmd", "reset_first", "reset_sweep", "reset_port", "reset_power", "reset_held": begin
         rows_start = 1'b1;
         wait (rows_done || finished);
       end
