@@ -194,12 +194,12 @@ $(SLICE)/results/3_3_place_gp.odb:
 	$(MAKE) place-gp
 
 # The counter wrap run takes 530,000 cycles, too long for the sign-off bench, whose netlist and mutant runs repeat
-# every listed run. The reset runs of bench-reset stay out of that list as well, because it holds the twelve runs
-# that sign-off allows.
+# every listed run, and the meter run takes 3 million. The reset runs of bench-reset stay out of that list as well,
+# because it holds the twelve runs that sign-off allows.
 BENCH_WORK ?= build/bench
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: bench-build bench-wrap bench-reset
+.PHONY: bench-build bench-wrap bench-meter bench-reset
 bench-build:
 	mkdir -p $(BENCH_WORK)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module remora_acc_tb \
@@ -211,6 +211,12 @@ bench-wrap: bench-build
 	  grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -5; \
 	  [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_WORK)/wrap.log && \
 	  [ "$$(grep -v '^- ' $(BENCH_WORK)/wrap.log | tail -1)" = "BENCH PASS" ]
+
+bench-meter: bench-build
+	$(BENCH_WORK)/obj/bench +test=meter +period_ns=1.12 > $(BENCH_WORK)/meter.log 2>&1; status=$$?; \
+	  grep '^meter phase' $(BENCH_WORK)/meter.log; grep -v '^- ' $(BENCH_WORK)/meter.log | tail -2; \
+	  [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_WORK)/meter.log && \
+	  [ "$$(grep -v '^- ' $(BENCH_WORK)/meter.log | tail -1)" = "BENCH PASS" ]
 
 # each run is named after its plusargs, with commas between them. reset_power starts from random flip-flop contents,
 # which Verilator gives only with its own plusargs.
@@ -244,7 +250,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat tests/cases
 
-ci-function: ci-model bench-wrap bench-reset
+ci-function: ci-model bench-wrap bench-meter bench-reset
 	signoff run signoff/remora_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_slice
 	signoff run signoff/remora_acc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_acc
 

@@ -59,6 +59,7 @@ module remora_acc_tb;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_IDLE = 2;
   localparam int MODE_PROBE = 3;
+  localparam int MODE_METER = 4;
 
   localparam int ACCESS_DONE = 0;
   localparam int ACCESS_EARLY = 1;
@@ -635,12 +636,16 @@ module remora_acc_tb;
       return random_offers && desc_word[s].size() > 0;
     if (episode_mode == MODE_PROBE)
       return next_index[s] < probe_word[s].size();
+    if (episode_mode == MODE_METER)
+      return meter_due(s, cycle + 1);
     return episode_mode == MODE_STREAM && next_index[s] < desc_word[s].size();
   endfunction
 
   function automatic logic [127:0] offered_word(int s);
     if (episode_mode == MODE_PROBE)
       return probe_word[s][next_index[s]];
+    if (episode_mode == MODE_METER)
+      return meter_word(s, cycle + 1);
     return desc_word[s][next_index[s] % desc_word[s].size()];
   endfunction
 
@@ -783,6 +788,8 @@ module remora_acc_tb;
         if (episode_mode == MODE_PROBE && res_result[s] != probe_result[s][index])
           report_error($sformatf("%s: res%0d_result of lookup %0d is %h, expected %h from the rows read back",
                                  probe_where, s, index, res_result[s], probe_result[s][index]));
+        if (episode_mode == MODE_METER)
+          meter_result(s, index, res_result[s]);
         if (res_result[s][2:1] == 2'd2)
           punts_owed[s]++;
         transfer_at[s].push_back(cycle);
@@ -2590,6 +2597,263 @@ module remora_acc_tb;
     run_program(PROGRAM_FINAL, -1);
   endtask
 
+  // policer meter against exact RFC 4115 arithmetic
+  localparam int METER_PHASES = 3;
+  localparam int METER_PHASE_CYCLES = 1000000;
+  localparam int METER_GREEN_GAP = 512;
+  localparam int METER_RED_GAP = 4;
+  localparam int METER_FRAME = 64;
+  localparam int METER_SLICE = 0;
+  localparam int BLIND_SLICE = 1;
+  localparam int TABLE_CONFIG = 3;
+  localparam int TABLE_STATE = 4;
+  localparam int STAGE_STATE = 5;
+  localparam longint TOKEN_ONE = 16384;
+  localparam longint TOKEN_SLACK = 64;
+  localparam logic [31:0] COLOR_MASK = 32'h0003_0000;
+
+  // entry A trusted, entry B and the color-blind circuit C untrusted
+  logic [11:0] meter_vid [3];
+  logic [63:0] meter_entry [3];
+  logic [8:0] meter_policer [2] = '{9'd77, 9'd300};
+  logic [15:0] meter_cir [2] = '{16'h007F, 16'h0028};
+  logic [15:0] meter_cbs [2] = '{16'd64, 16'd128};
+  string meter_names [2] = '{"policer 77 on slice 0", "policer 300 on slice 1"};
+
+  int meter_phase = 0;
+  int meter_from = 0;
+  int meter_to = 0;
+  bit meter_started [2];
+  longint meter_time [2];
+  longint tracked [2][2];
+  longint exact [2][2];
+  int meter_frames [2];
+  int meter_green [2];
+  int exact_green [2];
+  int meter_within [2];
+
+  function automatic logic [127:0] meter_descriptor(logic [11:0] vid, logic [1:0] color);
+    logic [127:0] word = circuit_descriptor(vid);
+    word[10:9] = color;
+    word[29:16] = 14'(METER_FRAME);
+    return word;
+  endfunction
+
+  function automatic bit meter_due(int s, int c);
+    int p = c - meter_from;
+    if (meter_phase == 0 || c < meter_from || c >= meter_to)
+      return 1'b0;
+    if (s == BLIND_SLICE)
+      return 1'b1;
+    if (s != METER_SLICE)
+      return 1'b0;
+    if (meter_phase == 3)
+      return p % METER_RED_GAP == 0;
+    return p % METER_GREEN_GAP == 0 || (meter_phase == 2 && p % METER_RED_GAP == 2);
+  endfunction
+
+  function automatic logic [127:0] meter_word(int s, int c);
+    int p = c - meter_from;
+    if (s == BLIND_SLICE)
+      return meter_descriptor(meter_vid[2], 2'd0);
+    if (meter_phase == 3)
+      return meter_descriptor(meter_vid[1], 2'd0);
+    return meter_descriptor(meter_vid[0], p % METER_GREEN_GAP == 0 ? 2'd0 : 2'd2);
+  endfunction
+
+  function automatic longint clipped(longint tokens, longint limit);
+    return tokens > limit ? limit : tokens;
+  endfunction
+
+  // 0 green, 1 yellow, 2 red, with both buckets in 1/16384 byte
+  function automatic int meter_color(int input_color, longint committed, longint excess, longint need);
+    if (input_color == 0 && committed >= need)
+      return 0;
+    if (input_color != 2 && excess >= need)
+      return 1;
+    return 2;
+  endfunction
+
+  // The hardware's count before the burst limit lies within TOKEN_SLACK of the exact one, so the burst limits both
+  // ends of its range. A full bucket therefore has no slack. 0 too few tokens, 1 either, 2 enough.
+  function automatic int enough(longint unlimited, longint limit, longint need);
+    if (clipped(unlimited - TOKEN_SLACK + 1, limit) >= need)
+      return 2;
+    if (clipped(unlimited + TOKEN_SLACK - 1, limit) < need)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic bit color_allowed(int color, int input_color, longint unlimited [2], longint limit [2], longint need);
+    bit green_may = input_color == 0 && enough(unlimited[0], limit[0], need) > 0;
+    bit green_must = input_color == 0 && enough(unlimited[0], limit[0], need) == 2;
+    bit yellow_may = input_color != 2 && enough(unlimited[1], limit[1], need) > 0;
+    bit yellow_must = input_color != 2 && enough(unlimited[1], limit[1], need) == 2;
+    case (color)
+      0: return green_may;
+      1: return !green_must && yellow_may;
+      2: return !green_must && !yellow_must;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // The exact meter decides every frame on its own. The tracked meter takes the hardware's color where the bound
+  // allows it, so that one frame decided the other way near the limit does not shift every later comparison.
+  function automatic void meter_result(int s, int index, logic [31:0] result);
+    int m = s == METER_SLICE ? 0 : 1;
+    logic [127:0] word = accepted_data[s][index];
+    int e = word[43:32] == meter_vid[0] ? 0 : word[43:32] == meter_vid[1] ? 1 : 2;
+    logic [63:0] entry = meter_entry[e];
+    longint now = (longint'(accept_at[s][index]) + STAGE_STATE + COUNTER_AT_START) >>> 3;
+    longint need = longint'(word[29:16]) * TOKEN_ONE;
+    int input_color = !entry[58] ? 0 : word[10:9] == 2'd0 ? 0 : word[10:9] == 2'd1 ? 1 : 2;
+    int color = int'(result[17:16]);
+    int own;
+    longint unlimited [2];
+    longint limit [2];
+    logic [31:0] expected = {3'b000, entry[58:57], entry[56:48], 2'b00, entry[47:35], entry[34:33], 1'b1};
+
+    if ((result & ~COLOR_MASK) != expected)
+      report_error($sformatf("meter: res%0d_result of lookup %0d is %h, expected %h apart from the color", s, index,
+                             result, expected));
+    if (!meter_started[m]) begin
+      meter_started[m] = 1'b1;
+      meter_time[m] = now;
+    end
+    for (int b = 0; b < 2; b++) begin
+      logic [15:0] rate = b == 0 ? meter_cir[m] : 16'h0000;
+      longint fill = (now - meter_time[m]) * (longint'(rate[11:0]) << rate[15:12]);
+      limit[b] = b == 0 ? longint'(meter_cbs[m]) * TOKEN_ONE : 0;
+      exact[m][b] = clipped(exact[m][b] + fill, limit[b]);
+      unlimited[b] = tracked[m][b] + fill;
+      tracked[m][b] = clipped(unlimited[b], limit[b]);
+    end
+    meter_time[m] = now;
+
+    own = meter_color(input_color, exact[m][0], exact[m][1], need);
+    if (own < 2)
+      exact[m][own] -= need;
+    exact_green[m] += own == 0;
+
+    own = meter_color(input_color, tracked[m][0], tracked[m][1], need);
+    if (color != own && color_allowed(color, input_color, unlimited, limit, need)) begin
+      meter_within[m]++;
+      own = color;
+    end else if (color != own) begin
+      report_error($sformatf("meter phase %0d: %s, lookup %0d at time %0d is color %0d, the meter gives %0d with %0d and %0d tokens",
+                             meter_phase, meter_names[m], index, now, color, own, tracked[m][0], tracked[m][1]));
+    end
+    if (own < 2)
+      tracked[m][own] -= need;
+    meter_frames[m]++;
+    meter_green[m] += color == 0;
+  endfunction
+
+  task automatic write_table(int table_number, int index, logic [3:0] mask, logic [31:0] row0, logic [31:0] row1,
+                             string where);
+    reg_write(ADDR_ADDR, table_address(table_number, index), where);
+    reg_write(ADDR_MASK, 32'(mask), where);
+    reg_write(ADDR_ROW0, row0, where);
+    reg_write(ADDR_ROW0 + 16'd1, row1, where);
+    reg_write(ADDR_CMD, CMD_WRITE, where);
+  endtask
+
+  // circuits A and B share a bucket row of way 0, C has a row of its own
+  task automatic load_meter_tables();
+    logic [7:0] row [3];
+    int vid = 100;
+    for (int e = 0; e < 3; e++) begin
+      while (e > 0 && (bucket_hash(POLY_WAY0, {KEY_SINGLE, circuit_key(12'(vid))}) == row[0]) != (e == 1))
+        vid++;
+      meter_vid[e] = 12'(vid);
+      row[e] = bucket_hash(POLY_WAY0, {KEY_SINGLE, circuit_key(12'(vid))});
+      meter_entry[e] = {5'b0, e == 0, 1'b1, meter_policer[e / 2], 13'(e + 1), 2'd0, circuit_key(12'(vid)),
+                        KEY_SINGLE, 1'b1};
+      vid++;
+    end
+
+    reg_write(ADDR_MASK, 32'hF, "meter clear");
+    reg_write(ADDR_CMD, CMD_CLEAR, "meter clear");
+    write_table(TABLE_PORT_MODE, CIRCUIT_PORT, 4'hF, 32'h1, 32'h0, "meter port mode");
+    write_row_registers(0, {meter_entry[1], meter_entry[0]}, 6'b111100, "meter row of A and B");
+    reg_write(ADDR_ADDR, table_address(0, row[0]), "meter row of A and B");
+    reg_write(ADDR_CMD, CMD_WRITE, "meter row of A and B");
+    write_row_registers(0, {64'h0, meter_entry[2]}, 6'b111100, "meter row of C");
+    reg_write(ADDR_ADDR, table_address(0, row[2]), "meter row of C");
+    reg_write(ADDR_CMD, CMD_WRITE, "meter row of C");
+    for (int m = 0; m < 2; m++)
+      write_table(TABLE_CONFIG, meter_policer[m], 4'(1 << (m == 0 ? METER_SLICE : BLIND_SLICE)),
+                  {16'h0000, meter_cir[m]}, {16'h0000, meter_cbs[m]}, "meter configuration");
+    reg_check(ADDR_STATUS, 32'h0, 32'h7, "meter tables");
+    $display("meter: A %h and B %h in row %0d, C %h in row %0d", meter_entry[0], meter_entry[1], row[0],
+             meter_entry[2], row[2]);
+  endtask
+
+  task automatic meter_phase_run(int phase);
+    // both buckets full, and the counts start again with empty pipelines
+    for (int m = 0; m < 2; m++)
+      write_table(TABLE_STATE, meter_policer[m], 4'(1 << (m == 0 ? METER_SLICE : BLIND_SLICE)),
+                  32'(meter_cbs[m]) << 8, 32'h0, $sformatf("meter phase %0d state", phase));
+    for (int s = 0; s < SLICES; s++) begin
+      accepted[s] = 0;
+      results[s] = 0;
+      accepted_data[s].delete();
+      accept_at[s].delete();
+      present_at[s].delete();
+      transfer_at[s].delete();
+    end
+    for (int m = 0; m < 2; m++) begin
+      meter_started[m] = 1'b0;
+      exact[m][0] = longint'(meter_cbs[m]) * TOKEN_ONE;
+      exact[m][1] = 0;
+      tracked[m][0] = exact[m][0];
+      tracked[m][1] = 0;
+      meter_frames[m] = 0;
+      meter_green[m] = 0;
+      exact_green[m] = 0;
+      meter_within[m] = 0;
+    end
+    // A frame due in cycle p of the phase is updated in time unit p / 8, so a green frame on A never shares its unit
+    // with the red frame before it and finds a fill that a full bucket cannot hide
+    meter_from = cycle + 16;
+    while ((meter_from + STAGE_STATE + COUNTER_AT_START) % 8 != 0)
+      meter_from++;
+    meter_to = meter_from + METER_PHASE_CYCLES;
+    meter_phase = phase;
+    episode_mode = MODE_METER;
+
+    #((METER_PHASE_CYCLES + 16) * clk_period);
+    while (!finished && (cycle < meter_to || desc_valid != '0 || results[METER_SLICE] < accepted[METER_SLICE]
+                         || results[BLIND_SLICE] < accepted[BLIND_SLICE]))
+      @(posedge clk);
+    meter_phase = 0;
+
+    for (int m = 0; m < 2; m++) begin
+      $display("meter phase %0d: %s, %0d frames, %0d green, exact RFC 4115 meter %0d green, %0d taken within the bound",
+               phase, meter_names[m], meter_frames[m], meter_green[m], exact_green[m], meter_within[m]);
+      if (meter_green[m] != exact_green[m])
+        report_error($sformatf("meter phase %0d: %s gave %0d green frames, the exact meter %0d", phase, meter_names[m],
+                               meter_green[m], exact_green[m]));
+    end
+  endtask
+
+  bit meter_start = 1'b0;
+  bit meter_done = 1'b0;
+
+  initial begin
+    wait (meter_start);
+    core_reset(MODE_IDLE);
+    wait (running || finished);
+    acquire_port();
+    load_meter_tables();
+    for (int phase = 1; phase <= METER_PHASES && !finished; phase++)
+      meter_phase_run(phase);
+    episode_mode = MODE_IDLE;
+    release_port();
+    run_program(PROGRAM_FINAL, -1);
+    meter_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     real limit;
@@ -2661,6 +2925,10 @@ module remora_acc_tb;
       "reset_cmd", "reset_first", "reset_sweep", "reset_port", "reset_power", "reset_held": begin
         rows_start = 1'b1;
         wait (rows_done || finished);
+      end
+      "meter": begin
+        meter_start = 1'b1;
+        wait (meter_done || finished);
       end
       default: begin
         core_reset(MODE_STREAM);
