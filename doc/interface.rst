@@ -282,9 +282,10 @@ comparisons as in RFC 4115, Figure 1):
 
 The fill is the difference of ``(t * r) >> 6`` and ``(stamp * r) >> 6``, so
 the part below 1/256 byte carries over in the stamp and successive fills add
-up. Between two state writes, and while a bucket stays below its burst, the
-tokens credited to it differ from ``r / 64`` per unit of elapsed time by less
-than 1/256 byte in all, however often the policer is updated.
+up. From a state write or a clip at the burst on, the tokens credited to a
+bucket differ from ``r / 64`` per unit of elapsed time by less than 1/256 byte
+in all, however often the policer is updated. This is the largest difference
+from an RFC 4115 meter in exact arithmetic, and it can fall either way.
 
 The input color is the descriptor's pre-color (3 read as red) when the entry's
 trust bit is set, and green otherwise. A refresh and a state read are updates
