@@ -456,8 +456,8 @@ reason = "each reset enters a two-stage synchronizer in each domain that uses it
 # register port into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_target.request_in"]
-reason = "the registered rp_req enters u_request_sync, a two-flop synchronizer on clk"
+from = ["u_reg_target.request_out"]
+reason = "the registered rp_req, withheld after an acknowledged transfer meets a core reset, enters u_request_sync, a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -74,17 +74,17 @@ set_max_delay 1120 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # register port into the core
-# request_in crosses from reg_clk into the first stage of a two-flop synchronizer on clk. One core period bounds
+# request_out crosses from reg_clk into the first stage of a two-flop synchronizer on clk. One core period bounds
 # its wire, so that the synchronizer has its two cycles to settle.
-set request_in [get_cells u_reg_target/request_in*]
+set request_out [get_cells u_reg_target/request_out*]
 set request_sync [get_pins u_reg_target/u_request_sync/meta*/D]
-set_max_delay 1120 -ignore_clock_latency -from $request_in -to $request_sync
-set_false_path -hold -from $request_in -to $request_sync
+set_max_delay 1120 -ignore_clock_latency -from $request_out -to $request_sync
+set_false_path -hold -from $request_out -to $request_sync
 
-# The direction, address and write data registers on reg_clk are loaded a cycle after the host's words, which stay
-# steady while rp_req is high, and the core's access registers take them only on the start that follows the
-# synchronized request, two or more core cycles after request_in rose. One core period bounds their skew against
-# request_in.
+# The direction, address and write data registers on reg_clk load the host's words, which stay steady while rp_req
+# is high, on the edge that raises request_out, and the core's access registers take them only on the start that
+# follows the synchronized request, two or more core cycles later. One core period bounds their skew against
+# request_out.
 set request_words [get_cells {u_reg_target/write_in* u_reg_target/address_in* u_reg_target/write_data_in*}]
 set access_words [get_cells {u_reg_target/access_write* u_reg_target/access_address* u_reg_target/access_write_data*}]
 set_max_delay 1120 -ignore_clock_latency -from $request_words -to $access_words
