@@ -388,4 +388,11 @@ R22     The global-route adjustments close M7 over the slices for every acc_30
         and acc_31 route; no top signal wire crosses a slice.
 R23     Sign-off die-area goals: the slice at 20,974 um² and the top's bounding
         box at 212,761 um².
+R24     ``reset_held`` on the RTL of ``eb61209``: 243 trials (a read, a write and a
+        command, 9 reset cycles by 9 lowering points), each next read of ID
+        answered once with its own data and no register changed. On the RTL
+        before (``438a2e6``) 125 trials fail.
+R25     ``meter`` on the RTL of ``eb61209``: 16, 16 and 16 green frames in the
+        three phases and 6 a phase on the color-blind circuit, as the exact
+        meter gives them. On the RTL before (``438a2e6``) 16, 8 and 8, and 2.
 ======  ==============================================================================

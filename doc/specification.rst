@@ -277,9 +277,10 @@ The register target has a ``reg_clk`` side and a core side. Every register
 port input is first taken into a ``reg_clk`` flip-flop, so the port's 5 ns
 budget applies to an ordinary path. The registered request enters the core
 domain through a two-stage synchronizer. The registered address, direction and
-write data are not synchronized, because the host keeps them unchanged while
-``rp_req`` is high, so they are steady whenever the registered request is high
-and stable before the synchronized request uses them. The core side performs the access on the register map, or starts the
+write data are not synchronized. They are loaded only in ``reg_clk`` cycles in
+which ``rp_req`` is high, and the host keeps them unchanged then, so they hold
+the present or the last transfer's words whenever the synchronized request can
+start an access. The core side performs the access on the register map, or starts the
 table-write engine on a CMD write, and raises its acknowledge when the access
 has completed. The acknowledge returns through a two-stage synchronizer in the
 ``reg_clk`` domain and drives ``rp_ack`` from a flip-flop. The core side loads
@@ -295,6 +296,15 @@ a register port reset. The core side marks that access as abandoned, lets it
 complete without an acknowledge, and only then starts the next request, so that
 the completion of a long access (a table clear takes 256 row slots) cannot
 answer a later request with its own read data.
+
+A core reset clears the core side but not the request path. So that a transfer
+whose ``rp_ack`` the host has seen is not performed again when the reset ends,
+the ``reg_clk`` side marks the present request as acknowledged once ``rp_ack``
+has risen for it. If the ``reg_clk`` copy of the core reset asserts while that
+mark is set, the request is withheld from the synchronizer until ``rp_req``
+falls. The copy asserts within three ``reg_clk`` edges of ``rst_n`` falling,
+and the withheld request reaches the core two core cycles later, before the
+core's reset of at least 40 ns and four ``reg_clk`` periods ends.
 
 All paths between the two clock domains are constrained to a maximum delay of
 one core period (1.120 ns). Held data then settles before the synchronized
@@ -426,7 +436,7 @@ Changes after release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changes below follow the clean-checkout ``make signoff`` run of ``724dad4``
-and are not in its layout. No run of record has measured them yet.
+and are not in its layout. No clean-checkout run has signed them off yet.
 
 - In the slice, the output store's result register (162 flip-flops) is clocked
   through four clock gates and the punt queue's beat register (64 flip-flops)
@@ -832,7 +842,9 @@ it in two places (Clocks, Changes after release 1.1): the output registers of
 the slice's output store and punt queue load on clock gates, to give the ready
 inputs a setup margin that routing cannot take away, and the top's wide
 registers are clock gated. Later changes to a level are made as ECOs on its
-routed database, and the RTL changes only for a fault that a test shows.
+routed database, and the RTL changes only for a fault that a test shows. Two
+such faults changed the register target (Register target) and the policer's
+fill (Policer) after release 1.1.
 
 The sizes above were estimates. Synthesis gave 26,904 cells for a slice, and the
 outline that follows from it at 52% is 159.84 × 131.22 um (50.4% at placement

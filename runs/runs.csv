@@ -90,3 +90,7 @@ ready_36,2026-12-27,cce4db6,remora_slice,grt,,,,40,,,,scratch 6 threads (and run
 acc_40,2026-12-27,1f65cfa,remora_acc,signoff,19.1,0,7.0,0,0,,,scratch 7 threads on 724dad4 slice views: top clock gates and 60 ps tree; sign-off stopped after 25 checks: port skew 78.8 ps SS FAIL; slew 331.2 ps at repeater_3594 FAIL; own clock slew 59.9 ps (flow's extraction)
 acc_42,2026-12-27,64d1281,remora_acc,signoff,20.0,0,9.2,0,0,,,scratch 5 threads from acc_40's placement: gates +38 ps and slices +27 ps targets; parasitics slack clocks electrical pass; port skew 45.1 ps SS; own clock slew 48.4 ps (flow's extraction)
 ready_37,2026-12-27,1896aa7,remora_slice,grt,2.2,0,4.4,0,,,,scratch from run 36's floorplan: chains by clock net inside 20 um columns; cross-clock scan links 3993 to 801; hold buffers 2459 at the tree step and 320 at global route; res_ready worst +45.2 ps and punt_ready +11.2 ps in the placement estimate
+signoff_5018764,2026-12-28,5018764,remora_slice,signoff,8.6,0,2.1,0,0,20974,32825,clean-checkout make signoff 10 threads: SIGNOFF FAIL on clocks (64.8 ps at TT at 9 register clock pins) and electrical (336.1 ps at _40238_/A1); own clock slew 25 pins over 60 ps up to 100.2 ps
+signoff_5018764,2026-12-28,5018764,remora_acc,place,,,,,,,,clean-checkout make signoff: detailed placement stopped on DPL-0036 (wire1487 over u_slice3); no top check ran
+eco_5018764,2026-12-28,5018764,remora_slice,eco,,,,,,,,scratch 4 threads: ECO round on the routed slice of the clean run; 39 clock pins over 55 ps mended in estimate; detailed routing of 1178 nets stopped on DRT-1231 then DRT-0206
+acc_43,2026-12-28,135c035,remora_acc,signoff,-1.7,,8.8,0,,,,scratch 8 threads on the clean run's slice views: with the legalization and request_out fixes; routed clean; sign-off without DRC: setup -1.7 ps SS desc2_data[15] to u_slice2 (2 endpoints); clocks crossings electrical LVS pass

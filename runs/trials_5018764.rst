@@ -1,0 +1,74 @@
+Trials on the layout of 5018764: the slice's ECO round and top trial acc_43
+===========================================================================
+
+Both trials ran in a scratch clone of ``5018764`` on copies of the databases
+of its clean-checkout run (run record "make signoff from a clean checkout of
+commit 5018764"), beside each other, from 04:24 to 06:50 on 2026-12-28. Neither
+is a clean-checkout run.
+
+ECO round on the routed slice
+-----------------------------
+
+``make eco NUM_CORES=4`` on the routed slice (before the threshold-voltage
+stage), to mend the clock and data slew that sign-off and the own check found.
+The round read the flow's SPEF and found:
+
+.. code-block:: text
+
+   eco: 39 clock pins over 55 ps on 14 nets
+   eco: place4750/Y at 336.1 ps drives 3 loads 68.7 um away: ecoslew_0
+   eco: clkslew_3 for 7 of 8 loads on clknet_4_10__leaf_u_output_store.g_entry[9].u_descriptor_gate.gated_clk
+   eco: clkslew_4 for 3 of 8 loads on clknet_4_14__leaf_u_policer.clk_history
+   eco: 0 clock pins over 55 ps on 0 nets
+   eco: clock slew, 8 drivers sized up, 10 buffers added
+   eco: 58 cells changed, 543 beside them, 1178 nets to route again
+
+Detailed routing of the 1,178 nets did not end. The first attempt stopped
+after about an hour on ``[ERROR DRT-1231] Pin
+u_output_store.g_entry\[9\].tagged_result\[25\]$_DFF_P_/SE does not have
+access point``; the second, with ``net4887`` routed again as well, stopped
+after another hour on ``[ERROR DRT-0206] checkConnectivity error``, as a round
+did on the slice of ``8dc8f8e``. The ECO round is therefore no mend for
+``make signoff`` as it stands: the clock slew has to be kept under the limit
+before routing. The nets concerned have a driver 35 to 44 um from a group of
+its loads and about twice as much routed wire as the placement estimate
+counts, so a bound on the distance from a clock driver to its loads at the
+tree step, rather than on the estimated slew, is the next attempt. It has not
+been tried.
+
+Top trial acc_43
+----------------
+
+The top to GDS (``make signoff-acc-layout ACC_CORES=8``) with ``00b18f3``
+(legalization of cells over a slice) and ``135c035`` (the request
+synchronizer's input named in the constraints), on the slice views of the
+clean run, then ``signoff run`` of the top without ``drc``, ``bench``,
+``coverage``, ``mutants`` and ``gatesim``, with the clean run's slice as the
+signed slice. A first attempt without ``135c035`` read hold -674.5 ps at
+``u_reg_target/u_request_sync/meta`` at the tree step and was stopped in
+detailed routing.
+
+Detailed placement ended with no failure (the legalization step moved one
+cell), global routing with no overflow, and detailed routing with no
+violation. The global-route estimate read setup -86.1 ps at slice 2's
+descriptor inputs before repair and -54.8 ps after it; the routed layout read
+-2.9 ps on the flow's SPEF (hold +9.4 ps at FF, IR drop 1.45%).
+
+=============  ============================================================
+check          result
+=============  ============================================================
+slack          FAIL: setup -1.7 ps at SS in func, ``desc2_data[15]`` to
+               ``u_slice2/desc_data[15]``, 2 of 2,940 endpoints
+clocks         PASS (port skew and clock slew within their limits)
+crossings      PASS, with ``u_reg_target.request_out`` declared
+electrical     PASS
+other checks   PASS: size, structure, design, equivalence, placement,
+               parasitics, corners, grid, constrained, exceptions, SDC,
+               macros, power
+=============  ============================================================
+
+Sign-off's figures: hold +8.8 ps, port skew 42.7 ps against 56 ps, clock
+slew 19.0 ps, IR drop 1.01%, 305.2 mW at TT. ``levels`` failed on the slice's
+verdict, and ``goals`` could not read the throughput figure because the bench
+was left out of this run. The descriptor input of slice 2 is the one item of
+the top's own that misses.

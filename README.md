@@ -163,56 +163,75 @@ therefore include the assumed macro power.
 Release 1.1 (`995ac61`) is signed off: in the clean-checkout run of `724dad4`,
 `signoff` reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own
 checks pass, flat timing passes, and `make signoff` ends with exit status 0.
-The tables above are that run's. Two older figures in the margins below come
-from the clean-checkout run of `67e134c` (69.3 ps) and from a scratch layout
-of the same flow (0.46 ps), as the run record "make signoff from a clean
-checkout of commit 724dad4" describes.
+The tables above are that run's, on the RTL of release 1.1. Two older figures
+in the margins below come from the clean-checkout run of `67e134c` (69.3 ps)
+and from a scratch layout of the same flow (0.46 ps), as the run record "make
+signoff from a clean checkout of commit 724dad4" describes.
 
-The current commit is not signed off. It changes the RTL and the flow of both
-levels for release 1.2, and no clean-checkout `make signoff` has run on it.
-`signoff/pending` is empty because no such run has failed yet.
+The current commit is not signed off. Its RTL mends two faults that release
+1.1 has, each shown by a testbench run that fails on the RTL before the mend
+(`438a2e6`) and passes after it (`eb61209`):
 
-Changed since release 1.1, each measured in scratch layouts only:
+- After a core reset the register target no longer performs again a
+  transfer whose `rp_ack` the host has seen, and it samples the port lines
+  only while `rp_req` is high (Remora-ACC interface, Resets). The
+  `reset_held` run of `make bench-reset` fails 125 of its 243 trials on the
+  old RTL.
+- The policer keeps the fill below 1/256 byte in the phase of the stamp, so
+  successive fills add up to the configured rate (Remora-ACC interface,
+  Policer, Arithmetic). The `meter` run of `make bench-meter` (three phases of
+  1,000,000 cycles against an exact RFC 4115 meter) gives 8 green frames in
+  place of 16 in its second and third phases on the old RTL, and the
+  regenerated `refresh` case fails there too.
 
-- The slice's result register and punt beat register load on clock gates that
-  `res_ready` and `punt_ready` enable, and the two queues count by their
-  pointers, so the ready inputs reach only the gates, the read pointer and
-  the valid state (run record "Ready inputs of the slice: output registers on
-  clock gates"). In runs 35 and 36 the tree's hold skew rose to -195 ps, hold
-  repair placed 6,602 buffers, most of them on scan links across the gated
-  clocks of the output store and punt queue, and global routing failed on 40
-  overflows at the north pin edge. The chains now go by clock net inside 20 um
-  columns: on the same floorplan (run 37) hold repair placed 2,459 buffers and
-  global routing ended with no overflow. No layout with these changes has
-  been routed to the end or signed off.
-- The top's own wide registers (622 of its 1,068 flip-flops) load on nine
-  clock gates, and its SDC limits clock-path slew to 60 ps, so the own
-  clock-slew check now judges the top. In top trial acc_42 (run record "Top
-  trials acc_40 and acc_42", on the slice views of the run of `724dad4`) every
-  top clock pin stayed within 48.4 ps on the flow's extraction (67.3 ps in the
-  run of `724dad4`), sign-off read port skew 45.1 ps at SS against 56, setup
-  +20.0 ps and hold +9.2 ps, and no pin over its slew or capacitance limit.
-- The slice's sign-off entries for `res_*` and `punt_*` hold the 700 ps input
-  budget that the slice's SDC derives.
-- The testbench's `reset_cmd` run meets a table operation in every slice
-  stage from 5 to 14 with a core reset; the three surviving mutants are listed
-  and answered in the testbench manual, one of them (slice 105 or 106) as a
-  miss that no port can show.
+Every sign-off bench run, coverage and the mutant bars pass with the mended
+RTL (`signoff run --only lock,design,bench,coverage,mutants`: top 30 of 30 and
+19 of 20 with the current testbench, slice 29 of 30 and 19 of 20 with the
+testbench of `eb61209`), and the latency stays at 12 cycles. `make ci` passed
+on a clean clone of `10e2972` with `CI=true` and an empty HOME.
+
+The clean-checkout `make signoff` of `5018764`, the first with these mends
+and with the slice and top changes made after release 1.1 (Remora-ACC
+specification, Changes after release 1.1), did not sign off
+(run record "make signoff from a clean checkout of commit 5018764"):
+
+- The slice read SIGNOFF FAIL with 25 checks passed. `clocks` failed on
+  clock-pin slew at TT (64.8 ps against 60 ps at 9 register clock pins) and
+  `electrical` on one data pin at SS (336.1 ps against 320 ps). Setup +8.6
+  ps at SS, hold +2.1 ps at FF, port skew 30.8 ps, IR drop 0.95%, 73.3 mW.
+  The own clock-slew check found 25 clock pins over 60 ps at SS, up to 100.2
+  ps, on nets whose driver stands 35 to 44 um from some of its loads and
+  whose routed wire is about twice the placement estimate.
+- The top's layout stopped in detailed placement on one repair buffer over a
+  slice (DPL-0036), so the top was not judged. `00b18f3` moves such a cell
+  into the top region; `135c035` names the register target's new
+  synchronizer input in the top's constraints and crossings, which the run's
+  commit had left on its old name.
+
+Two trials followed on copies of that run's databases (run record "Trials on
+the layout of 5018764"). The slice's ECO round (`make eco`) found 39 clock
+pins over 55 ps and mended them in its estimate, but its detailed routing of
+1,178 nets stopped twice (DRT-1231, then DRT-0206), so the clock slew has to be
+held before routing, and that is not done. Top trial acc_43, with both top
+mends, routed with no violation and read, without the DRC check, setup
+-1.7 ps at SS at slice 2's descriptor input (2 endpoints) in sign-off's
+`slack`, with `clocks`, `crossings`, `electrical`, LVS and the rest of the
+checks that it ran passing.
 
 Open:
 
-- The slice layout with the ready-input changes (above), and then a
-  clean-checkout `make signoff` of one commit with every change, flat timing
-  and the own checks, and release 1.2 from it.
+- A clean-checkout `make signoff` of one commit that passes at both levels,
+  with flat timing and the own checks, on the mended RTL (`signoff/pending`
+  lists each miss of the run of `5018764`).
 - In top trial acc_40 one repeater piece of 199 um at the north end of the top
   region gave 331 ps of slew at SS (limit 320 ps); acc_42, on the same
   placement, passed at 289.7 ps. The repeater step skips a cut that finds no
   row nearby, and that is not mended.
 - Margins of the release 1.1 run, which pass: slice hold +2.6 ps at FF, top
   port skew 2.7 ps under its limit, slice setup +5.7 ps at SS on `res_ready`.
-  `ECO_VT_INPUTS=1` makes the threshold-voltage ECO stage take paths from
-  input ports too (run record "Threshold-voltage ECO stage on paths from input
-  ports"); it is off by default.
+
+No ECO patch or metal-change script applies to a past layout, so none is kept
+outside the build.
 
 ## Building and testing
 
@@ -225,8 +244,8 @@ runs, is
     make ci
 
 It runs the model's self-test and checks the generated cases against their
-generator, the counter wrap run and the reset runs (`make bench-wrap
-bench-reset`), `signoff run --only lock,design,bench` on both levels with
+generator, the counter wrap run, the policer meter run and the reset runs
+(`make bench-wrap bench-meter bench-reset`), `signoff run --only lock,design,bench` on both levels with
 coverage and mutants at the top, the slice flow through global placement and
 the top's synthesis, `signoff run --early` on both levels, and the floorplan
 checks with their failing inputs.
@@ -235,8 +254,9 @@ checks with their failing inputs.
 
 rebuilds both levels to GDS (the slice with no ECO round unless
 `ECO_ROUNDS=1` or `2`; a round that stops leaves the routed slice and says so
-in the summary; then the threshold-voltage ECO stage, `ECO_VT=0` to leave it
-out and `ECO_VT_INPUTS=1` to let it take input paths too; and its views),
+in the summary; then the threshold-voltage ECO stage, which also takes paths from input
+ports, `ECO_VT=0` to leave it out and `ECO_VT_INPUTS=0` to keep it to
+register-to-register paths; and its views),
 runs the full sign-off of each level, the floorplan checks, the own checks and
 flat timing (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv` for a run of
 record), and writes each step's result and time to
