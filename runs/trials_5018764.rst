@@ -72,3 +72,13 @@ slew 19.0 ps, IR drop 1.01%, 305.2 mW at TT. ``levels`` failed on the slice's
 verdict, and ``goals`` could not read the throughput figure because the bench
 was left out of this run. The descriptor input of slice 2 is the one item of
 the top's own that misses.
+
+``make signoff-flat-timing`` and ``make signoff-own-checks`` on this top and
+the clean run's slice, with both sign-offs' parasitics: flat timing passes in
+shift mode at both corners and in func mode at FF (hold at least +4.3 ps), and
+fails in func mode at SS with setup -17.4 ps at
+``u_slice2/u_input.stage1_descriptor[15]`` (5 endpoints, -44.9 ps in all), the
+same descriptor input. The top's own checks pass (reset simulation on both
+final netlists, scan shift through 36 chains, SLVT share 10.6%, every top
+clock pin within 60 ps, worst 58.0 ps at SS at ``clkbuf_u_slice0_1/A``); the
+slice's clock slew fails as in the clean run.

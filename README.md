@@ -216,13 +216,16 @@ held before routing, and that is not done. Top trial acc_43, with both top
 mends, routed with no violation and read, without the DRC check, setup
 -1.7 ps at SS at slice 2's descriptor input (2 endpoints) in sign-off's
 `slack`, with `clocks`, `crossings`, `electrical`, LVS and the rest of the
-checks that it ran passing.
+checks that it ran passing. Flat timing on it read setup -17.4 ps at SS at the
+same input (5 endpoints) and passed elsewhere, and its own checks passed
+(every top clock pin within 58.0 ps).
 
 Open:
 
 - A clean-checkout `make signoff` of one commit that passes at both levels,
   with flat timing and the own checks, on the mended RTL (`signoff/pending`
-  lists each miss of the run of `5018764`).
+  lists each miss of the run of `5018764`). Before it: the slice's clock
+  slew held before routing, and setup at slice 2's descriptor input.
 - In top trial acc_40 one repeater piece of 199 um at the north end of the top
   region gave 331 ps of slew at SS (limit 320 ps); acc_42, on the same
   placement, passed at 289.7 ps. The repeater step skips a cut that finds no
