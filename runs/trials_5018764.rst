@@ -73,6 +73,15 @@ verdict, and ``goals`` could not read the throughput figure because the bench
 was left out of this run. The descriptor input of slice 2 is the one item of
 the top's own that misses.
 
+In sign-off's path the input delay of 500 ps counts from the clock pin of
+``u_punt_fifo/punt_data[42]`` (848.5 ps at SS, behind the punt queue's output
+gate), the register that sign-off's constraints helper takes as the mean
+arrival. The flow's final report puts the top's own registers at 796.0 ps on
+average and the slices' at 852.8 to 865.5 ps, so the reference sits with the
+slices' registers. The descriptor then passes the port buffer and four
+repeaters (257 ps) to ``u_slice2/desc_data[15]``, whose clock pin arrives at
+445 ps and whose view asks 73 ps of setup.
+
 ``make signoff-flat-timing`` and ``make signoff-own-checks`` on this top and
 the clean run's slice, with both sign-offs' parasitics: flat timing passes in
 shift mode at both corners and in func mode at FF (hold at least +4.3 ps), and
