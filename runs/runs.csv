@@ -94,3 +94,4 @@ signoff_5018764,2026-12-28,5018764,remora_slice,signoff,8.6,0,2.1,0,0,20974,3282
 signoff_5018764,2026-12-28,5018764,remora_acc,place,,,,,,,,clean-checkout make signoff: detailed placement stopped on DPL-0036 (wire1487 over u_slice3); no top check ran
 eco_5018764,2026-12-28,5018764,remora_slice,eco,,,,,,,,scratch 4 threads: ECO round on the routed slice of the clean run; 39 clock pins over 55 ps mended in estimate; detailed routing of 1178 nets stopped on DRT-1231 then DRT-0206
 acc_43,2026-12-28,135c035,remora_acc,signoff,-1.7,,8.8,0,,,,scratch 8 threads on the clean run's slice views: with the legalization and request_out fixes; routed clean; sign-off without DRC: setup -1.7 ps SS desc2_data[15] to u_slice2 (2 endpoints); clocks crossings electrical LVS pass
+slice_reach,2026-12-28,5018764,remora_slice,final,-17.9,-68.0,,0,,,,scratch 12 threads from the clean run placement: tree-step split of loads beyond 30 um on 57 nets; own clock slew 4 pins over 60 ps (worst 132.0 ps at delaybuf_2_clk/A) against 25; hold skew -226 ps; not taken in

@@ -91,3 +91,24 @@ same descriptor input. The top's own checks pass (reset simulation on both
 final netlists, scan shift through 36 chains, SLVT share 10.6%, every top
 clock pin within 60 ps, worst 58.0 ps at SS at ``clkbuf_u_slice0_1/A``); the
 slice's clock slew fails as in the clean run.
+
+Slice trial: a bound on clock load distance at the tree step
+-------------------------------------------------------------
+
+In the scratch clone only, the tree step (``flow/scripts/cts_post.tcl``) was
+given one more rule: on a clock net whose driver has loads within 20 um, the
+loads beyond 30 um get a BUFx24 at their centre. The slice went again from the
+clean run's placement through the tree step, global and detailed routing and
+the final report (12 threads, 07:11 to 08:04), and the own clock-slew script
+ran on it with the flow's SPEF.
+
+The rule split 57 nets, upper tree levels among them. The tree's hold skew
+read -226.4 ps against -146.1 ps in the clean run, hold repair placed 2,258
+buffers against 2,130, and global routing ended with no overflow. Clock pins
+over 60 ps fell from 25 to 4 at SS, but the worst rose to 132.0 ps at
+``delaybuf_2_clk/A`` and the two policer gates on ``clknet_leaf_11_clk``,
+which the rule left alone because none of its loads lies within 20 um of the
+driver. Setup on the flow's SPEF read -17.9 ps at SS (TNS -68.0 ps), against
++6.4 ps in the clean run. The rule is therefore not taken into the flow. A
+bound that also splits nets with no near load, and that keeps to leaf and
+gate nets so that the upper tree stays balanced, is the next attempt.

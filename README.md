@@ -212,7 +212,9 @@ Two trials followed on copies of that run's databases (run record "Trials on
 the layout of 5018764"). The slice's ECO round (`make eco`) found 39 clock
 pins over 55 ps and mended them in its estimate, but its detailed routing of
 1,178 nets stopped twice (DRT-1231, then DRT-0206), so the clock slew has to be
-held before routing, and that is not done. Top trial acc_43, with both top
+held before routing, and that is not done: a trial bound on the distance from a
+clock driver to its loads at the tree step left 4 pins over 60 ps (worst 132.0
+ps) and setup at -17.9 ps on the flow's extraction, and was not taken in. Top trial acc_43, with both top
 mends, routed with no violation and read, without the DRC check, setup
 -1.7 ps at SS at slice 2's descriptor input (2 endpoints) in sign-off's
 `slack`, with `clocks`, `crossings`, `electrical`, LVS and the rest of the
