@@ -161,3 +161,200 @@ proc buffer_clock_port {port prefix master_name spacing} {
   }
   return [list $stages $length]
 }
+
+# Macro columns split the slice into bands of rows. Over a column only M5 and M6 are free (the macros obstruct M1
+# to M4), so horizontal wires cross a column on M6 alone, and global routing sent clock nets that had loads on both
+# sides of a column round through the one channel between the state banks (clknet_3_3_0_clk_regs in the
+# clean-checkout run of 5018764: 135 um of wire for loads 35 um away, 100.2 ps at SS in sign-off's extraction).
+# A column is a merged x range of macros (halo included) that covers at least 80% of the core's height. Returns a
+# sorted list of {x_min x_max} in database units.
+proc macro_columns {halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] - [$box yMin]}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1 height
+    if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1] + $halo} {
+      lassign [lindex $merged end] m0 m1 mh
+      lset merged end [list $m0 [expr {max($m1, $x1)}] [expr {$mh + $height}]]
+    } else {
+      lappend merged [list $x0 $x1 $height]
+    }
+  }
+  set columns {}
+  foreach span $merged {
+    lassign $span x0 x1 height
+    if {$height >= 0.8 * ([$core yMax] - [$core yMin])} {
+      lappend columns [list $x0 $x1]
+    }
+  }
+  return $columns
+}
+
+# The band of an x position: the count of columns to its left, a position inside a column counting to the nearer
+# side.
+proc band_of {x columns} {
+  set band 0
+  foreach column $columns {
+    lassign $column x0 x1
+    if {$x >= $x1 || ($x > $x0 && $x - $x0 > $x1 - $x)} {
+      incr band
+    }
+  }
+  return $band
+}
+
+# An x position clamped into a band, margin inside its edges.
+proc clamp_to_band {x band columns margin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lo [$core xMin]
+  set hi [$core xMax]
+  if {$band > 0} {
+    set lo [lindex $columns [expr {$band - 1}] 1]
+  }
+  if {$band < [llength $columns]} {
+    set hi [lindex $columns $band 0]
+  }
+  return [expr {min(max($x, $lo + $margin), $hi - $margin)}]
+}
+
+# Each buffer-driven clock net keeps its loads within its driver's band. A driver none of whose loads lies in its
+# own band moves to the band that holds most of them; the loads in any other band get a copy of the driver in their
+# band, fed from the driver's own input net, so that no stage is added and the wire across the column moves up
+# to the input net, which has one load there. Nets are taken from the leaves up, so that an upper net sees its
+# children's copies. Buffers whose names match skip (the port's chain, the macro buffers) are left alone. Returns
+# {moved copied}.
+proc keep_clock_bands {skip halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [macro_columns [expr {round($halo * $dbu)}]]
+  puts "cts: macro columns at [join [lmap c $columns {format {%.1f-%.1f} [expr {[lindex $c 0] / double($dbu)}] \
+    [expr {[lindex $c 1] / double($dbu)}]}] {, }] um"
+  set margin [expr {round(1.0 * $dbu)}]
+
+  # depth of each buffer-driven clock net above the leaves
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [regexp $skip [[$driver getInst] getName]]} {
+      continue
+    }
+    lappend nets $net
+  }
+  set depth [dict create]
+  set pending $nets
+  set level 0
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach net $pending {
+      set ready 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set output [[$iterm getInst] getFirstOutput]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" &&
+            [$output getNet] ne "NULL" && [lsearch -exact $pending [$output getNet]] >= 0} {
+          set ready 0
+          break
+        }
+      }
+      if {$ready} {
+        dict set depth [$net getName] $level
+      } else {
+        lappend next $net
+      }
+    }
+    if {[llength $next] == [llength $pending]} {
+      error "cts: clock nets form a loop"
+    }
+    set pending $next
+    incr level
+  }
+
+  set moved 0
+  set copied 0
+  foreach net [lsort -command [list apply {{depth a b} {
+      expr {[dict get $depth [$a getName]] - [dict get $depth [$b getName]]}}} $depth] $nets] {
+    set driver ""
+    set by_band [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend by_band [band_of $x $columns] [list $iterm $x $y]
+      }
+    }
+    if {[dict size $by_band] == 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set own [band_of $driver_x $columns]
+    if {![dict exists $by_band $own]} {
+      # move to the band with the most loads, at their centre
+      set best ""
+      dict for {band loads} $by_band {
+        if {$best eq "" || [llength $loads] > [llength [dict get $by_band $best]]} {
+          set best $band
+        }
+      }
+      set loads [dict get $by_band $best]
+      set cx [expr {round([tcl::mathop::+ {*}[lmap l $loads {lindex $l 1}]] / double([llength $loads]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap l $loads {lindex $l 2}]] / double([llength $loads]))}]
+      set cx [clamp_to_band $cx $best $columns $margin]
+      $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      puts [format "cts: %s moved from band %d to band %d, beside %d of %d loads of %s" [$inst getName] $own $best \
+        [llength $loads] [llength [concat {*}[dict values $by_band]]] [$net getName]]
+      incr moved
+      set own $best
+    }
+    set source [[$inst findITerm A] getNet]
+    dict for {band loads} $by_band {
+      if {$band == $own} {
+        continue
+      }
+      set cx [expr {round([tcl::mathop::+ {*}[lmap l $loads {lindex $l 1}]] / double([llength $loads]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap l $loads {lindex $l 2}]] / double([llength $loads]))}]
+      set cx [clamp_to_band $cx $band $columns $margin]
+      set name clkband_$copied
+      set copy [odb::dbInst_create $block $master $name]
+      $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block clknet_band_$copied]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $copy_net
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      puts [format "cts: %s copies %s (%s) into band %d for %d loads of %s" $name [$inst getName] [$master getName] \
+        $band [llength $loads] [$net getName]]
+      incr copied
+    }
+  }
+  return [list $moved $copied]
+}

@@ -122,6 +122,16 @@ dict for {inst_name pin_names} $by_macro {
 puts "cts: $added macro clock buffers, $fed of them behind a feed buffer"
 global_connect
 
+# clock nets within their band
+# Each buffer-driven clock net keeps its loads on its driver's side of every macro column (keep_clock_bands). In
+# the clean-checkout run of 5018764 the nets whose pins read over 60 ps at SS in sign-off's extraction either had
+# their driver legalized to the far side of a column from all of its loads (the output store's entry 9, the
+# policer's stage-7 and stage-8 gates) or loads on both sides of the state banks (clknet_3_3_0_clk_regs), and
+# global routing took them round through the channel between the banks.
+lassign [keep_clock_bands {^clkbuf_(port|macro)_} 2.0] band_moved band_copied
+puts "cts: $band_moved clock drivers moved into their loads' band, $band_copied copies for loads in other bands"
+global_connect
+
 # clock nets that fan out to many buffers
 # Routing strings a net's buffer loads one after another: the 13 leaf buffers of the policer's stage-8 gated clock
 # on clknet_2_1_0 took 110 um of M4 and M5 and 82 vias, with 2 kOhm from the driver to the farthest pins, which

@@ -1,3 +1,64 @@
+# clock slew at global route
+# Global routing's parasitics foretell the routed clock slew: on the global route of the clean-checkout run of
+# 5018764, pins read 123 ps where sign-off's extraction of the routed slice later read 100, and 34 of the 39 pins
+# that read over 55 ps after routing read over 50 ps here; the placement estimate had read them under 45. Drivers of
+# clock nets over 50 ps here get the BUFx24 drive; a net still over 55 ps with that drive gets a copy of its driver;
+# the pins still over 55 ps after that are listed.
+proc clock_pins_over_at_grt {limit} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $over
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set clock_over [clock_pins_over_at_grt 50.0]
+puts "grt: [llength [concat {*}[dict values $clock_over]]] clock pins on [dict size $clock_over] nets over 50 ps"
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set upsized 0
+# The incremental router is started before each change, so that it is told of every pin and net that changes.
+global_route -start_incremental
+dict for {net_name pins} $clock_over {
+  foreach iterm [[sta::sta_to_db_net [get_nets $net_name]] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+}
+puts "grt: $upsized clock drivers given the BUFx24 drive"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+# A net still over 55 ps whose driver has the BUFx24 drive gets a copy of its driver for the farther half of its
+# buffer loads (copy_clock_driver), fed from the driver's own input net, as at the tree step.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set clock_over [clock_pins_over_at_grt 55.0]
+set copied 0
+global_route -start_incremental
+dict for {net_name pins} $clock_over {
+  set found [clock_net_buffers [sta::sta_to_db_net [get_nets $net_name]] 0]
+  if {[llength $found] == 0 || [llength [lindex $found 1]] < 2} {
+    continue
+  }
+  copy_clock_driver {*}$found [expr {1000 + $copied}]
+  incr copied
+}
+puts "grt: $copied clock drivers copied"
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set clock_over [clock_pins_over_at_grt 55.0]
+puts "grt: [llength [concat {*}[dict values $clock_over]]] clock pins still over 55 ps"
+dict for {net_name pins} $clock_over {
+  puts "grt:   $net_name: [join [lmap pin $pins {format "%s %.1f" [get_full_name $pin] [get_property $pin slew_max]}] {, }]"
+}
+
 # repair at global route
 # The stock repair of this step went on inserting hold buffers at endpoints that it could not mend, with no change
 # in slack from pass 690 on, so the same sequence runs here with hold repair stopped after 750 passes.
