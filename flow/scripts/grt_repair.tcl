@@ -52,6 +52,9 @@ puts "grt: $copied clock drivers copied"
 global_connect
 detailed_placement
 global_route -end_incremental
+# The copies are made in the database, and the estimate from global routing leaves them marked as changed, which
+# stops the repair below (EST-0104); the placement estimate clears that mark.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set clock_over [clock_pins_over_at_grt 55.0]
 puts "grt: [llength [concat {*}[dict values $clock_over]]] clock pins still over 55 ps"
