@@ -115,5 +115,48 @@ if {[worst_setup] < 0} {
   puts "eco_vt: setup still misses on the flow's SPEF"
 }
 
+# Data slew: the driver of a data pin whose slew at the slow corner exceeds ECO_VT_SLEW ps on the flow's SPEF is
+# swapped to its SLVT twin, with the same hold guard. The clean-checkout make signoff of 5018764 read one data pin
+# at 336.1 ps against 320 ps in sign-off (_40238_/A1, 68.7 um from its BUFx2 driver, place4750), with no ECO round
+# to buffer it. Clock pins are left alone, since a swap there moves the tree's arrivals.
+set slew_limit [expr {([info exists ::env(ECO_VT_SLEW)] ? $::env(ECO_VT_SLEW) : 290.0) * 1e-12}]
+set slew_swapped 0
+set slew_over 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew * 1e-12 <= $slew_limit} {
+    continue
+  }
+  incr slew_over
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1 || [catch {sta::sta_to_db_inst [get_cells -of_objects $drivers]} inst]
+      || $inst eq "NULL" || [dict exists $tried [$inst getName]]} {
+    puts "eco_vt: data pin [get_full_name $pin] at [format %.1f $slew] ps, no driver cell to swap"
+    continue
+  }
+  dict set tried [$inst getName] 1
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [set twin [$db findMaster ${base}_ASAP7_75t_SL]] eq "NULL"} {
+    puts "eco_vt: data pin [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] ($master) has no\
+      SLVT twin"
+    continue
+  }
+  $inst swapMaster $twin
+  if {[worst_hold] < $hold_limit} {
+    $inst swapMaster [$db findMaster $master]
+    incr rejected
+    puts "eco_vt: data pin [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] left for hold"
+    continue
+  }
+  incr slew_swapped
+  lappend swapped "[$inst getName] $master"
+  puts "eco_vt: data pin [get_full_name $pin] at [format %.1f $slew] ps, driver [$inst getName] ($master) to SLVT,\
+    now [format %.1f [get_property $pin slew_max]] ps"
+}
+puts "eco_vt: $slew_over data pins over [ps $slew_limit] ps at slow, $slew_swapped drivers swapped to SLVT for them"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
