@@ -66,11 +66,15 @@ ECO_SOURCE ?= $(SLICE)
 # The round repairs hold with 3 ps in hand (it was 12, which took 305 hold buffers and, with the port buffers,
 # 14,769 nets to route again on the slice of the clean-checkout run of 8dc8f8e; detailed routing had not ended
 # after 1 h 55 min). ECO_PORT_BUFFER names a cell that every output port's driving buffer becomes; empty, they stay.
+# Clock and data slew are held before routing and by the threshold-voltage stage, so the round mends clock pins
+# over the 60 ps limit and data pins over the 320 ps limit only, and setup only where it misses. On the routed slice
+# of the clean-checkout run of f971fed it then changed 10 cells, one hold buffer among them, and routed 237 nets
+# again (run record "Slice clock nets within their macro band, and clock slew at global route").
 ECO_HOLD_MARGIN ?= 3
-ECO_CLOCK_SLEW ?= 55
+ECO_CLOCK_SLEW ?= 60
 ECO_PORT_BUFFER ?=
-ECO_DATA_SLEW ?= 300
-ECO_SETUP_MARGIN ?= 12
+ECO_DATA_SLEW ?= 320
+ECO_SETUP_MARGIN ?= 0
 # endpoints within this many ps of the setup margin in the SPEF get their estimates corrected (eco_correction.tcl)
 ECO_CORRECTION_WINDOW ?= 60
 # outputs on failing paths with more slew than this get a buffer on their wire (eco_correction.tcl)

@@ -3,15 +3,12 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
   signoff-own-checks signoff-flat-timing
-# ECO rounds on the routed slice before its views are written; none by default. The slice of the clean-checkout
-# run of 8dc8f8e, routed without one, missed setup by 2.4 ps at SS at res_ready and the own clock-slew check on
-# the policer's stage-7 gated clock (83.2 ps). Both are now mended before routing: the ready inputs' budget in
-# the slice's constraints counts the top's clock derates, and the tree step splits clock nets whose wire sets the
-# slew (cts_post.tcl). ECO_ROUNDS=1 or 2 runs the rounds. Without the output port buffers (ECO_PORT_BUFFER empty)
-# a round changed 34 cells and routed 821 nets again on that slice. A round that stops (detailed routing left
-# with violations after its attempts) leaves the routed slice as it was: the step says so in its log and in the
-# summary, and the views and sign-off are then those of the slice without it.
-ECO_ROUNDS ?= 0
+# ECO rounds on the routed slice before its views are written, one by default (ECO_ROUNDS=0 for none, 2 for two).
+# The slice of the clean-checkout run of f971fed, routed without one, missed hold by 2.4 ps at FF at four write-data
+# inputs of a policer state bank, a miss that its global route had not shown. A round that stops (detailed routing
+# left with violations after its attempts) leaves the routed slice as it was: the step says so in its log and in
+# the summary, and the views and sign-off are then those of the slice without it.
+ECO_ROUNDS ?= 1
 # The threshold-voltage ECO (make eco-vt) runs last on the slice by default: it changes no wire, so it cannot
 # stop in routing. The clean-checkout run of 77834b0 left the slice 1.7 ps short of setup at SS on one policer
 # path, which it mends (run record "make signoff from a clean checkout of commit 77834b0"). ECO_VT=0 leaves it out.
