@@ -68,8 +68,9 @@ ECO_SOURCE ?= $(SLICE)
 # after 1 h 55 min). ECO_PORT_BUFFER names a cell that every output port's driving buffer becomes; empty, they stay.
 # Clock and data slew are held before routing and by the threshold-voltage stage, so the round mends clock pins
 # over the 60 ps limit and data pins over the 320 ps limit only, and setup only where it misses. On the routed slice
-# of the clean-checkout run of f971fed it then changed 10 cells, one hold buffer among them, and routed 237 nets
-# again (run record "Slice clock nets within their macro band, and clock slew at global route").
+# of the clean-checkout run of f971fed it then changed 10 cells, one hold buffer among them, and routed 239 nets
+# again in its third attempt (run record "Slice clock nets within their macro band, and clock slew at global
+# route").
 ECO_HOLD_MARGIN ?= 3
 ECO_CLOCK_SLEW ?= 60
 ECO_PORT_BUFFER ?=

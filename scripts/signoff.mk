@@ -3,12 +3,14 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
   signoff-own-checks signoff-flat-timing
-# ECO rounds on the routed slice before its views are written, one by default (ECO_ROUNDS=0 for none, 2 for two).
+# ECO rounds on the routed slice before its views are written; none by default (ECO_ROUNDS=1 or 2 runs them).
 # The slice of the clean-checkout run of f971fed, routed without one, missed hold by 2.4 ps at FF at four write-data
-# inputs of a policer state bank, a miss that its global route had not shown. A round that stops (detailed routing
-# left with violations after its attempts) leaves the routed slice as it was: the step says so in its log and in
-# the summary, and the views and sign-off are then those of the slice without it.
-ECO_ROUNDS ?= 1
+# inputs of a policer state bank. On that slice a round mended it (hold +5.0 ps) but its detailed routing stopped
+# twice on DRT-1231 before the third attempt routed clean, so the miss is now held at global route instead
+# (grt_repair.tcl), which read +6.5 ps routed on the same placement. A round that stops (detailed routing left with
+# violations after its attempts) leaves the routed slice as it was: the step says so in its log and in the
+# summary, and the views and sign-off are then those of the slice without it.
+ECO_ROUNDS ?= 0
 # The threshold-voltage ECO (make eco-vt) runs last on the slice by default: it changes no wire, so it cannot
 # stop in routing. The clean-checkout run of 77834b0 left the slice 1.7 ps short of setup at SS on one policer
 # path, which it mends (run record "make signoff from a clean checkout of commit 77834b0"). ECO_VT=0 leaves it out.

@@ -73,7 +73,23 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+
+# Hold at the state macros' inputs read 12.4 ps worse after routing than here in the clean-checkout run of f971fed
+# (-2.4 ps at FF from u_policer.read_data[9] to a bank's wdata_in[9], +10.0 ps after this repair), so the repair
+# takes those endpoints with 10 ps more hold uncertainty at the macros' clock pins. The written constraints keep
+# the clock's own uncertainty.
+set macro_clock_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+}
+puts "grt: [llength $macro_clock_pins] macro clock pins with 18 ps of hold uncertainty for the hold repair"
+set_clock_uncertainty -hold 18 $macro_clock_pins
 repair_timing_helper -hold -max_passes 750
+unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
