@@ -95,3 +95,11 @@ signoff_5018764,2026-12-28,5018764,remora_acc,place,,,,,,,,clean-checkout make s
 eco_5018764,2026-12-28,5018764,remora_slice,eco,,,,,,,,scratch 4 threads: ECO round on the routed slice of the clean run; 39 clock pins over 55 ps mended in estimate; detailed routing of 1178 nets stopped on DRT-1231 then DRT-0206
 acc_43,2026-12-28,135c035,remora_acc,signoff,-1.7,,8.8,0,,,,scratch 8 threads on the clean run's slice views: with the legalization and request_out fixes; routed clean; sign-off without DRC: setup -1.7 ps SS desc2_data[15] to u_slice2 (2 endpoints); clocks crossings electrical LVS pass
 slice_reach,2026-12-28,5018764,remora_slice,final,-17.9,-68.0,,0,,,,scratch 12 threads from the clean run placement: tree-step split of loads beyond 30 um on 57 nets; own clock slew 4 pins over 60 ps (worst 132.0 ps at delaybuf_2_clk/A) against 25; hold skew -226 ps; not taken in
+slice_bands_try1,2026-12-28,b0089ba,remora_slice,grt,3.31,,9.84,0,,,,scratch 6 threads from the clean run of 5018764's placement: band rule (2 moved; 180 copies) and global-route upsizing; clock pins over 50 ps at global route 53 to 7 (worst 70.5 ps); descriptor input setup +73.6 ps (was +18.4)
+slice_bands_v1,2026-12-28,fd66636,remora_slice,grt,2.84,,5.51,0,,,,scratch 6 threads: with the global-route driver copy (one copy; one pin left at 55.5 ps); the two earlier tries stopped on signal 11 and EST-0104
+signoff_f971fed,2026-12-28,f971fed,remora_slice,signoff,11.5,,-2.4,0,0,20974,32028,clean-checkout make signoff: SIGNOFF FAIL on hold at FF (4 write-data inputs of state bank 5) and on two stale pending rows; clock slew 36.2 ps at TT; worst data pin 318.6 ps
+signoff_f971fed,2026-12-28,f971fed,remora_acc,signoff,11.4,,7.7,0,0,212761,,clean-checkout make signoff: SIGNOFF FAIL on levels only; port skew 41.6 ps; own clock slew 62.7 ps at clkbuf_u_gate_res1_1/A; flat timing fails only on the slice's hold
+eco_f971fed,2026-12-28,f971fed,remora_slice,eco,6.0,,5.0,,0,,,scratch 4 threads: ECO round with clock 60 ps data 330 ps setup margin 0 hold 3 ps on the routed slice of the clean run; 10 cells 238 nets; DRT-1231 twice then routed clean (flow's SPEF)
+slice_hold18,2026-12-28,f971fed,remora_slice,final,4.0,0.0,6.5,0,,,,scratch 6 threads from the clean run's tree step: 18 ps hold uncertainty at the macro clock pins for global route's hold repair (488 hold buffers); routed clean (flow's SPEF); taken in 23f2f3f
+acc_chains,2026-12-28,23f2f3f,remora_acc,cts,-40.4,,,,,,,scratch 8 threads from the clean run of f971fed's placement: chain pieces bounded to 66 um by more buffers; registers' mean 825.3 to 848.8 ps; stopped
+acc_split,2026-12-28,23f2f3f,remora_acc,cts,-45.0,,,,,,,scratch 8 threads: chain pieces over 72 um split halfway on all six chains that had them; the same shift; stopped

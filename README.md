@@ -190,50 +190,54 @@ RTL (`signoff run --only lock,design,bench,coverage,mutants`: top 30 of 30 and
 testbench of `eb61209`), and the latency stays at 12 cycles. `make ci` passed
 on a clean clone of `10e2972` with `CI=true` and an empty HOME.
 
-The clean-checkout `make signoff` of `5018764`, the first with these mends
-and with the slice and top changes made after release 1.1 (Remora-ACC
-specification, Changes after release 1.1), did not sign off
-(run record "make signoff from a clean checkout of commit 5018764"):
+The latest clean-checkout `make signoff` is that of `f971fed`, which holds
+these mends, the slice and top changes made after release 1.1 (Remora-ACC
+specification, Changes after release 1.1) and the slice's clock-band and
+global-route clock steps. It did not sign off (run record "make signoff from a
+clean checkout of commit f971fed"):
 
-- The slice read SIGNOFF FAIL with 25 checks passed. `clocks` failed on
-  clock-pin slew at TT (64.8 ps against 60 ps at 9 register clock pins) and
-  `electrical` on one data pin at SS (336.1 ps against 320 ps). Setup +8.6
-  ps at SS, hold +2.1 ps at FF, port skew 30.8 ps, IR drop 0.95%, 73.3 mW.
-  The own clock-slew check found 25 clock pins over 60 ps at SS, up to 100.2
-  ps, on nets whose driver stands 35 to 44 um from some of its loads and
-  whose routed wire is about twice the placement estimate.
-- The top's layout stopped in detailed placement on one repair buffer over a
-  slice (DPL-0036), so the top was not judged. `00b18f3` moves such a cell
-  into the top region; `135c035` names the register target's new
-  synchronizer input in the top's constraints and crossings, which the run's
-  commit had left on its old name.
+- The slice read SIGNOFF FAIL with 24 checks passed. `slack` failed on hold at
+  FF (-2.4 ps at four write-data inputs of policer state bank 5), and
+  `clocks` and `electrical` only on their pending rows, which the run's commit
+  still held for the misses of the run of `5018764`: clock-pin slew is now
+  36.2 ps at TT (was 64.8 ps) and the worst data pin 318.6 ps (was 336.1 ps).
+  Setup +11.5 ps at SS, port skew 51.2 ps, IR drop 0.95%, 73.5 mW.
+- The top read SIGNOFF FAIL on `levels` alone, which reads the slice's
+  verdict. Its own checks passed: setup +11.4 ps at SS at slice 2's
+  descriptor input, hold +7.7 ps at FF, port skew 41.6 ps, DRC and LVS clean,
+  IR drop 1.03%, 305.9 mW.
+- The own checks passed but for one top clock pin, 62.7 ps at SS at
+  `clkbuf_u_gate_res1_1/A`, the far end of a 78.4 um piece of a port gate's
+  clock chain (limit 60 ps). The slice's worst clock pin read 57.1 ps.
+- Flat timing passed at SS in both modes (func setup +3.7 ps) and failed at FF
+  in both with the slice's hold miss.
 
-Two trials followed on copies of that run's databases (run record "Trials on
-the layout of 5018764"). The slice's ECO round (`make eco`) found 39 clock
-pins over 55 ps and mended them in its estimate, but its detailed routing of
-1,178 nets stopped twice (DRT-1231, then DRT-0206), so the clock slew has to be
-held before routing, and that is not done: a trial bound on the distance from a
-clock driver to its loads at the tree step left 4 pins over 60 ps (worst 132.0
-ps) and setup at -17.9 ps on the flow's extraction, and was not taken in. Top trial acc_43, with both top
-mends, routed with no violation and read, without the DRC check, setup
--1.7 ps at SS at slice 2's descriptor input (2 endpoints) in sign-off's
-`slack`, with `clocks`, `crossings`, `electrical`, LVS and the rest of the
-checks that it ran passing. Flat timing on it read setup -17.4 ps at SS at the
-same input (5 endpoints) and passed elsewhere, and its own checks passed
-(every top clock pin within 58.0 ps).
+Since that run, `8958b36` took out the stale pending rows, and `23f2f3f`
+holds the slice's hold at the macros' inputs at global route (18 ps of hold
+uncertainty at the macros' clock pins for the repair there). From that run's
+tree step, in a scratch copy, the slice then routed with hold +6.5 ps at FF
+and setup +4.0 ps at SS on the flow's SPEF. The slice's ECO round also mended
+the miss on the routed slice (hold +5.0 ps), but its detailed routing stopped
+twice on DRT-1231 before its third attempt routed, so `make signoff` runs no
+round by default. Those trials are in the run record "Slice clock nets within
+their macro band, and clock slew at global route". No clean-checkout run has
+been made of `23f2f3f` or later.
 
 Open:
 
 - A clean-checkout `make signoff` of one commit that passes at both levels,
-  with flat timing and the own checks, on the mended RTL (`signoff/pending`
-  lists each miss of the run of `5018764`). Before it: the slice's clock
-  slew held before routing, and setup at slice 2's descriptor input.
+  with flat timing and the own checks, on the mended RTL.
+- The top's clock chain piece over 60 ps (`signoff/pending`).
+- Thin margins in the run of `f971fed`, which pass: the slice's worst data pin
+  at 318.6 ps at FF against 320 ps (a scan-enable branch), slice port skew
+  51.2 ps against 56 ps, flat setup +3.7 ps at slice 2's descriptor input,
+  flat shift hold +2.3 ps at the punt queue's scan input.
+- The threshold-voltage stage's log says "no driver cell to swap" for a data
+  pin whose driver it has already swapped or tried, which is wrong wording.
 - In top trial acc_40 one repeater piece of 199 um at the north end of the top
   region gave 331 ps of slew at SS (limit 320 ps); acc_42, on the same
   placement, passed at 289.7 ps. The repeater step skips a cut that finds no
   row nearby, and that is not mended.
-- Margins of the release 1.1 run, which pass: slice hold +2.6 ps at FF, top
-  port skew 2.7 ps under its limit, slice setup +5.7 ps at SS on `res_ready`.
 
 No ECO patch or metal-change script applies to a past layout, so none is kept
 outside the build.
