@@ -134,8 +134,8 @@ endpoints, TNS -9.6 ps).
 What follows
 ------------
 
-``8958b36`` removed the run's stale pending rows. ``23f2f3f`` holds the
-slice's hold at the macros' inputs at global route, and the top's clock chains
-split their long pieces; the trials behind both are in the run record "Slice
-clock nets within their macro band, and clock slew at global route". No
-clean-checkout run has been made of them.
+``8958b36`` removed the run's stale pending rows, and ``23f2f3f`` holds the
+slice's hold at the macros' inputs at global route. The trials behind it, and
+those on the top's chain pieces, are in the run record "Slice clock nets within
+their macro band, and clock slew at global route". No clean-checkout run has
+been made of them.
