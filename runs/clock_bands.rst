@@ -120,5 +120,21 @@ split       8        only pieces over 72 um split halfway (six chains, the
                      ``u_reg_target/rp_rdata[23]`` after the tree step.
                      Stopped.
 gate split  8        only the port gates' chains split: res0, res1, desc0 and
-                     desc1 get one buffer each, the registers stay at 825.3 ps.
+                     desc1 get one buffer each, the registers stay at 825.3 ps,
+                     setup after the tree step -15.75 ps (run -15.84). Routed
+                     with no violation. Own clock-slew check with the flow's
+                     SPEF: every top clock pin within 52.9 ps at SS
+                     (``clkbuf_u_slice0_1/A``; the run's 62.7 ps pin is gone;
+                     the same check on the run's top read 62.7 ps, as
+                     sign-off's parasitics did). Flow's final report: clk
+                     setup +1.25 ps at SS at ``desc2_data[32]`` into slice 2
+                     (run +8.91 ps at ``desc2_data[111]``), hold +6.7 ps at FF
+                     (run +8.4 ps); the flow-only path from ``scan_en`` to the
+                     register target, which sign-off's modes hold constant,
+                     at -5.7 ps (run +5.7 ps).
 ==========  =======  ==========================================================
+
+The gate split is taken into the flow (``flow/remora_acc/cts_post.tcl``). It
+costs the top about 7 ps of setup at slice 2's descriptor input on the flow's
+parasitics in this trial; sign-off read that input 2.5 ps better than the flow
+in the run.

@@ -111,6 +111,19 @@ proc clock_buffer {name feed x y} {
 set clock_piece 60.0
 set ::chain_length [dict create]
 lassign [centre_of [$register_root findITerm A]] root_x root_y
+proc chain_site {sink points distance piece} {
+  set found [row_point $points $distance [expr {$piece / 3}]]
+  if {$found eq ""} {
+    set found [nearest_row_point {*}[way_point $points $distance] 20.0]
+    if {$found ne ""} {
+      lappend found $distance
+    }
+  }
+  if {$found eq ""} {
+    error "cts: no row within reach of $distance um on the clock way of $sink"
+  }
+  return $found
+}
 proc clock_chain {sink pin feed root_x root_y piece} {
   upvar outline outline
   lassign [centre_of $pin] pin_x pin_y
@@ -118,21 +131,34 @@ proc clock_chain {sink pin feed root_x root_y piece} {
   set points [lreverse_points [plan_way $pin_x $pin_y $root_x $root_y $strip]]
   set length [way_length $points]
   set count [expr {max(1, int(ceil($length / $piece)))}]
+  set sites {}
+  for {set stage 0} {$stage < $count} {incr stage} {
+    lappend sites [chain_site $sink $points [expr {$length * $stage / $count}] $piece]
+  }
+
+  # Where the way runs where there are no rows, a buffer can land up to a third of a piece from its even spacing.
+  # In the clean-checkout run of f971fed six first or second pieces came out 76.7 to 80.2 um long, and the far end
+  # of one of them (clkbuf_u_gate_res1_1/A) read 62.7 ps at SS. A piece of a port gate's chain longer than 1.2
+  # pieces gets a buffer halfway along the way; the gate's tap, chosen below, takes up its delay. A slice's chain
+  # keeps its pieces, since one more buffer there moved the registers' mean by 23 ps and setup at the tree step from
+  # -15.8 to -45.0 ps (at u_reg_target/rp_rdata) in a trial on that run's placement.
+  set split {}
+  foreach site $sites next [concat [lrange $sites 1 end] [list [list $pin_x $pin_y $length]]] {
+    lappend split $site
+    if {[string match u_gate_* $sink] && abs([lindex $next 0] - [lindex $site 0]) + abs([lindex $next 1] - [lindex $site 1]) > 1.2 * $piece} {
+      lappend split [chain_site $sink $points [expr {([lindex $site 2] + [lindex $next 2]) / 2.0}] $piece]
+    }
+  }
   set net $feed
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
   }
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set distance [expr {$length * $stage / $count}]
-    set found [row_point $points $distance [expr {$piece / 3}]]
-    if {$found eq ""} {
-      set found [nearest_row_point {*}[way_point $points $distance] 20.0]
-    }
-    if {$found eq ""} {
-      error "cts: no row within reach of $distance um on the clock way of $sink"
-    }
-    set net [clock_buffer clkbuf_${sink}_$stage $net {*}[lrange $found 0 1]]
+  set stage 0
+  foreach site $split {
+    set net [clock_buffer clkbuf_${sink}_$stage $net {*}[lrange $site 0 1]]
+    incr stage
   }
+  set count [llength $split]
   $pin connect $net
   dict set ::chain_length $sink $length
   puts [format "cts: %s clock by a way of %.1f um, %d buffers" $sink $length $count]

@@ -216,18 +216,22 @@ Since that run, `8958b36` took out the stale pending rows, and `23f2f3f`
 holds the slice's hold at the macros' inputs at global route (18 ps of hold
 uncertainty at the macros' clock pins for the repair there). From that run's
 tree step, in a scratch copy, the slice then routed with hold +6.5 ps at FF
-and setup +4.0 ps at SS on the flow's SPEF. The slice's ECO round also mended
+and setup +4.0 ps at SS on the flow's SPEF. The top's port gate chains now
+split a piece longer than 72 um halfway; from that run's placement the top then
+routed with every clock pin within 52.9 ps at SS on the flow's SPEF, and setup
++1.25 ps at slice 2's descriptor input there (+8.91 ps in the run). The slice's ECO round also mended
 the miss on the routed slice (hold +5.0 ps), but its detailed routing stopped
 twice on DRT-1231 before its third attempt routed, so `make signoff` runs no
 round by default. Those trials are in the run record "Slice clock nets within
 their macro band, and clock slew at global route". No clean-checkout run has
-been made of `23f2f3f` or later.
+been made of `23f2f3f` or later, so nothing of them is signed off.
 
 Open:
 
 - A clean-checkout `make signoff` of one commit that passes at both levels,
   with flat timing and the own checks, on the mended RTL.
-- The top's clock chain piece over 60 ps (`signoff/pending`).
+- The top's setup at slice 2's descriptor input with the split chains: +1.25
+  ps on the flow's parasitics in the trial, not yet judged by sign-off.
 - Thin margins in the run of `f971fed`, which pass: the slice's worst data pin
   at 318.6 ps at FF against 320 ps (a scan-enable branch), slice port skew
   51.2 ps against 56 ps, flat setup +3.7 ps at slice 2's descriptor input,
