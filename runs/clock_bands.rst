@@ -134,6 +134,12 @@ gate split  8        only the port gates' chains split: res0, res1, desc0 and
                      at -5.7 ps (run +5.7 ps).
 ==========  =======  ==========================================================
 
+``signoff run --only clocks,slack`` on that top (its own ``--out``, with the
+run's slice views) passed: setup +2.9 ps at SS at ``desc2_data[32]`` into
+slice 2, hold +6.7 ps at FF, port skew 45.8 ps at ``u_gate_desc1`` (limit 56
+ps), clock slew 18.9 ps at TT. DRC, LVS and the other checks were not run on
+it.
+
 The gate split is taken into the flow (``flow/remora_acc/cts_post.tcl``). It
 costs the top about 7 ps of setup at slice 2's descriptor input on the flow's
 parasitics in this trial; sign-off read that input 2.5 ps better than the flow

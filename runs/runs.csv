@@ -103,4 +103,4 @@ eco_f971fed,2026-12-28,f971fed,remora_slice,eco,6.0,,5.0,,0,,,scratch 4 threads:
 slice_hold18,2026-12-28,f971fed,remora_slice,final,4.0,0.0,6.5,0,,,,scratch 6 threads from the clean run's tree step: 18 ps hold uncertainty at the macro clock pins for global route's hold repair (488 hold buffers); routed clean (flow's SPEF); taken in 23f2f3f
 acc_chains,2026-12-28,23f2f3f,remora_acc,cts,-40.4,,,,,,,scratch 8 threads from the clean run of f971fed's placement: chain pieces bounded to 66 um by more buffers; registers' mean 825.3 to 848.8 ps; stopped
 acc_split,2026-12-28,23f2f3f,remora_acc,cts,-45.0,,,,,,,scratch 8 threads: chain pieces over 72 um split halfway on all six chains that had them; the same shift; stopped
-acc_gate_split,2026-12-28,23f2f3f,remora_acc,final,1.25,,6.7,0,0,,,scratch 8 threads from the clean run of f971fed's placement: only the port gates' chain pieces over 72 um split; own clock slew on the flow's SPEF within 52.9 ps (was 62.7); clk setup on the flow's SPEF at desc2_data[32] (run +8.91); taken in
+acc_gate_split,2026-12-28,23f2f3f,remora_acc,signoff,2.9,,6.7,0,,,,scratch 8 threads from the clean run of f971fed's placement: only the port gates' chain pieces over 72 um split; own clock slew on the flow's SPEF within 52.9 ps (was 62.7); clk setup on the flow's SPEF at desc2_data[32] (run +8.91); signoff --only clocks,slack passes: setup +2.9 ps at SS, port skew 45.8 ps; taken in

@@ -218,8 +218,10 @@ uncertainty at the macros' clock pins for the repair there). From that run's
 tree step, in a scratch copy, the slice then routed with hold +6.5 ps at FF
 and setup +4.0 ps at SS on the flow's SPEF. The top's port gate chains now
 split a piece longer than 72 um halfway; from that run's placement the top then
-routed with every clock pin within 52.9 ps at SS on the flow's SPEF, and setup
-+1.25 ps at slice 2's descriptor input there (+8.91 ps in the run). The slice's ECO round also mended
+routed with every clock pin within 52.9 ps at SS on the flow's SPEF, and
+`signoff run --only clocks,slack` on it passed with setup +2.9 ps at SS at
+slice 2's descriptor input (+11.4 ps in the run), hold +6.7 ps and port skew
+45.8 ps. The slice's ECO round also mended
 the miss on the routed slice (hold +5.0 ps), but its detailed routing stopped
 twice on DRT-1231 before its third attempt routed, so `make signoff` runs no
 round by default. Those trials are in the run record "Slice clock nets within
@@ -230,8 +232,8 @@ Open:
 
 - A clean-checkout `make signoff` of one commit that passes at both levels,
   with flat timing and the own checks, on the mended RTL.
-- The top's setup at slice 2's descriptor input with the split chains: +1.25
-  ps on the flow's parasitics in the trial, not yet judged by sign-off.
+- The top's setup at slice 2's descriptor input with the split chains: +2.9
+  ps at SS in the trial's sign-off of clocks and slack, a thin margin.
 - Thin margins in the run of `f971fed`, which pass: the slice's worst data pin
   at 318.6 ps at FF against 320 ps (a scan-enable branch), slice port skew
   51.2 ps against 56 ps, flat setup +3.7 ps at slice 2's descriptor input,
