@@ -188,7 +188,7 @@ Every sign-off bench run, coverage and the mutant bars pass with the mended
 RTL (`signoff run --only lock,design,bench,coverage,mutants`: top 30 of 30 and
 19 of 20 with the current testbench, slice 29 of 30 and 19 of 20 with the
 testbench of `eb61209`), and the latency stays at 12 cycles. `make ci` passed
-on a clean clone of `10e2972` with `CI=true` and an empty HOME.
+on a clean clone of `155dffa` with `CI=true` and an empty HOME.
 
 The latest clean-checkout `make signoff` is that of `f971fed`, which holds
 these mends, the slice and top changes made after release 1.1 (Remora-ACC
@@ -203,7 +203,7 @@ clean checkout of commit f971fed"):
   36.2 ps at TT (was 64.8 ps) and the worst data pin 318.6 ps (was 336.1 ps).
   Setup +11.5 ps at SS, port skew 51.2 ps, IR drop 0.95%, 73.5 mW.
 - The top read SIGNOFF FAIL on `levels` alone, which reads the slice's
-  verdict. Its own checks passed: setup +11.4 ps at SS at slice 2's
+  verdict. Every other check of the top passed: setup +11.4 ps at SS at slice 2's
   descriptor input, hold +7.7 ps at FF, port skew 41.6 ps, DRC and LVS clean,
   IR drop 1.03%, 305.9 mW.
 - The own checks passed but for one top clock pin, 62.7 ps at SS at
