@@ -88,8 +88,44 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 }
 puts "grt: [llength $macro_clock_pins] macro clock pins with 18 ps of hold uncertainty for the hold repair"
 set_clock_uncertainty -hold 18 $macro_clock_pins
+
+# Hold from the data inputs read 7 to 21 ps worse in sign-off than here (the clean-checkout run of b6f0425, 185
+# input endpoints, -1.1 ps at FF at desc_data[126]). The estimate makes the port nets and the clock tree slower
+# than extraction does, and sign-off times the inputs against the register nearest the mean at one corner, while
+# the flow picks it at both. The registers that the inputs reach take 15 ps more hold uncertainty here.
+# The ready inputs stay out: they reach many registers and hold the slice's thinnest setup paths.
+set input_clock_pins {}
+set nets [get_nets {desc_valid desc_data[*] tbl_valid tbl_data[*] rst_n scan_in[*]}]
+set seen {}
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set clock_pins [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+        expr {[sta::is_clock $pin] ? $pin : [continue]}
+      }]
+      if {[llength $clock_pins]} {
+        if {[lsearch -exact $macro_clock_pins [lindex $clock_pins 0]] < 0} {
+          lappend input_clock_pins {*}$clock_pins
+        }
+      } else {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  set nets $next
+}
+puts "grt: [llength $input_clock_pins] clock pins of registers behind the data inputs with 23 ps of hold uncertainty"
+set_clock_uncertainty -hold 23 $input_clock_pins
 repair_timing_helper -hold -max_passes 750
 unset_clock_uncertainty -hold $macro_clock_pins
+unset_clock_uncertainty -hold $input_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
