@@ -74,6 +74,15 @@ proc cut_run {net near far_terms points} {
       continue
     }
     set found [row_point $points $distance [expr {$::repeater_piece / 3}]]
+    # A way that runs along a strip's edge, just outside its rows, finds no point with rows on it (a port gate's
+    # closing run left a piece of 201 um and 349.9 ps of slew in the clean-checkout run of b6f0425). The cut then
+    # takes the nearest point with rows within 10 um of the way.
+    if {$found eq ""} {
+      set beside [nearest_row_point {*}[way_point $points $distance] 10.0]
+      if {$beside ne ""} {
+        set found [list {*}$beside $distance]
+      }
+    }
     if {$found eq "" || [lindex $found 2] <= $last + 2.0} {
       continue
     }
