@@ -15,19 +15,21 @@ OpenROAD-flow-scripts on the second revision of its floorplan.
 
 ## Targets and results
 
-The figures below come from one run, the one that signed off release 1.1, and
-not from the current commit: `make signoff NUM_CORES=10 ACC_CORES=10
+The figures below come from the last signed-off layout, release 1.1, and not
+from the current commit: `make signoff NUM_CORES=10 ACC_CORES=10
 SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` in a fresh clone of commit `724dad4`
-with `build/` empty. It built the slice to GDS with its threshold-voltage ECO
-stage, the slice's views, the top to GDS, judged both levels with `signoff`,
-and ran the floorplan checks, the own checks and flat timing (run record
-"make signoff from a clean checkout of commit 724dad4"). The picture above is
-that run's routed top, drawn by `make acc-image-routed`, and the one below is
-its routed slice as signed off. The threshold-voltage ECO stage's final report
-drew the slice's picture on its own result (`build/remora_slice/base_eco`, which
-`build/remora_slice/signed` names). The stage changed no wire, so the slice's
-picture from before the stage is the same, and `make slice-image` copies it at
-1601 pixels wide, here reduced to 1200.
+with `build/` empty (run record "make signoff from a clean checkout of commit
+724dad4"). It built the slice to GDS with its threshold-voltage ECO stage, the
+slice's views, the top to GDS, judged both levels with `signoff`, and ran the
+floorplan checks, the own checks and flat timing. The RTL of that commit lacks
+the two mends that the next section names, and the latest run of the mended RTL
+is given there. The picture above is that run's routed top, drawn by `make
+acc-image-routed`, and the one below is its routed slice as signed off. The
+threshold-voltage ECO stage's final report drew the slice's picture on its own
+result (`build/remora_slice/base_eco`, which `build/remora_slice/signed`
+names). The stage changed no wire, so the slice's picture from before the
+stage is the same, and `make slice-image` copies it at 1601 pixels wide, here
+reduced to 1200.
 
 ![Routed slice of the same run, as signed off](doc/images/remora_slice_routed.png)
 
@@ -160,93 +162,77 @@ therefore include the assumed macro power.
 
 ## What is closed and what is open
 
-Release 1.1 (`995ac61`) is signed off: in the clean-checkout run of `724dad4`,
-`signoff` reads SIGNOFF PASS at `remora_slice` and at `remora_acc`, the own
-checks pass, flat timing passes, and `make signoff` ends with exit status 0.
-The tables above are that run's, on the RTL of release 1.1. Two older figures
-in the margins below come from the clean-checkout run of `67e134c` (69.3 ps)
-and from a scratch layout of the same flow (0.46 ps), as the run record "make
-signoff from a clean checkout of commit 724dad4" describes.
+The last signed-off layout is that of the clean-checkout run of `724dad4`
+(release 1.1, `995ac61`), which the tables above quote. Its RTL lacks two
+mends that the current RTL holds, each with a testbench run that fails on the
+RTL before the mend (`438a2e6`) and passes on the current commit:
 
-The current commit is not signed off. Its RTL mends two faults that release
-1.1 has, each shown by a testbench run that fails on the RTL before the mend
-(`438a2e6`) and passes after it (`eb61209`):
-
-- After a core reset the register target no longer performs again a
-  transfer whose `rp_ack` the host has seen, and it samples the port lines
-  only while `rp_req` is high (Remora-ACC interface, Resets). The
-  `reset_held` run of `make bench-reset` fails 125 of its 243 trials on the
-  old RTL.
+- After a core reset the register target never performs again a transfer
+  whose `rp_ack` the host has seen, and it samples the port lines only while
+  `rp_req` is high (Remora-ACC interface, Resets). The `reset_held` run of
+  `make bench-reset` fails 125 of its 243 trials on the old RTL.
 - The policer keeps the fill below 1/256 byte in the phase of the stamp, so
   successive fills add up to the configured rate (Remora-ACC interface,
   Policer, Arithmetic). The `meter` run of `make bench-meter` (three phases of
   1,000,000 cycles against an exact RFC 4115 meter) gives 8 green frames in
-  place of 16 in its second and third phases on the old RTL, and the
-  regenerated `refresh` case fails there too.
+  place of 16 in its second and third phases on the old RTL.
 
-Every sign-off bench run, coverage and the mutant bars pass with the mended
-RTL (`signoff run --only lock,design,bench,coverage,mutants`: top 30 of 30 and
-19 of 20 with the current testbench, slice 29 of 30 and 19 of 20 with the
-testbench of `eb61209`), and the latency stays at 12 cycles. `make ci` passed
-on a clean clone of `155dffa` with `CI=true` and an empty HOME.
+No layout of the mended RTL is signed off. The latest clean-checkout `make
+signoff` of it is that of `b6f0425` (run record "make signoff from a clean
+checkout of commit b6f0425"):
 
-The latest clean-checkout `make signoff` is that of `f971fed`, which holds
-these mends, the slice and top changes made after release 1.1 (Remora-ACC
-specification, Changes after release 1.1) and the slice's clock-band and
-global-route clock steps. It did not sign off (run record "make signoff from a
-clean checkout of commit f971fed"):
+| item | limit | run of `b6f0425` |
+|---|---|---|
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone, 26 checks pass and 7 do not apply |
+| slice setup at SS, hold at FF | no negative slack | setup +30.2 ps (`punt_ready`); hold -1.1 ps at `desc_data[126]` into `u_input.stage1_descriptor[126]`, 3 descriptor inputs miss, -1.5 ps in all |
+| slice clock slew, data slew, port skew | 60 ps; 320 ps; 56 ps | 36.9 ps at TT; 273.9 ps at SS; 51.4 ps at SS |
+| slice IR drop, power at TT | 1%; none | 0.95%; 73.5 mW, an estimate on the fakeram views |
+| slice bench, coverage, mutants | sign-off bars | pass; lines and branches 100%; 29 of 30 and 19 of 20, latency 12 cycles |
+| top sign-off | SIGNOFF PASS | no verdict: the run ended in the top's DRC step |
+| top setup at SS, hold at FF | no negative slack | setup -4.9 ps at `desc2_data[17]` into `u_slice2/desc_data[17]`; hold +7.0 ps |
+| top data slew | 320 ps | 349.9 ps at SS at `repeater_1148/A`, the end of a 201 um piece of a port gate's closing run |
+| floorplan checks, own checks, flat timing | pass | not run (the run ended first) |
 
-- The slice read SIGNOFF FAIL with 24 checks passed. `slack` failed on hold at
-  FF (-2.4 ps at four write-data inputs of policer state bank 5), and
-  `clocks` and `electrical` only on their pending rows, which the run's commit
-  still held for the misses of the run of `5018764`: clock-pin slew is now
-  36.2 ps at TT (was 64.8 ps) and the worst data pin 318.6 ps (was 336.1 ps).
-  Setup +11.5 ps at SS, port skew 51.2 ps, IR drop 0.95%, 73.5 mW.
-- The top read SIGNOFF FAIL on `levels` alone, which reads the slice's
-  verdict. Every other check of the top passed: setup +11.4 ps at SS at slice 2's
-  descriptor input, hold +7.7 ps at FF, port skew 41.6 ps, DRC and LVS clean,
-  IR drop 1.03%, 305.9 mW.
-- The own checks passed but for one top clock pin, 62.7 ps at SS at
-  `clkbuf_u_gate_res1_1/A`, the far end of a 78.4 um piece of a port gate's
-  clock chain (limit 60 ps). The slice's worst clock pin read 57.1 ps.
-- Flat timing passed at SS in both modes (func setup +3.7 ps) and failed at FF
-  in both with the slice's hold miss.
+The slice's misses come from global route's estimate, which read those input
+paths 7 to 21 ps better than sign-off did. The top's slew miss comes from the
+repeater step, which skipped a cut where the way ran just outside the rows of
+the east strip. The current commit changes the flow for both, and neither
+change has a routed figure yet:
 
-Since that run, `8958b36` took out the stale pending rows, and `23f2f3f`
-holds the slice's hold at the macros' inputs at global route (18 ps of hold
-uncertainty at the macros' clock pins for the repair there). From that run's
-tree step, in a scratch copy, the slice then routed with hold +6.5 ps at FF
-and setup +4.0 ps at SS on the flow's SPEF. The top's port gate chains now
-split a piece longer than 72 um halfway; from that run's placement the top then
-routed with every clock pin within 52.9 ps at SS on the flow's SPEF, and
-`signoff run --only clocks,slack` on it passed with setup +2.9 ps at SS at
-slice 2's descriptor input (+11.4 ps in the run), hold +6.7 ps and port skew
-45.8 ps. The slice's ECO round also mended
-the miss on the routed slice (hold +5.0 ps), but its detailed routing stopped
-twice on DRT-1231 before its third attempt routed, so `make signoff` runs no
-round by default. Those trials are in the run record "Slice clock nets within
-their macro band, and clock slew at global route". No clean-checkout run has
-been made of `23f2f3f` or later, so nothing of them is signed off.
+- The slice's hold repair at global route takes the registers behind the
+  data inputs with 23 ps of hold uncertainty. From that run's tree step,
+  global route's estimate then read the worst twelve descriptor inputs at
+  +25.2 to +61.8 ps of hold (+14.0 to +22.5 ps in the run).
+- The repeater step cuts at the nearest point with rows within 10 um of the
+  way where the way itself has none. From that run's floorplan, the longest
+  piece at global placement is 127.7 um (209.0 um in the run).
+
+No clean-checkout run has been made of these changes. The three sign-off
+misses stand in `signoff/pending` with their figures. A row whose item passes
+makes `signoff` fail, so the rows that the changes answer come out before the
+next run of record.
 
 Open:
 
 - A clean-checkout `make signoff` of one commit that passes at both levels,
   with flat timing and the own checks, on the mended RTL.
-- The top's setup at slice 2's descriptor input with the split chains: +2.9
-  ps at SS in the trial's sign-off of clocks and slack, a thin margin.
-- Thin margins in the run of `f971fed`, which pass: the slice's worst data pin
-  at 318.6 ps at FF against 320 ps (a scan-enable branch), slice port skew
-  51.2 ps against 56 ps, flat setup +3.7 ps at slice 2's descriptor input,
-  flat shift hold +2.3 ps at the punt queue's scan input.
+- The top's setup at slice 2's descriptor input, -4.9 ps at SS in the run of
+  `b6f0425`, which no change mends yet.
+- Thin margins in the run of `b6f0425`, which pass: slice port skew 51.4 ps
+  against 56 ps, top hold +7.0 ps at FF.
 - The threshold-voltage stage's log says "no driver cell to swap" for a data
   pin whose driver it has already swapped or tried, which is wrong wording.
 - In top trial acc_40 one repeater piece of 199 um at the north end of the top
   region gave 331 ps of slew at SS (limit 320 ps); acc_42, on the same
-  placement, passed at 289.7 ps. The repeater step skips a cut that finds no
-  row nearby, and that is not mended.
+  placement, passed at 289.7 ps. The repeater step still skips a cut that
+  finds no row within 10 um of its way.
 
-No ECO patch or metal-change script applies to a past layout, so none is kept
-outside the build.
+The slice's ECO round (`make eco`, `flow/scripts/eco.tcl` and
+`flow/scripts/eco_correction.tcl`) is kept but is not part of `make
+signoff` unless `ECO_ROUNDS=1` or `2`. It last ran at `f971fed`, on the
+routed slice of that commit's clean-checkout run, where its detailed routing
+stopped twice on DRT-1231 before the third attempt routed clean (run record
+"Slice clock nets within their macro band, and clock slew at global route").
 
 ## Building and testing
 
