@@ -6,10 +6,8 @@ How it was run
 
 A fresh clone of commit ``b6f0425``, with ``build/`` a link to an empty
 folder, and ``make signoff NUM_CORES=10 ACC_CORES=10 SIGNOFF_JOBS=5
-SIGNOFF_RECORD=--record`` from 22:21 on 2026-12-28. When this record
-was written, at 03:31 on 2026-12-29, the top's sign-off was in its DRC step,
-so the top had no verdict, and the floorplan checks, the own checks and flat
-timing had not run. The run ends with the session, so they have no result. The commit adds to ``f971fed`` the hold uncertainty at the
+SIGNOFF_RECORD=--record`` from 22:21 on 2026-12-28 to 04:00 on 2026-12-29
+(about 20,300 s). The commit adds to ``f971fed`` the hold uncertainty at the
 slice's macro clock pins for the hold repair at global route, and the split of
 the top's port gate clock chain pieces longer than 72 um. No ECO round ran
 (``ECO_ROUNDS=0``). The machine was slower than in the run of ``f971fed``: the
@@ -23,10 +21,10 @@ signoff-slice-layout       PASS    109 min 22 s   the slice to GDS, the threshol
                                                   its views
 signoff-slice              FAIL    26 min 8 s     the slice's sign-off, beside the next step
 signoff-acc-layout         PASS    109 min 25 s   the top to GDS
-signoff-acc                none    unfinished     timing, electrical and IR done, DRC running
-signoff-floorplans         none    not run
-signoff-own-checks         none    not run
-signoff-flat-timing        none    not run
+signoff-acc                FAIL    94 min 54 s    the top's sign-off: slack, electrical, levels
+signoff-floorplans         PASS    6 s            both floorplan checks
+signoff-own-checks         PASS    8 min 42 s     every own check
+signoff-flat-timing        FAIL    13 min 15 s    setup -4.1 ps at slice 2's descriptor input
 =========================  ======  =============  ==============================================
 
 The slice
@@ -85,9 +83,11 @@ and LVS are clean, and mutants read 29 of 30 and 19 of 20, as before.
 The top
 -------
 
-The top laid out with no stop. Its sign-off had written its timing reports
-when the run was stopped, and they show two misses, which the flow's final
-report (``6_report.log``) shows too:
+The top laid out with no stop. SIGNOFF FAIL, 25 checks passed, and
+``slack``, ``electrical`` and ``levels`` (the slice's verdict) failed. DRC and
+LVS are clean, port skew 45.3 ps at SS, clock slew 19.1 ps at TT, IR drop
+1.02%, 306.0 mW at TT, mutants 30 of 30 and 19 of 20. The two misses of its
+own, which the flow's final report (``6_report.log``) shows too:
 
 .. code-block:: text
 
@@ -110,6 +110,30 @@ the trial of the split chains, now misses by 4.9 ps: the way of
 ``desc2_data[17]`` is the longest descriptor way, to the far slice.
 
 
+
+Own checks and flat timing
+--------------------------
+
+The own checks pass: reset simulations of the RTL and both final netlists,
+scan shift (8 chains of 747 to 748 flip-flops in the slice, 36 at the top),
+SLVT share (5.7% and 11.3%), and clock slew with sign-off's parasitics (slice
+worst 57.6 ps at SS at ``delaybuf_17_clk/A``, top worst 50.4 ps at SS at
+``clkbuf_u_slice0_1/A``, limit 60 ps). The top's clock pin that failed in the
+run of ``f971fed`` passes with the split chain pieces.
+
+Flat timing fails in func mode at SS on the top's miss, and passes at FF and
+in shift mode:
+
+.. code-block:: text
+
+   flat_timing: FAIL setup slack -4.1 ps at u_slice2/u_input.stage1_descriptor[17]$_DFF_P_/D
+   func FF:   hold +6.5 ps at u_slice0/u_policer.stage9_payload[48]$_DFF_P_/D
+   shift SS:  hold +0.1 ps at u_punt_fifo/punt_data[1]$_DFF_P_/SI
+   shift FF:  hold +6.5 ps
+
+The slice's three input hold misses do not show in flat timing, where the top
+drives the inputs through its repeaters. The shift-mode hold at SS of +0.1 ps
+at the punt queue's scan input is a thin margin.
 
 What follows
 ------------

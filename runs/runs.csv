@@ -105,6 +105,6 @@ acc_chains,2026-12-28,23f2f3f,remora_acc,cts,-40.4,,,,,,,scratch 8 threads from 
 acc_split,2026-12-28,23f2f3f,remora_acc,cts,-45.0,,,,,,,scratch 8 threads: chain pieces over 72 um split halfway on all six chains that had them; the same shift; stopped
 acc_gate_split,2026-12-28,23f2f3f,remora_acc,signoff,2.9,,6.7,0,,,,scratch 8 threads from the clean run of f971fed's placement: only the port gates' chain pieces over 72 um split; own clock slew on the flow's SPEF within 52.9 ps (was 62.7); clk setup on the flow's SPEF at desc2_data[32] (run +8.91); signoff --only clocks,slack passes: setup +2.9 ps at SS, port skew 45.8 ps; taken in
 signoff_b6f0425,2026-12-29,b6f0425,remora_slice,signoff,30.2,,-1.1,0,0,20974,32277,clean-checkout make signoff: SIGNOFF FAIL on hold at FF at 3 descriptor inputs (desc_data[126] -1.1 ps); global route's estimate read those paths 7 to 21 ps better than sign-off
-signoff_b6f0425,2026-12-29,b6f0425,remora_acc,signoff,-4.9,,7.0,0,,212761,,clean-checkout make signoff stopped in the top's DRC step: setup -4.9 ps at SS at desc2_data[17] into slice 2; data slew 349.9 ps at repeater_1148/A (201 um piece of a port gate's closing run); own checks and flat timing not run
+signoff_b6f0425,2026-12-29,b6f0425,remora_acc,signoff,-4.9,,7.0,0,,212761,,clean-checkout make signoff: SIGNOFF FAIL on slack, electrical and levels: setup -4.9 ps at SS at desc2_data[17] into slice 2; data slew 349.9 ps at repeater_1148/A (201 um piece of a port gate's closing run); own checks pass; flat timing func SS setup -4.1 ps, shift SS hold +0.1 ps
 slice_input_hold,2026-12-29,b6f0425,remora_slice,grt,2.8,,6.7,0,,,,scratch 5 threads from the clean run's tree step: registers behind the data inputs with 23 ps of hold uncertainty for global route's hold repair (573 hold buffers; 171 clock pins); worst twelve descriptor inputs +25.2 to +61.8 ps at global route; detailed routing not finished
 acc_cut_beside,2026-12-29,b6f0425,remora_acc,place,,,,,,,,scratch 4 threads from the clean run's floorplan: a cut with no row point on its way takes the nearest row point within 10 um; 3631 repeaters (3617); longest piece 127.7 um at global placement (209.0 um in the run); stopped after global placement

@@ -188,10 +188,13 @@ checkout of commit b6f0425"):
 | slice clock slew, data slew, port skew | 60 ps; 320 ps; 56 ps | 36.9 ps at TT; 273.9 ps at SS; 51.4 ps at SS |
 | slice IR drop, power at TT | 1%; none | 0.95%; 73.5 mW, an estimate on the fakeram views |
 | slice bench, coverage, mutants | sign-off bars | pass; lines and branches 100%; 29 of 30 and 19 of 20, latency 12 cycles |
-| top sign-off | SIGNOFF PASS | no verdict: the run ended in the top's DRC step |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `slack`, `electrical` and `levels` (the slice's verdict), 25 checks pass |
 | top setup at SS, hold at FF | no negative slack | setup -4.9 ps at `desc2_data[17]` into `u_slice2/desc_data[17]`; hold +7.0 ps |
 | top data slew | 320 ps | 349.9 ps at SS at `repeater_1148/A`, the end of a 201 um piece of a port gate's closing run |
-| floorplan checks, own checks, flat timing | pass | not run (the run ended first) |
+| top clock slew, port skew, IR drop, power at TT | 60 ps; 56 ps; 2%; none | 19.1 ps at TT; 45.3 ps at SS; 1.02%; 306.0 mW, an estimate on the fakeram views |
+| top DRC, LVS, bench, mutants | sign-off | clean; pass; 30 of 30 and 19 of 20 |
+| floorplan checks, own checks | pass | pass; clock slew with sign-off's parasitics: slice 57.6 ps, top 50.4 ps at SS |
+| flat timing | no negative slack | FAIL: func SS setup -4.1 ps at `u_slice2/u_input.stage1_descriptor[17]`; func FF hold +6.5 ps, shift SS hold +0.1 ps, shift FF hold +6.5 ps |
 
 The slice's misses come from global route's estimate, which read those input
 paths 7 to 21 ps better than sign-off did. The top's slew miss comes from the
@@ -218,8 +221,9 @@ Open:
   with flat timing and the own checks, on the mended RTL.
 - The top's setup at slice 2's descriptor input, -4.9 ps at SS in the run of
   `b6f0425`, which no change mends yet.
-- Thin margins in the run of `b6f0425`, which pass: slice port skew 51.4 ps
-  against 56 ps, top hold +7.0 ps at FF.
+- Thin margins in the run of `b6f0425`, which pass: flat shift-mode hold +0.1
+  ps at SS at the punt queue's scan input, slice port skew 51.4 ps against 56
+  ps, slice clock slew 57.6 ps against 60 ps (own check), top hold +7.0 ps.
 - The threshold-voltage stage's log says "no driver cell to swap" for a data
   pin whose driver it has already swapped or tried, which is wrong wording.
 - In top trial acc_40 one repeater piece of 199 um at the north end of the top
