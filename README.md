@@ -210,8 +210,8 @@ change has a routed figure yet:
   way where the way itself has none. From that run's floorplan, the longest
   piece at global placement is 127.7 um (209.0 um in the run).
 
-No clean-checkout run has been made of these changes. The three sign-off
-misses stand in `signoff/pending` with their figures. A row whose item passes
+No clean-checkout run has been made of these changes. The sign-off and
+flat-timing misses stand in `signoff/pending` with their figures. A row whose item passes
 makes `signoff` fail, so the rows that the changes answer come out before the
 next run of record.
 
