@@ -90,6 +90,11 @@ export POST_CTS_TCL = $(ACC_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# Timing repair after the tree step and at global route aims for 20 ps of setup slack: the clean-checkout run of
+# b6f0425 read -4.9 ps at SS at slice 2's descriptor input (desc2_data[17], the longest descriptor way) in both
+# sign-off and the flow's final report, where global route's repair had left it passing. With the margin the
+# repair sizes or swaps to SLVT the repeaters and port buffers on the descriptor ways that come within 20 ps.
+export SETUP_SLACK_MARGIN = 20
 # Pin swaps in timing repair reconnect pins of the dont_touch channel nets, and the database refuses (ODB-0372).
 export SKIP_PIN_SWAP = 1
 # Buffer removal in timing repair took the scan-enable tree's buffers out to speed the flow's two-cycle scan_en
