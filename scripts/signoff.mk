@@ -1,4 +1,7 @@
 SIGNOFF_JOBS ?= 6
+# The top's sign-off runs alone at the end of make signoff, so it may take more cores than the slice's, which runs
+# beside the top's layout.
+SIGNOFF_ACC_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_STEPS := bench-wrap signoff-slice-layout signoff-slice signoff-acc-layout signoff-acc signoff-floorplans \
@@ -69,7 +72,7 @@ signoff-acc-layout:
 	$(MAKE) $(ACC)/results/6_final.odb
 
 signoff-acc:
-	signoff run signoff/remora_acc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/remora_acc | tee $(SIGNOFF_OUT)/remora_acc.log
+	signoff run signoff/remora_acc.toml -j $(SIGNOFF_ACC_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/remora_acc | tee $(SIGNOFF_OUT)/remora_acc.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/remora_acc.log
 
 # utilization, keep-outs, pin sides, orientations, chains and layers of both levels, channels and the fence
