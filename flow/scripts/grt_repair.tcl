@@ -62,6 +62,37 @@ dict for {net_name pins} $clock_over {
   puts "grt:   $net_name: [join [lmap pin $pins {format "%s %.1f" [get_full_name $pin] [get_property $pin slew_max]}] {, }]"
 }
 
+# clock pins of the registers that the given nets reach through combinational cells, macros left out
+proc registers_behind {nets} {
+  set clock_pins {}
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set cell_clock_pins [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+          expr {[sta::is_clock $pin] ? $pin : [continue]}
+        }]
+        if {[llength $cell_clock_pins]} {
+          if {![string match fake* [get_property $cell ref_name]]} {
+            lappend clock_pins {*}$cell_clock_pins
+          }
+        } else {
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $clock_pins
+}
+
 # repair at global route
 # The stock repair of this step went on inserting hold buffers at endpoints that it could not mend, with no change
 # in slack from pass 690 on, so the same sequence runs here with hold repair stopped after 750 passes.
@@ -72,6 +103,15 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+# The top times slice 2's descriptor inputs through its longest ways with 5% OCV, and read -3.4 ps at SS at
+# desc2_data[92] in the clean-checkout run of 83172ec, where the slice's own path from desc_data[92] had taken
+# 50 ps more than the other descriptor inputs (a BUFx2 port buffer on a long wire, and three hold buffers). The
+# registers behind the descriptor inputs take 70 ps more setup uncertainty here, through the setup and the hold
+# repair, so that no descriptor input keeps less than 70 ps of the slice's own budget.
+set descriptor_clock_pins [registers_behind [get_nets {desc_valid desc_data[*]}]]
+puts "grt: [llength $descriptor_clock_pins] clock pins of registers behind the descriptor inputs with 105 ps of setup\
+  uncertainty for the repair"
+set_clock_uncertainty -setup 105 $descriptor_clock_pins
 repair_timing_helper -setup
 
 # Hold at the state macros' inputs read 12.4 ps worse after routing than here in the clean-checkout run of f971fed
@@ -94,38 +134,13 @@ set_clock_uncertainty -hold 18 $macro_clock_pins
 # than extraction does, and sign-off times the inputs against the register nearest the mean at one corner, while
 # the flow picks it at both. The registers that the inputs reach take 15 ps more hold uncertainty here.
 # The ready inputs stay out: they reach many registers and hold the slice's thinnest setup paths.
-set input_clock_pins {}
-set nets [get_nets {desc_valid desc_data[*] tbl_valid tbl_data[*] rst_n scan_in[*]}]
-set seen {}
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      set name [get_full_name $cell]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set clock_pins [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
-        expr {[sta::is_clock $pin] ? $pin : [continue]}
-      }]
-      if {[llength $clock_pins]} {
-        if {[lsearch -exact $macro_clock_pins [lindex $clock_pins 0]] < 0} {
-          lappend input_clock_pins {*}$clock_pins
-        }
-      } else {
-        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      }
-    }
-  }
-  set nets $next
-}
+set input_clock_pins [registers_behind [get_nets {desc_valid desc_data[*] tbl_valid tbl_data[*] rst_n scan_in[*]}]]
 puts "grt: [llength $input_clock_pins] clock pins of registers behind the data inputs with 23 ps of hold uncertainty"
 set_clock_uncertainty -hold 23 $input_clock_pins
 repair_timing_helper -hold -max_passes 750
 unset_clock_uncertainty -hold $macro_clock_pins
 unset_clock_uncertainty -hold $input_clock_pins
+unset_clock_uncertainty -setup $descriptor_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
