@@ -108,3 +108,6 @@ signoff_b6f0425,2026-12-29,b6f0425,remora_slice,signoff,30.2,,-1.1,0,0,20974,322
 signoff_b6f0425,2026-12-29,b6f0425,remora_acc,signoff,-4.9,,7.0,0,,212761,,clean-checkout make signoff: SIGNOFF FAIL on slack, electrical and levels: setup -4.9 ps at SS at desc2_data[17] into slice 2; data slew 349.9 ps at repeater_1148/A (201 um piece of a port gate's closing run); own checks pass; flat timing func SS setup -4.1 ps, shift SS hold +0.1 ps
 slice_input_hold,2026-12-29,b6f0425,remora_slice,grt,2.8,,6.7,0,,,,scratch 5 threads from the clean run's tree step: registers behind the data inputs with 23 ps of hold uncertainty for global route's hold repair (573 hold buffers; 171 clock pins); worst twelve descriptor inputs +25.2 to +61.8 ps at global route; detailed routing not finished
 acc_cut_beside,2026-12-29,b6f0425,remora_acc,place,,,,,,,,scratch 4 threads from the clean run's floorplan: a cut with no row point on its way takes the nearest row point within 10 um; 3631 repeaters (3617); longest piece 127.7 um at global placement (209.0 um in the run); stopped after global placement
+signoff_83172ec,2026-12-29,83172ec,remora_slice,signoff,12.4,,3.6,0,0,20974,32365,clean-checkout make signoff: SIGNOFF PASS; worst descriptor input hold +5.0 ps at FF; desc_data[92] path 50 ps longer than the other descriptor inputs (three hold buffers and a BUFx2 on a long wire)
+signoff_83172ec,2026-12-29,83172ec,remora_acc,signoff,-3.4,,8.4,0,0,212761,10967,clean-checkout make signoff: SIGNOFF FAIL on slack alone: setup -3.4 ps at SS at desc2_data[92] into slice 2; data slew passes (273.3 ps); port skew 55.1 ps; own checks pass; flat timing func SS setup -1.8 ps
+slice_descriptor_setup,2026-12-29,83172ec,remora_slice,grt,2.8,,6.7,0,,,,scratch 4 threads from the clean run's tree step: registers behind the descriptor inputs with 70 ps more setup uncertainty for global route's setup and hold repair (129 clock pins; 18 endpoints within the margin, 8 buffers removed, 17 cells resized; 571 hold buffers)
