@@ -35,7 +35,7 @@ punt, register port
 
 Each group is ordered by the slice pins that it reaches, so that the block's
 wires of a group do not cross. The positions, and the clock port's below, are
-those of the layout that the clean-checkout ``make signoff`` run of ``724dad4``
+those of the layout that the clean-checkout ``make signoff`` run of ``8db0c16``
 built. The supply pins of the block are its M9 straps.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power mesh, a strap
@@ -95,9 +95,9 @@ The budgets assume that the parser, forwarding, the host queue manager and the
 host drive and sample these ports from flip-flops next to the boundary. A
 budget applies to every port of its interface in both directions. Each budget
 counts from the mean clock arrival at the block's registers, the slices' among
-them, which the block's clock tree puts about 0.72 ns after ``clk`` at the port
-at SS (718 ps in the top's sign-off of the clean-checkout ``make signoff`` run
-of ``724dad4``; 540 ps at TT, 435 ps at FF): a chip clock tree that delivers
+them, which the block's clock tree puts about 0.89 ns after ``clk`` at the port
+at SS (889 ps in the top's sign-off of the clean-checkout ``make signoff`` run
+of ``8db0c16``; 665 ps at TT, 533 ps at FF): a chip clock tree that delivers
 ``clk`` to the block's port that much ahead of its own flip-flops next to the
 boundary meets the budgets as stated. The tree step balances the top's
 registers and the four slices to that mean and trims each slice and port gate
@@ -139,9 +139,9 @@ power that the specification assumes, 3.0 mW for each fakeram_256x128, 2.0 mW
 for each fakeram_256x64 and 1.2 mW for each fakeregfile_64x64, or 19.6 mW in
 each slice, 4.0 mW in the top and 82.4 mW in all.
 
-In the clean-checkout ``make signoff`` run of ``724dad4`` sign-off puts the
-block at 305.7 mW at TT on the workload (bench ``+test=workload``), each slice
-at 73.2 mW of it. Both figures are estimates, because the SRAM macros have only
+In the clean-checkout ``make signoff`` run of ``8db0c16`` sign-off puts the
+block at 306.0 mW at TT on the workload (bench ``+test=workload``), each slice
+at 73.5 mW of it. Both figures are estimates, because the SRAM macros have only
 abstract fakeram views. Sign-off takes each instance's power from its Liberty
 view on the workload's activity, the fakeram views included, and then adds the
 assumed power above to each macro instance. A macro therefore counts with its
@@ -152,18 +152,18 @@ mW at TT on the workload                    slice    top, own  block
 ==========================================  =======  ========  =======
 SRAM macros, from their Liberty views       49.59    5.06      203.40
 SRAM macros, assumed power added            19.60    4.00      82.40
-logic and clock                             4.06     3.71      19.95
-total                                       73.25    12.77     305.75
-leakage, within the rows above              1.63     0.33      6.84
+logic and clock                             4.36     2.79      20.21
+total                                       73.54    11.85     306.02
+leakage, within the rows above              1.62     0.35      6.85
 ==========================================  =======  ========  =======
 
-Logic and clock is the clock, sequential and combinational power, 2.25, 1.58
-and 0.23 mW in a slice and 2.23, 1.09 and 0.39 mW in the top. Of the slice's
-leakage, 1.55 mW comes from the macros' views. The static IR analysis of each
-level loaded these totals, the assumed macro power included: 73.25 mW in the
-slice, and 305.75 mW in the top, where each slice enters the grid as a
-73.25 mW macro over its supply pin shapes. It read 0.95% of VDD and 0.91% of
-VSS in the slice, and 1.52% and 1.26% in the top.
+Logic and clock is the clock, sequential and combinational power, 2.55, 1.57
+and 0.23 mW in a slice and 1.97, 0.41 and 0.41 mW in the top. The top's own
+column is the top's sign-off less four times the slice's. The static IR
+analysis of each level loaded these totals, the assumed macro power included:
+73.54 mW in the slice, and 306.02 mW in the top, where each slice enters the
+grid as a 73.54 mW macro over its supply pin shapes. It read 0.95% of VDD and
+0.91% of VSS in the slice, and 0.77% and 0.80% in the top.
 
 Hand-off views
 --------------

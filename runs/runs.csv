@@ -111,3 +111,5 @@ acc_cut_beside,2026-12-29,b6f0425,remora_acc,place,,,,,,,,scratch 4 threads from
 signoff_83172ec,2026-12-29,83172ec,remora_slice,signoff,12.4,,3.6,0,0,20974,32365,clean-checkout make signoff: SIGNOFF PASS; worst descriptor input hold +5.0 ps at FF; desc_data[92] path 50 ps longer than the other descriptor inputs (three hold buffers and a BUFx2 on a long wire)
 signoff_83172ec,2026-12-29,83172ec,remora_acc,signoff,-3.4,,8.4,0,0,212761,10967,clean-checkout make signoff: SIGNOFF FAIL on slack alone: setup -3.4 ps at SS at desc2_data[92] into slice 2; data slew passes (273.3 ps); port skew 55.1 ps; own checks pass; flat timing func SS setup -1.8 ps
 slice_descriptor_setup,2026-12-29,83172ec,remora_slice,grt,2.8,,6.7,0,,,,scratch 4 threads from the clean run's tree step: registers behind the descriptor inputs with 70 ps more setup uncertainty for global route's setup and hold repair (129 clock pins; 18 endpoints within the margin, 8 buffers removed, 17 cells resized; 571 hold buffers)
+signoff_8db0c16,2026-12-29,8db0c16,remora_slice,signoff,16.1,,2.9,0,0,20974,32355,clean-checkout make signoff: SIGNOFF PASS; least descriptor setup within the slice's budget +74.1 ps (desc_data[100]); worst descriptor hold +4.9 ps at FF
+signoff_8db0c16,2026-12-29,8db0c16,remora_acc,signoff,24.5,,8.9,0,0,212761,10966,clean-checkout make signoff: SIGNOFF PASS at both levels; setup +24.5 ps at desc2_data[117]; port skew 53.7 ps; own checks pass; flat timing passes (func SS setup +16.1 ps, FF hold +2.9 ps)
